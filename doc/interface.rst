@@ -90,9 +90,10 @@ point. These cases give invalid code points:
   the lead and the valid continuations that follow it,
 * a sequence that a string end cuts, which gives one invalid code point ending
   at the flagged byte,
-* a sequence that ``value_tlast`` cuts. Such bytes are padding.
 
-An invalid code point needs no lookup and never equals a pattern code point.
+A sequence that is still open at the end of a ``tlast`` word is padding, as
+section 2.3 states. An invalid code point needs no lookup and never equals a
+pattern code point.
 
 Each code point is then folded. Code points 0x41 to 0x5A fold to 0x61 to 0x7A
 and other ASCII code points are unchanged. A valid code point of 0x80 or more
@@ -121,8 +122,10 @@ The table holds 6144 folded code points in eight banks of 256 words. Each word
 holds three 21-bit entries. For table index ``i``, bits [2:0] select the bank,
 bits [10:3] the word and bits [12:11] the entry: entry 0 is word bits [20:0],
 entry 1 bits [41:21], entry 2 bits [62:42]. Word bit 63 is unused. The table
-address of a lookup is its bank and word (``i[10:0]``). The table is loaded by
-words (section 5.4). Its contents are unknown after power-up and are not
+address of a lookup is its bank and word (``i[10:0]``, bank in bits [2:0] and
+word in bits [10:3]). ``TABLE_ADDR`` and ``cfg_addr`` of a table write use the
+same layout. The table is loaded by
+words (section 5.3). Its contents are unknown after power-up and are not
 cleared by a reset.
 
 2.3 Columns, segments and blocks
@@ -227,7 +230,7 @@ cfg_addr    Data
 =========== ========================================================================
 0 to 7      range ``r``: [20:0] LO, [41:21] HI, [54:42] DELTA, [55] enable
 8           [4:0] PREFIX_LEN (0 to 16), [12:8] SUFFIX_LEN (0 to 16)
-16 to 21    PREFIX_CP[3k], [3k+1], [3k+2] at [20:0], [41:21], [62:42], ``k = cfg_addr - 16``
+16 to 21    PREFIX_CP[3k] to [3k+2] at [20:0], [41:21], [62:42], ``k = cfg_addr - 16``
 24 to 29    SUFFIX_CP in the same way, ``k = cfg_addr - 24``
 =========== ========================================================================
 
@@ -242,8 +245,8 @@ The valid code points of 0x80 or more that a range holds with an index below
 6144 are lookups. A word has at most eight lookups, taken in text order into
 request slots 0 to 7. Each bank serves one slot a cycle, the lowest waiting
 slot first. A word whose lookups use a bank ``m`` times is held ``m - 1``
-extra cycles, so its cost is ``1 + max(0, ends - END_SLOTS) + max(m) - 1``,
-counted over its banks. ``sts_conflict`` pulses once for each extra cycle of
+extra cycles, so its cost is ``1 + max(0, ends - END_SLOTS) + max(0, m - 1)``,
+where ``m`` is the largest number of lookups of the word in one bank. ``sts_conflict`` pulses once for each extra cycle of
 a conflict, and ``sts_extra_end`` once for each extra-end cycle.
 
 In revision B0, a lookup whose table address equals that of the slot before

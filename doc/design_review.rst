@@ -1,0 +1,190 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst -- review findings, fixes and covering runs
+.. ----------------------------------------------------------------------------
+
+==============================
+Halibut-LKF Design Review
+==============================
+
+Each row below is a case that failed when worked through the implementation
+plan, R1 to R13 from the first review and S1 to S4 from a second review that
+read the fixed plan and ran nothing, with the fix now in the design and the
+testbench run, flow run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - M1 rails and M6 straps both run horizontally, so a grid with M5 straps
+       only over the SRAMs left every standard-cell row outside them
+       unconnected.
+     - serious
+     - M1 and M2 follow-pins on every row, M5 straps across the whole core and
+       M6 straps between the reserved bands (Halibut-LKF Design
+       Specification, section 10).
+     - CI unconnected-supply check at placement, and the ``signoff`` grid and
+       IR checks (not run yet)
+   * - R2
+     - M5 held a priority select, a 13-bit add, a divide by 3, a bank decode
+       and per-bank counts with their maximum, about 36 gate levels or 1.2 to
+       1.6 ns at SS against about 840 ps.
+     - serious
+     - A table layout without division, an index by a per-range delta, a
+       bank-equality matrix registered in M5, and a hold in A6 that needs no
+       count or maximum (Design Specification, section 2).
+     - flow run ``place`` (placed timing at SS by stage, M4 to A6) and
+       partition testbench run ``conflicts``
+   * - R3
+     - B0's seven 11-bit address compares sat ahead of M5's count, 110 to
+       160 ps at SS and about 250 gates, against a 90 ps reserve on another
+       path.
+     - serious
+     - With the fix of R2, B0 is the compares registered as share flags in M5
+       and a mask in A6, about 120 gates and 7 flops. A0 keeps 160 ps on M5 to
+       A6 to the hold, and free rows beside them (Design Specification,
+       sections 9.4 and 11).
+     - A0 sign-off slack on those paths and the B0 ECO run (not run yet)
+   * - R4
+     - Partitions run columns at their own pace, so a write held until each
+       one finished its current column applied a new pattern to column k+1 in
+       some partitions and the old one in others, or deadlocked the merge.
+     - serious
+     - A common column barrier at the newest column that any partition has
+       begun, finished by all eight before they are held (Halibut-LKF
+       Interface Specification, section 3.3).
+     - partition testbench run ``barrier`` and top testbench run ``commit``
+   * - R5
+     - A pattern takes several register writes, so applied one at a time a
+       column could run with prefix "xbc" while "abc" was being changed to
+       "xyz".
+     - serious
+     - Shadow registers in the top, applied by one COMMIT at the barrier, and
+       table writes only while paused, otherwise dropped and flagged
+       (Interface Specification, section 5.3).
+     - top testbench run ``commit``
+   * - R6
+     - An empty row had no byte to carry its end flag, so the rows "ab", ""
+       and "cd" read as two rows and every later row of the channel moved by
+       one bit.
+     - serious
+     - An empty row is sent as the byte 0xFF with its end flag, one invalid
+       code point that matches what an empty string matches (Interface
+       Specification, section 2.1).
+     - partition testbench run ``directed`` (empty rows at the start, middle
+       and end of a word and of a block)
+   * - R7
+     - The Latin-1 word C4 D6 ... FF gave 16 invalid code points against
+       eight request slots, and a word ending F0 9F 98 followed by 16 ASCII
+       bytes gave 19 code points in 16 lanes.
+     - serious
+     - Each maximal invalid subpart is one code point and takes no request
+       slot, and a carry lane ahead of the byte lanes holds a split or
+       truncated sequence, so a word holds at most 17 code points and eight
+       lookups (Design Specification, section 2).
+     - partition testbench run ``utf8`` (Latin-1 text, sequences truncated at
+       a word end, a string end and ``value_tlast``)
+   * - R8
+     - A ``reg_rst_n`` during a held write cleared the address and data that
+       the core later applied, the late acknowledge completed the host's next
+       read, and a 16-cycle core reset (15 ns) could be missed by
+       ``reg_clk``.
+     - serious
+     - The core captures address and data when it accepts a request, each
+       reset is synchronized into the other domain, and each reset has a
+       minimum length that both domains see (Interface Specification,
+       section 1.2, and S4).
+     - top testbench run ``resets`` (each reset alone and together, in each
+       cycle of a register transfer)
+   * - R9
+     - A 100-row column left channels 2 to 7 without rows, so result word 0
+       waited for their next column, and a padding ``value_tlast`` word after
+       a full block produced a second, all-zero bitmap.
+     - serious
+     - Every channel carries at least one word in every column, and a segment
+       without rows gives one beat marked ``bitmap_empty`` (Interface
+       Specification, sections 2.3 and 3.2). S1 covers rows that end on a
+       block boundary.
+     - partition testbench run ``columns`` and top testbench run ``merge``
+   * - R10
+     - 7,200 scan flops at the area of ``SDFHx1`` take 2,624 of the planned
+       3,600 um2 of cells, leaving less than one two-input gate for each
+       other cell.
+     - serious
+     - Cell area re-estimated at about 4,400 um2, which sets the outline and
+       die, fixed at RTL freeze from the measured area (Design Specification,
+       sections 3 and 5).
+     - synthesis area report, then the CI check ``floorplan`` on the fixed
+       outline
+   * - R11
+     - Top spine registers clocked from a partition's tap ran about 190 ps
+       ahead of its port registers, which sit behind about 250 ps of its own
+       tree, so a ``cfg_`` input missed hold by about 120 ps on about 90 pins
+       per partition, seen only in flat timing.
+     - serious
+     - The spine registers are balanced to each partition's insertion delay
+       at each corner, and the partition budgets carry only the residual skew
+       (Design Specification, sections 6 and 9.3).
+     - flat timing script and the skew and insertion-delay script (not run
+       yet)
+   * - R12
+     - Four SRAMs with a 10 um channel in each pair span about 87 um, not the
+       middle third, so each end region is about 35 um wide.
+     - minor
+     - The region widths are given as they are (Design Specification,
+       section 5.1).
+     - CI check ``floorplan`` (``scripts/check_floorplan.py``)
+   * - R13
+     - Eight partitions accept 8,000 words per 1,000 cycles, so a figure
+       summed over the channels would pass a merge that served one partition
+       at a time.
+     - minor
+     - The top reports the figure of its slowest channel (Design
+       Specification, section 12).
+     - top testbench run ``workload``
+   * - S1
+     - A channel whose rows end on a block boundary before its last word
+       closed its segment with a separate empty beat after its last bitmap,
+       so in a 64-row column result word 0 left without ``res_tlast`` and no
+       later word carried it.
+     - serious
+     - The partition holds a full bitmap until the next string end or
+       ``value_tlast``, so its last bitmap carries ``bitmap_last``. A column
+       without rows gives one zero word with ``res_tlast`` (Interface
+       Specification, sections 3.2 and 4.1).
+     - partition testbench run ``columns`` and top testbench run ``merge``
+   * - S2
+     - A COMMIT written while CONTROL.PAUSE was 1 waited for a release that
+       only a later access could give, while the port served one access at a
+       time, so ``reg_ack`` never returned.
+     - serious
+     - A COMMIT under pause broadcasts the shadow registers and is
+       acknowledged with the partitions still held. Only clearing PAUSE
+       releases them (Interface Specification, section 5.3).
+     - top testbench run ``commit``
+   * - S3
+     - The channel budgets seemed to leave out the trunk latency, which would
+       shift a partition's ``value_`` budget against its own registers.
+     - no fault
+     - No change needed. Budgets count from the mean clock arrival at the
+       registers, which includes the trunk and the tree. The partition's
+       budgets are derived against its own registers, and the spine registers
+       are balanced to its insertion delay (Design Specification,
+       section 9.3).
+     - flat timing script (not run yet)
+   * - S4
+     - A ``reg_rst_n`` in mid-commit dropped the broadcast half way and left
+       the partitions with mixed patterns, and a ``rst_n`` in mid-commit
+       repeated the commit from cleared shadow registers and loaded blank
+       patterns.
+     - serious
+     - ``reg_rst_n`` alone lets the core finish the commit and discards its
+       acknowledge. After ``rst_n`` an interrupted access is acknowledged
+       without being performed and flagged in STATUS.CORE_RESET (Interface
+       Specification, section 1.2).
+     - top testbench run ``resets``
