@@ -170,8 +170,8 @@ Port                    Dir   Width Description
 ``cfg_target``          in    8     column count at which to hold
 ``sts_idle``            out   1     held and empty: configuration writes are applied
 ``sts_held``            out   1     held at a column boundary
-``sts_in_column``       out   1     a segment has begun and its ``tlast`` word has not yet entered
-``sts_column``          out   8     count of ``tlast`` words entered, modulo 256
+``sts_in_column``       out   1     a segment has begun and its ``tlast`` word is not yet accepted
+``sts_column``          out   8     count of ``tlast`` words accepted, modulo 256
 ``sts_conflict``        out   1     pulse: a cycle lost to a bank conflict
 ``sts_extra_end``       out   1     pulse: a cycle lost to a string end beyond ``END_SLOTS``
 ``scan_en``             in    1     scan shift enable
@@ -189,10 +189,9 @@ each cycle that the bank arbiter holds it (section 3.4). With a source that is
 always valid, a sink that is always ready and no such extra cycles, the
 partition accepts one word in every cycle. ``value_tready`` may also be 0
 while the bitmap FIFO has no room for the rows in flight, and while the
-partition is held. The input slice holds up to two words, so
-``value_tready`` can stay 1 for up to two words after the partition has been
-held or stalled. A word that waits there enters the pipeline when the hold
-ends. The counts of section 3.3 refer to words entering the pipeline.
+partition is held. The input slice holds up to two words, so a stall does
+not reach ``value_tready`` in the same cycle. A hold at the column barrier
+does: no first word of a new segment is accepted while the partition is held.
 
 3.2 Bitmap stream
 -----------------
@@ -207,10 +206,10 @@ exactly one beat with ``bitmap_last``.
 3.3 Configuration and the column barrier
 ----------------------------------------
 
-The partition counts the ``tlast`` words that enter its pipeline
-(``sts_column``). It is inside a column from the first word of a segment
-until its ``tlast`` word enters. With ``cfg_stop`` at 1, no first word of a
-new segment enters while ``cfg_target_valid`` is 0, or while
+The partition counts the ``tlast`` words that it accepts (``sts_column``).
+It is inside a column from the first accepted word of a segment until it
+accepts the ``tlast`` word. With ``cfg_stop`` at 1, the partition accepts no
+first word of a new segment while ``cfg_target_valid`` is 0, or while
 ``sts_column`` equals ``cfg_target``. It then reports ``sts_held``. When also
 every accepted word has left the pipeline, and its bitmaps have been taken, it
 reports ``sts_idle``. The top uses this in two steps. It asserts ``cfg_stop``,
@@ -223,7 +222,9 @@ writes and releases them by clearing ``cfg_stop`` and ``cfg_target_valid``.
 A configuration write is applied only while ``sts_idle`` is 1, and is
 ignored at other times. So a table write never meets a lookup. The
 configuration registers, by ``cfg_addr`` with ``cfg_table`` at 0, are listed
-below. Addresses not listed are ignored.
+below. Addresses not listed are ignored. A change of ``cfg_stop``,
+``cfg_target_valid`` or ``cfg_target`` acts on ``value_tready`` from the
+following cycle.
 
 =========== ========================================================================
 cfg_addr    Data
@@ -257,9 +258,9 @@ consecutive slots costs one read. In revision A0 every lookup counts.
 3.5 Lookup latency
 ------------------
 
-A lane word's folded code points are registered 9 cycles after it is loaded
-into the partition's input register, when no conflict holds it. The limit is
-10 cycles.
+A lane word's folded code points are registered 10 cycles after it is loaded
+into the partition's input register (the input slice), when no conflict
+holds it. The limit is 10 cycles.
 
 4 Top ports (``lkf_top``)
 =========================

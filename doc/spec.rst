@@ -94,10 +94,12 @@ bits, where DELTA is stored as the table base minus the range base. Index
 bits [2:0] select the bank, bits [10:3] the row and bits [12:11] the entry,
 so no division is needed (Halibut-LKF Interface Specification, section 2.2).
 
-A word loaded into the V0 register has its folded code points registered at
-the end of F9, 9 cycles later, when no conflict holds it. This is one cycle
-below the limit of the Halibut-LKF Interface Specification, section 3.5, and
-the spare cycle is kept for timing closure. The latency must not change,
+A word taken into the input slice has its folded code points registered at
+the end of F9, 10 cycles later, when no conflict holds it. That is 9 cycles
+from the V0 register, and the plan's spare cycle is spent on the input slice,
+whose two-entry skid buffer keeps ``value_tready`` a register independent of
+the stall. The limit is 10 cycles (Halibut-LKF Interface Specification,
+section 3.5), so no spare cycle is left. The latency must not change,
 because the alignment of the match engines and the row ordering of the top
 depend on it.
 
@@ -478,6 +480,6 @@ utilization                52% starting utilization of the partition
 SLVT share                 at most 28% SLVT cells (section 9.5)
 skew and insertion delay   spine registers against each partition's insertion delay, at
                            each corner
-lookup latency             9 cycles from the V0 register to the F9 register (section 2)
+lookup latency             10 cycles from the input slice to the F9 register (section 2)
 IR split                   1.5% in the partition and 1.0% in the top (section 10)
 ========================== ==================================================================

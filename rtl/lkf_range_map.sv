@@ -1,0 +1,190 @@
+// ----------------------------------------------------------------------------
+// lkf_range_map.sv -- M4 range compares, M5 table index and banks
+// ----------------------------------------------------------------------------
+
+module lkf_range_map
+  import lkf_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        stall,
+  input  config_t                     active_config,
+  input  beat_t                       f3_beat,
+  input  slot_cp_t [SLOTS-1:0]        f3_slots,
+  output beat_t                       m5_beat,
+  output slot_request_t [SLOTS-1:0]   m5_requests,
+  output logic [SLOTS-1:0][SLOTS-1:0] m5_same_bank
+);
+
+  logic advance;
+
+  assign advance = !stall;
+
+  // ==========================================================================
+  // M4 range compares
+  // ==========================================================================
+
+  range_t [RANGES-1:0]              ranges;
+  logic [SLOTS-1:0]                 hit;
+  logic [SLOTS-1:0][INDEX_BITS-1:0] delta;
+
+  assign ranges = active_config.ranges;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_compare
+    logic [RANGES-1:0] holds;
+    logic [RANGES-1:0] first;
+
+    for (genvar index = 0; index < RANGES; index++) begin : g_range
+      assign holds[index] = f3_slots[slot].valid
+                            && ranges[index].enable
+                            && f3_slots[slot].cp >= ranges[index].low
+                            && f3_slots[slot].cp <= ranges[index].high;
+    end
+
+    // Lowest range wins, selected one-hot
+    for (genvar index = 0; index < RANGES; index++) begin : g_first
+      if (index == 0) begin : g_lowest
+        assign first[index] = holds[index];
+      end else begin : g_higher
+        assign first[index] = holds[index] && holds[index-1:0] == '0;
+      end
+    end
+
+    always_comb begin
+      delta[slot] = '0;
+      for (int index = 0; index < RANGES; index++) begin
+        delta[slot] = delta[slot] | ({INDEX_BITS{first[index]}} & ranges[index].delta);
+      end
+    end
+
+    assign hit[slot] = holds != '0;
+  end
+
+  // ==========================================================================
+  // M4 register
+  // ==========================================================================
+
+  // The index is taken modulo 8192, so only the low code-point bits travel
+  logic                             m4_clk;
+  logic                             m4_word;
+  logic                             m4_extra;
+  logic                             m4_last;
+  logic [4:0]                       m4_ends;
+  lane_t [LANES-1:0]                m4_lanes;
+  logic [SLOTS-1:0]                 m4_hit;
+  logic [SLOTS-1:0][INDEX_BITS-1:0] m4_cp;
+  logic [SLOTS-1:0][INDEX_BITS-1:0] m4_delta;
+  logic [SLOTS-1:0][INDEX_BITS-1:0] slot_index_bits;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_index_bits
+    assign slot_index_bits[slot] = f3_slots[slot].cp[INDEX_BITS-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m4_word  <= 1'b0;
+      m4_extra <= 1'b0;
+    end else if (advance) begin
+      m4_word  <= f3_beat.word;
+      m4_extra <= f3_beat.extra;
+    end
+  end
+
+  lkf_clock_gate u_m4_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (m4_clk)
+  );
+
+  always_ff @(posedge m4_clk) begin
+    m4_last  <= f3_beat.last;
+    m4_ends  <= f3_beat.ends;
+    m4_lanes <= f3_beat.lanes;
+    m4_hit   <= hit;
+    m4_delta <= delta;
+    m4_cp    <= slot_index_bits;
+  end
+
+  // ==========================================================================
+  // M5 table index
+  // ==========================================================================
+
+  slot_request_t [SLOTS-1:0]   requests;
+  logic [SLOTS-1:0][SLOTS-1:0] same_bank;
+  lane_t [LANES-1:0]           lanes;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_index
+    logic [INDEX_BITS-1:0] index;
+
+    assign index          = m4_cp[slot] + m4_delta[slot];
+    assign requests[slot] = {m4_hit[slot] && index < INDEX_BITS'(TABLE_LIMIT),
+                             index[2:0],
+                             index[10:3],
+                             index[12:11]};
+  end
+
+  // Registered so that the arbiter's hold is a few gates from flops
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_same_bank
+    for (genvar other = 0; other < SLOTS; other++) begin : g_other
+      assign same_bank[slot][other] = requests[slot].request && requests[other].request
+                                      && requests[slot].bank == requests[other].bank;
+    end
+  end
+
+  // Lookups without a request keep their code point
+  logic [SLOTS-1:0] request_valid;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_request_valid
+    assign request_valid[slot] = requests[slot].request;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lookup
+    assign lanes[lane] = {m4_lanes[lane].present,
+                          m4_lanes[lane].invalid,
+                          m4_lanes[lane].string_end,
+                          m4_lanes[lane].lookup && request_valid[m4_lanes[lane].slot],
+                          m4_lanes[lane].slot,
+                          m4_lanes[lane].cp};
+  end
+
+  // ==========================================================================
+  // M5 register
+  // ==========================================================================
+
+  logic              m5_clk;
+  logic              m5_word;
+  logic              m5_extra;
+  logic              m5_last;
+  logic [4:0]        m5_ends;
+  lane_t [LANES-1:0] m5_lanes;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m5_word  <= 1'b0;
+      m5_extra <= 1'b0;
+    end else if (advance) begin
+      m5_word  <= m4_word;
+      m5_extra <= m4_extra;
+    end
+  end
+
+  lkf_clock_gate u_m5_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (m5_clk)
+  );
+
+  always_ff @(posedge m5_clk) begin
+    m5_last      <= m4_last;
+    m5_ends      <= m4_ends;
+    m5_lanes     <= lanes;
+    m5_requests  <= requests;
+    m5_same_bank <= same_bank;
+  end
+
+  assign m5_beat = {m5_word, m5_extra, m5_last, m5_ends, m5_lanes};
+
+endmodule
