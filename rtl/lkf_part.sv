@@ -56,11 +56,13 @@ module lkf_part
   // Chains are stitched after placement
   assign scan_out = '0;
 
+  // Writes qualify on the registered idle, which keeps the barrier compare
+  // off the cfg_ input paths
   lkf_config u_config (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .idle          (idle),
+    .idle          (sts_idle),
     .cfg_valid     (cfg_valid),
     .cfg_table     (cfg_table),
     .cfg_addr      (cfg_addr),

@@ -125,11 +125,12 @@ module lkf_range_map
                              index[12:11]};
   end
 
-  // Registered so that the arbiter's hold is a few gates from flops
+  // Registered so that the arbiter's hold is a few gates from flops. Banks
+  // alone are compared, since the bank bits come from a 3-bit add and the
+  // arbiter applies the request bits itself.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_same_bank
     for (genvar other = 0; other < SLOTS; other++) begin : g_other
-      assign same_bank[slot][other] = requests[slot].request && requests[other].request
-                                      && requests[slot].bank == requests[other].bank;
+      assign same_bank[slot][other] = requests[slot].bank == requests[other].bank;
     end
   end
 
