@@ -49,7 +49,11 @@ module lkf_value_in
   logic       in_column_next;
   logic [7:0] column_next;
   logic       held;
-  logic       held_next;
+  logic       held_after;
+  logic [1:0] occupied;
+  logic       ready_accepted;
+  logic       ready_idle;
+  logic       ready_next;
 
   // ==========================================================================
   // Skid buffer
@@ -108,7 +112,7 @@ module lkf_value_in
       entry_valid   <= entry_valid_next;
       write_pointer <= write_pointer ^ accept;
       read_pointer  <= read_pointer ^ issue_word;
-      value_tready  <= !(&entry_valid_next) && !held_next;
+      value_tready  <= ready_next;
     end
   end
 
@@ -174,7 +178,14 @@ module lkf_value_in
   assign in_column_next = accept ? !value_tlast : in_column;
   assign column_next    = column + 8'(accept && value_tlast);
   assign held           = cfg_stop && !in_column && (!cfg_target_valid || column == cfg_target);
-  assign held_next      = cfg_stop && !in_column_next && (!cfg_target_valid || column_next == cfg_target);
+  assign held_after     = cfg_stop && (!cfg_target_valid || column + 8'd1 == cfg_target);
+
+  // value_tvalid arrives late, so the next ready is prepared for both
+  // outcomes of this cycle's handshake and selected by it
+  assign occupied       = 2'(entry_valid[0]) + 2'(entry_valid[1]) - 2'(issue_word);
+  assign ready_accepted = occupied == 2'd0 && !(value_tlast && held_after);
+  assign ready_idle     = occupied != 2'd2 && !held;
+  assign ready_next     = accept ? ready_accepted : ready_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
