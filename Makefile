@@ -59,13 +59,13 @@ check-latency: $(LATENCY_BIN)
 # Flow
 # ============================================================================
 
--include flow/flow.mk
+include flow/flow.mk
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci: model-test check-vectors check-latency bench part-place check-floorplan early
+ci: model-test check-vectors check-latency bench part-place check-floorplan check-floorplan-bad early
 
 clean:
 	rm -rf build/*
