@@ -60,6 +60,15 @@ check-latency: $(LATENCY_BIN)
 # ============================================================================
 
 include flow/flow.mk
+include flow/top.mk
+
+# ============================================================================
+# Early sign-off: constraints and taps before routing
+# ============================================================================
+
+early: part-place top-synth
+	signoff run signoff/lkf_part.toml --early build/lkf_part/placed.odb --out build/signoff/early_part
+	signoff run signoff/lkf_top.toml --early build/lkf_top/synth.v --out build/signoff/early_top
 
 # ============================================================================
 # Continuous integration

@@ -11,8 +11,8 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from lkf_model import (BANKS, COLUMN_MODULUS, INDEX_MODULUS, INVALID, LANES, TABLE_ENTRIES,
-                       TABLE_WORDS, Config, Partition, Range, config_writes, index_of,
-                       length_word, lookup_index, pack_words, rows_to_bytes)
+                       TABLE_WORDS, Config, Decoder, Partition, Range, config_writes, decode,
+                       fold, index_of, length_word, lookup_index, pack_words, rows_to_bytes)
 
 GENERATOR = "model/gen_part_vectors.py"
 
@@ -36,7 +36,8 @@ TAG_SETTINGS    = 0x0D   # [7:0] source gap %, [15:8] sink stall %, [31:16] long
                          # [47:32] long stop interval, [63:48] random idle before reset
 TAG_END         = 0xFF
 
-RESET_CYCLES = 48
+RESET_CYCLES   = 48
+SLOTS_PER_WORD = 8
 
 # ----------------------------------------------------------------------------
 # Table image and range layout
@@ -52,6 +53,7 @@ DESERET     = (0x10400, 0x1044F, 778)
 GREEK_EXTRA = (0x1F00, 0x1FFF, 900)
 KANA        = (0x3040, 0x30FF, 6144)
 SHADOW      = (0x0100, 0x017F, 6000)
+ARMENIAN    = (0x0531, 0x0587, 1200)
 
 MAPPED = [LATIN, GREEK, CYRILLIC, LATIN_EXTRA, FULLWIDTH, DESERET, GREEK_EXTRA]
 
@@ -292,6 +294,11 @@ class Vectors:
     def fold_row(self, row):
         return folded_row(row, self.model.config, self.entries)
 
+    def fold_text(self, row, config):
+        """Folded code points of one row under config and the table as written."""
+        cps = decode(list(row))[0][0]
+        return [fold(cp, config, self.model.table)[0] for cp in cps]
+
     # resets
     def flush_beats(self):
         for beat in self.model.beats:
@@ -346,11 +353,178 @@ def cp_of_index(index):
 
 
 # ----------------------------------------------------------------------------
-# rows: empty rows (R6)
+# Placed rows: code points at chosen compact positions
+# ----------------------------------------------------------------------------
+
+# Lower-case letters by UTF-8 length, each folding to itself through the table
+LETTERS = {
+    1: span(0x61, 0x7A),
+    2: span(0xE0, 0xF6) + span(0xF8, 0xFE) + span(0x3B1, 0x3C9) + span(0x430, 0x44F),
+    3: list(range(0x1E01, 0x1E95, 2)) + span(0xFF41, 0xFF5A),
+    4: span(0x10428, 0x1044F),
+}
+
+
+def letter_case(rnd, cp):
+    """The letter in random case, where both cases have the same length."""
+    text = chr(cp)
+    upper = text.upper()
+    if (rnd.random() < 0.5 and len(upper) == 1 and len(upper.encode()) == len(text.encode())
+            and simple_fold(ord(upper)) == cp):
+        return upper.encode()
+    return text.encode()
+
+
+def other_letter(rnd, cp):
+    """A different letter of the same UTF-8 length."""
+    width = len(chr(cp).encode())
+    return rnd.choice([other for other in LETTERS[width] if other != cp])
+
+
+class Layout:
+    """Rows of one segment, each placed behind a filler row so that one of
+    its code points lands at a chosen compact position. The compact position
+    of a code point is its order among the code points that complete in its
+    lane word, the carry lane first."""
+
+    def __init__(self, rnd, filler=b"z"):
+        self.random = rnd
+        self.filler = filler
+        self.data = []
+        self.ends = []
+        self.count = 0
+
+    def _positions(self, rows):
+        """Compact position of every code point of the last row, as placed
+        after the bytes so far."""
+        decoder = Decoder()
+        offset = len(self.data)
+        count = self.count
+        positions = []
+        for row in rows:
+            positions = []
+            for number, byte in enumerate(row):
+                if offset % LANES == 0:
+                    count = 0
+                for _ in decoder.feed(byte, number == len(row) - 1):
+                    positions.append(count)
+                    count += 1
+                offset += 1
+        return positions, count
+
+    def _append(self, row):
+        _, self.count = self._positions([row])
+        self.data.extend(row)
+        self.ends.extend([False] * (len(row) - 1) + [True])
+
+    def place(self, row, anchor, target, tail=b"", lead=False):
+        """Places row so that its code point anchor sits at position target,
+        behind a filler row that ends with tail. With lead, the row may also
+        open with a lone lead byte on the last byte of a word, which puts 17
+        code points in the next word. Returns False when nothing fits."""
+        lead_at = (LANES - 1 - len(self.data)) % LANES
+        fillers = [self.filler * count + tail for count in range(LANES + 1)]
+        fillers += [self.filler * lead_at + b"\xc3" + self.filler * count + tail
+                    for count in range(0 if tail else 1, LANES)]
+        choices = [(filler, row) for filler in fillers if filler]
+        if not tail:
+            choices.append((b"", row))
+        self.random.shuffle(choices)
+        if lead:
+            front = self.filler * lead_at
+            choices += [(front, b"\xc3" + self.filler * count + row) for count in range(LANES)]
+        for filler, placed in choices:
+            rows = [filler, placed] if filler else [placed]
+            positions, _ = self._positions(rows)
+            if positions[anchor] == target:
+                if filler:
+                    self._append(filler)
+                self._append(placed)
+                return True
+        return False
+
+    def words(self):
+        return pack_words(self.data, self.ends)
+
+
+def sweep_letters(rnd, kind, length):
+    """Pattern letters of one sweep: one letter repeated, mixed lengths, or
+    two-byte letters between NUL code points."""
+    if kind == "uniform":
+        return [0x61] * length
+    if kind == "nul":
+        parity = rnd.randrange(2)
+        return [rnd.choice(LETTERS[2]) if number % 2 == parity else 0x00 for number in range(length)]
+    return [rnd.choice(LETTERS[rnd.choice([1, 1, 1, 2, 2, 3, 4])]) for _ in range(length)]
+
+
+def near_misses(rnd, kind, letters, count):
+    """Copies of letters with one letter changed, at count of the indices."""
+    indices = list(range(len(letters)))
+    if count < len(indices):
+        indices = sorted(rnd.sample(indices, count))
+    out = []
+    for index in indices:
+        changed = list(letters)
+        changed[index] = 0x62 if kind == "uniform" else other_letter(rnd, letters[index])
+        out.append(changed)
+    return out
+
+
+def spell(rnd, letters):
+    return b"".join(letter_case(rnd, cp) for cp in letters)
+
+
+def suffix_sweep(vectors, kind):
+    """Suffixes of 1 to 16 code points ending at every compact position 0 to
+    16, with a near miss at each suffix index and a row one code point short
+    whose filler supplies the missing code point. A row whose letters are too
+    wide to reach a position is left out."""
+    rnd = vectors.random
+    misses = 4 if kind == "mixed" else 16
+    filler = b"a" if kind == "uniform" else b"z"
+    for length in range(1, 17):
+        letters = sweep_letters(rnd, kind, length)
+        vectors.barrier(config=standard_config((), letters))
+        layout = Layout(rnd, filler)
+        for end in range(17):
+            head = sweep_letters(rnd, kind, rnd.randrange(0, 4))
+            rows = [(head + letters, b"")]
+            rows += [(head + changed, b"") for changed in near_misses(rnd, kind, letters, misses)]
+            if length > 1:
+                rows.append((letters[1:], letter_case(rnd, letters[0])))
+            for row, tail in rows:
+                layout.place(spell(rnd, row), -1, end, tail=tail, lead=not tail)
+        vectors.words(layout.words())
+
+
+def prefix_sweep(vectors, kind, lengths):
+    """Prefixes starting at every compact position 0 to 16, with a near miss
+    at each prefix index, a row one code point short, and a row that runs one
+    letter past the prefix."""
+    rnd = vectors.random
+    filler = b"a" if kind == "uniform" else b"z"
+    for length in lengths:
+        misses = length if length == 16 else 3
+        letters = sweep_letters(rnd, kind, length)
+        vectors.barrier(config=standard_config(letters, ()))
+        layout = Layout(rnd, filler)
+        for start in range(17):
+            tail = sweep_letters(rnd, kind, rnd.randrange(0, 4))
+            rows = [letters + tail, letters[:-1], letters + [other_letter(rnd, 0x61)]]
+            rows += [changed + tail for changed in near_misses(rnd, kind, letters, misses)]
+            for row in rows:
+                if row:
+                    layout.place(spell(rnd, row), 0, start)
+        vectors.words(layout.words())
+
+
+# ----------------------------------------------------------------------------
+# rows: empty rows (R6), prefixes from every position
 # ----------------------------------------------------------------------------
 
 def build_rows(directory):
-    vectors = Vectors("rows", "empty rows at word and block edges, basic patterns")
+    vectors = Vectors("rows", "empty rows at word and block edges, prefixes from every position")
     vectors.settings(gap=10, stall=20)
     vectors.barrier(config=standard_config(), image=True)
 
@@ -378,6 +552,14 @@ def build_rows(directory):
     # segments of empty rows only
     vectors.segment([b""] * 100)
     vectors.segment([b""])
+
+    # prefixes from every compact position
+    prefix_sweep(vectors, "uniform", [16] + list(range(1, 16, 2)))
+    prefix_sweep(vectors, "mixed", [16] + list(range(2, 16, 2)))
+
+    # rows long enough to saturate the count of carried code points
+    vectors.barrier(config=standard_config([0x61] * 16, ()))
+    vectors.segment([b"a" * 16 + b"b" * count for count in (47, 48, 49, 60, 100, 200)])
     vectors.write(directory)
 
 
@@ -579,11 +761,70 @@ def build_barrier(directory):
     vectors.segment(abc_rows)
     vectors.barrier(config=standard_config(list(b"xyz"), ()), lead=1)
     vectors.segment(abc_rows)
+
+    register_sweep(vectors)
     vectors.write(directory)
 
 
+# Upper-case letters of the blocks that the register test maps
+UPPER = {
+    LATIN:       span(0xC0, 0xD6) + span(0xD8, 0xDE) + list(range(0x100, 0x12F, 2)),
+    GREEK:       span(0x391, 0x3A1) + span(0x3A3, 0x3A9),
+    CYRILLIC:    span(0x410, 0x42F),
+    LATIN_EXTRA: list(range(0x1E00, 0x1E95, 2)),
+    FULLWIDTH:   span(0xFF21, 0xFF3A),
+    DESERET:     span(0x10400, 0x10427),
+    GREEK_EXTRA: span(0x1F08, 0x1F0F) + span(0x1F18, 0x1F1D) + span(0x1F28, 0x1F2F),
+    ARMENIAN:    span(0x531, 0x556),
+}
+
+
+def register_sweep(vectors):
+    """Every range, length and pattern register written with its own value,
+    in a new order each time, among writes to unlisted addresses and table
+    writes that leave the table as it is. One row then needs all of them."""
+    rnd = vectors.random
+    blocks = list(UPPER)
+    unlisted = [9, 10, 11, 12, 13, 14, 15, 22, 23, 30, 31, 32, 40, 255, 1024, 2047]
+    for trial in range(6):
+        # every second trial rewrites the same values in another order
+        if trial % 2 == 0:
+            rnd.shuffle(blocks)
+            config = standard_config()
+            for number, block in enumerate(blocks):
+                config.ranges[number] = Range(block[0], block[1], delta_of(block), True)
+            letters = [rnd.choice(UPPER[block]) for block in blocks for _ in range(4)]
+            rnd.shuffle(letters)
+            text = encode(letters)
+            folded = vectors.fold_text(text, config)
+            set_pattern(config, folded[:16], folded[-16:])
+
+        image = table_image(vectors.entries)
+        registers = [(0, addr, data) for addr, data in config_writes(config)]
+        others = [(0, addr, rnd.getrandbits(64)) for addr in unlisted]
+        others += [(1, addr, image[addr]) for addr in range(32)]
+        writes = registers + others
+        rnd.shuffle(writes)
+        if trial == 1:
+            writes = registers + others
+        vectors.barrier(writes=writes)
+
+        # the row in mixed case, and near misses that change one letter of a block
+        lower = [ord(chr(cp).lower()) for cp in letters]
+        folds = {cp: vectors.fold_text(chr(cp).encode(), config)
+                 for cp in lower + [cp for block in blocks for cp in UPPER[block]]}
+        mixed = [low if folds[low] == folds[cp] and rnd.random() < 0.5 else cp for cp, low in zip(letters, lower)]
+        rows = [text, encode(mixed), encode(lower), text + b"!", b"!" + text]
+        for block in blocks:
+            changed = list(letters)
+            index = rnd.choice([number for number, cp in enumerate(changed) if block[0] <= cp <= block[1]])
+            changed[index] = rnd.choice([cp for cp in UPPER[block] if folds[cp] != folds[letters[index]]])
+            rows.append(encode(changed))
+        vectors.segment(rows)
+
+
 # ----------------------------------------------------------------------------
-# conflicts: bank multiplicity and extra string ends
+# conflicts: bank multiplicity, extra string ends, table rows
 # ----------------------------------------------------------------------------
 
 def lookup_word(indices, ends=()):
@@ -667,15 +908,50 @@ def build_conflicts(directory):
         vectors.words([(data, tuser, last)])
     vectors.words([(0, 1, True)])
     vectors.measure_end()
+
+    table_row_sweep(vectors)
     vectors.write(directory)
 
 
+# Two-byte code points whose eight windows of eight the ranges map to table rows
+ROW_WINDOWS = 0x100
+
+
+def table_row_sweep(vectors):
+    """Lookups from every request slot into every bank, with table rows that
+    set and clear every row bit. Each row of 32 lookups is checked by a 16
+    code point prefix and suffix taken from its own folded text."""
+    rnd = vectors.random
+    for step in range(16):
+        bit = 1 << (step % 8)
+        rows = [0x00, 0xFF, bit, 0xFF ^ bit, 0x55, 0xAA, rnd.randrange(256), rnd.randrange(256)]
+        rnd.shuffle(rows)
+        config = standard_config()
+        for window, row in enumerate(rows):
+            low = ROW_WINDOWS + 8 * window
+            base = index_of(0, row, rnd.randrange(3))
+            config.ranges[window] = Range(low, low + 7, (base - low) % INDEX_MODULUS, True)
+
+        # slot s of word w reads bank s + w + step, from a window that moves with the word
+        cps = []
+        for word in range(4):
+            for slot in range(SLOTS_PER_WORD):
+                bank = (slot + word + step) % BANKS
+                window = (3 * slot + word + step) % len(rows)
+                cps.append(ROW_WINDOWS + 8 * window + bank)
+        text = encode(cps)
+        folded = vectors.fold_text(text, config)
+        set_pattern(config, folded[:16], folded[16:])
+        vectors.barrier(config=config)
+        vectors.segment([text, b"z", text, b"zzz", text])
+
+
 # ----------------------------------------------------------------------------
-# patterns: 16 code points, length check, register decode
+# patterns: 16 code points, length check, register decode, suffix positions
 # ----------------------------------------------------------------------------
 
 def build_patterns(directory):
-    vectors = Vectors("patterns", "16 code point patterns, length check, folding, ignored registers")
+    vectors = Vectors("patterns", "16 code point patterns, length check, folding, suffixes at every position")
     vectors.settings(gap=10, stall=10)
     vectors.barrier(config=standard_config(), image=True)
 
@@ -749,7 +1025,45 @@ def build_patterns(directory):
     config.ranges[0] = Range(LATIN[1], LATIN[0], delta_of(LATIN), True)
     vectors.barrier(config=config)
     vectors.segment([chr(0x100).encode(), "Ā".encode()])
+
+    # range boundaries on both sides
+    boundary_sweep(vectors)
+
+    # suffixes ending at every compact position
+    suffix_sweep(vectors, "uniform")
+    suffix_sweep(vectors, "mixed")
+
+    # NUL code points after two-byte letters
+    suffix_sweep(vectors, "nul")
     vectors.write(directory)
+
+
+def boundary_sweep(vectors):
+    """Each range in turn from 0xFFFFF to 0x100000, where LO and HI differ in
+    every bit, beside ranges of two-byte and four-byte code points. One row
+    holds the code points on both sides of every bound."""
+    rnd = vectors.random
+    for turn in range(8):
+        config = standard_config()
+        cps = []
+        for number, _ in enumerate(config.ranges):
+            if number == turn:
+                low, high = 0xFFFFF, 0x100000
+            elif number % 2:
+                low = 0x80000 + 0x10000 * number + rnd.randrange(0xFF00)
+                high = low + rnd.randrange(1, 32)
+            else:
+                low = 0x100 + 0x80 * number + rnd.randrange(0x40)
+                high = low + rnd.randrange(1, 32)
+            base = 1300 + 64 * number
+            config.ranges[number] = Range(low, high, (base - low) % INDEX_MODULUS, True)
+            cps += [low - 1, low, high, high + 1]
+        rnd.shuffle(cps)
+        text = encode(cps)
+        folded = vectors.fold_text(text, config)
+        set_pattern(config, folded[:16], folded[16:])
+        vectors.barrier(config=config)
+        vectors.segment([text, b"z", text, b"zz", text, b"zzz", text])
 
 
 # ----------------------------------------------------------------------------
@@ -806,6 +1120,15 @@ def build_reset(directory):
 
     # reset right after a word
     vectors.words(pack_words(*rows_to_bytes(text.rows(20)))[:3])
+    vectors.reset(idle=0)
+    vectors.segment(text.rows(30))
+
+    # cut a run of bank conflicts, while held words fill the lookup stages
+    vectors.barrier(config=standard_config((), [0x2E]))
+    for number in range(12):
+        indices = [index_of(number % BANKS, 8 + slot, 0) for slot in range(SLOTS_PER_WORD)]
+        data, tuser = lookup_word(indices, ends=(1, 7, 15))
+        vectors.words([(data, tuser, number % 4 == 3)])
     vectors.reset(idle=0)
     vectors.segment(text.rows(30))
     rows = text.rows(80)

@@ -23,6 +23,24 @@ name = "shift"
 sdc  = ["constraints/lkf_part_shift.sdc"]
 
 # ============================================================================
+# Port budgets, derived from the top's in the design specification
+# ============================================================================
+
+# Spine-edge ports meet the top's spine registers beside the partition.
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# The value stream comes from the die edge: 375 ps plus the top's buffer and wire.
+[[timing.port]]
+name      = ["value_*"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# ============================================================================
 # Macros and inserted logic
 # ============================================================================
 

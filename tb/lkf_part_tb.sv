@@ -24,7 +24,7 @@ module lkf_part_tb;
   localparam logic [7:0] TAG_SETTINGS    = 8'h0D;
   localparam logic [7:0] TAG_END         = 8'hFF;
 
-  localparam int RECORDS        = 8192;
+  localparam int RECORDS        = 16384;
   localparam int PHASES         = 8;
   localparam int TABLE_WORDS    = 2048;
   localparam int RESET_CYCLES   = 48;
@@ -33,6 +33,8 @@ module lkf_part_tb;
   localparam int CYCLE_LIMIT    = 400000;
   localparam int DRAIN_CYCLES   = 16;
   localparam int STATUS_LAG     = 2;
+  localparam int NOISE_STOP_LOW = 4;
+  localparam int NOISE_PERCENT  = 10;
 
   // ==========================================================================
   // Device under test
@@ -710,12 +712,36 @@ module lkf_part_tb;
       bitmap_ready = (percent() >= sink_stall);
   endtask
 
+  // Inputs that no valid qualifies carry random values. A write is also
+  // offered in reset and while the partition runs, where it must be ignored.
+  // It waits until cfg_stop has been low for a few cycles, because the
+  // partition can still be idle just after the release.
+  task automatic drive_noise();
+    if (!presenting) begin
+      value_tdata = {next_random(), next_random(), next_random(), next_random()};
+      value_tuser = 16'(next_random());
+      value_tlast = next_random() % 2 == 0;
+    end
+    if (!cfg_target_valid)
+      cfg_target = 8'(next_random());
+    if (!cfg_valid) begin
+      cfg_table = next_random() % 2 == 0;
+      cfg_addr  = (percent() < 75) ? 11'(next_random() % 32) : 11'(next_random());
+      cfg_data  = {next_random(), next_random()};
+      if (!rst_n && percent() < NOISE_PERCENT)
+        cfg_valid = 1'b1;
+      if (rst_n && !cfg_stop && stop_low_cycles >= NOISE_STOP_LOW && percent() < NOISE_PERCENT)
+        cfg_valid = 1'b1;
+    end
+  endtask
+
   task automatic drive();
     drive_controller();
     drive_source();
     if (!presenting)
       value_tvalid = 1'b0;
     drive_sink();
+    drive_noise();
     first_after_reset = 1'b0;
 
     // cfg_stop low long enough that sts_held must have fallen

@@ -159,6 +159,7 @@ foreach unit $units {
 }
 close $timing
 
+file delete -force $build_dir/check_place_paths.rpt
 foreach {unit pins} $unit_paths {
   report_checks -to $pins -path_delay max -group_path_count 1 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 >> $build_dir/check_place_paths.rpt
@@ -341,11 +342,12 @@ close $report
 # ============================================================================
 
 write_def $build_dir/placed.def
-exec timeout 600 klayout -zz \
-  -rd def_file=$build_dir/placed.def \
-  -rd lef_files=[join [concat [list $tech_lef] $cell_lefs $macro_lefs] " "] \
-  -rd png_file=$build_dir/place.png \
-  -r flow/part/layout_image.py >@ stdout 2>@ stderr
+
+# The picture is drawn without a display, by Qt's offscreen platform.
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -resolution 0.2 \
+  -display_option {Layers/M5 false} -display_option {Layers/M6 false} \
+  $build_dir/place.png
 
 set report [open $build_dir/check_place.rpt w]
 puts $report $summary
