@@ -10,7 +10,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from lkf_model import (BANKS, COLUMN_MODULUS, INDEX_MODULUS, INVALID, LANES, TABLE_ENTRIES,
+from lkf_model import (BANKS, COLUMN_MODULUS, END_SLOTS, INDEX_MODULUS, INVALID, LANES, TABLE_ENTRIES,
                        TABLE_WORDS, Config, Decoder, Partition, Range, config_writes, decode,
                        fold, index_of, length_word, lookup_index, pack_words, rows_to_bytes)
 
@@ -1142,7 +1142,7 @@ def build_reset(directory):
 # ----------------------------------------------------------------------------
 
 def conflict_free_words(rnd, count):
-    """Lane words whose lookups use distinct banks and with at most two ends.
+    """Lane words whose lookups use distinct banks and with at most END_SLOTS ends.
     A tlast word ends its last row on its last byte, so it holds no padding."""
     letters = ALPHABETS["latin"] + ALPHABETS["greek"] + ALPHABETS["cyrillic"]
     config = standard_config()
@@ -1167,7 +1167,7 @@ def conflict_free_words(rnd, count):
                 token = bytes([rnd.choice(ALPHABETS["ascii"])])
             data += token
             row_left -= 1
-            limit = 1 if last else 2
+            limit = END_SLOTS - 1 if last else END_SLOTS
             end = (row_left <= 0 and sum(ends) < limit) or (last and len(data) == LANES)
             ends += [False] * (len(token) - 1) + [end]
             if end:

@@ -8,7 +8,7 @@ from dataclasses import dataclass, field
 # Sizes
 # ----------------------------------------------------------------------------
 
-END_SLOTS      = 2
+END_SLOTS      = 1
 LANES          = 16
 BANKS          = 8
 BANK_WORDS     = 256

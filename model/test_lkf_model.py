@@ -4,7 +4,7 @@
 
 import pytest
 
-from lkf_model import (INVALID, Beat, Config, Decoder, Partition, Table, UnknownTableEntry,
+from lkf_model import (END_SLOTS, INVALID, Beat, Config, Decoder, Partition, Table, UnknownTableEntry,
                        config_writes, conflict_cycles, decode, fold, index_of, length_word,
                        merge, merge_column, pack_words, pattern_words, range_word, row_matches,
                        rows_to_bytes, word_cost)
@@ -309,7 +309,7 @@ def test_empty_rows_at_word_and_block_edges():
         expected |= int(row == b"x") << number
     assert partition.beats == [Beat(expected, False, False), Beat(0b10, True, False)]
     assert partition.costs[0].ends == 16
-    assert partition.costs[0].extra_end == 14
+    assert partition.costs[0].extra_end == 16 - END_SLOTS
 
 
 def test_full_block_then_padding_tlast_word():
@@ -378,10 +378,11 @@ def test_bank_multiplicity(multiplicity):
 
 
 def test_extra_ends():
-    assert word_cost(0b11, []).cost("A0") == 1
-    assert word_cost(0b111, []).cost("A0") == 2
-    assert word_cost(0xFFFF, []).extra_end == 14
-    assert word_cost(0xFFFF, [0, 8, 16]).cost("A0") == 1 + 14 + 2
+    assert word_cost(0b1, []).cost("A0") == 1
+    assert word_cost((1 << END_SLOTS) - 1, []).cost("A0") == 1
+    assert word_cost((1 << (END_SLOTS + 1)) - 1, []).cost("A0") == 2
+    assert word_cost(0xFFFF, []).extra_end == 16 - END_SLOTS
+    assert word_cost(0xFFFF, [0, 8, 16]).cost("A0") == 1 + 16 - END_SLOTS + 2
 
 
 def test_b0_shares_equal_adjacent_addresses():

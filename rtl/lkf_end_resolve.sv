@@ -5,7 +5,7 @@
 module lkf_end_resolve
   import lkf_pkg::*;
 #(
-  parameter int END_SLOTS = 2
+  parameter int END_SLOTS = 1
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
