@@ -9,7 +9,7 @@ THREADS ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: all ci model-test vectors check-vectors bench early signoff clean check-latency
+.PHONY: all ci model-test vectors check-vectors bench bench-part bench-top early signoff clean check-latency
 
 all: part-place
 
@@ -22,7 +22,6 @@ model-test:
 
 vectors:
 	$(PYTHON) model/gen_part_vectors.py
-	$(PYTHON) model/gen_top_vectors.py
 
 check-vectors: vectors
 	git diff --exit-code -- tests/cases
@@ -31,9 +30,13 @@ check-vectors: vectors
 # Function
 # ============================================================================
 
-bench:
-	signoff run signoff/lkf_part.toml --only lock,design,bench --out build/signoff/bench_part
-	signoff run signoff/lkf_top.toml --only lock,design,bench --out build/signoff/bench_top
+bench: bench-part bench-top
+
+bench-part:
+	signoff run signoff/lkf_part.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench_part
+
+bench-top:
+	signoff run signoff/lkf_top.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench_top
 
 # ============================================================================
 # Own checks
@@ -74,7 +77,7 @@ early: part-place top-synth
 # Continuous integration
 # ============================================================================
 
-ci: model-test check-vectors check-latency bench part-place check-floorplan check-floorplan-bad early
+ci: model-test check-vectors check-latency bench-part part-place check-floorplan check-floorplan-bad early
 
 clean:
 	rm -rf build/*

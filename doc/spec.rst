@@ -107,9 +107,10 @@ The stall decision is a one-cycle loop and the main timing risk of the
 partition. M5 registers the bank-equality matrix of the eight slots. In A6
 the hold is then whether two requests that are still waiting share a bank, a
 few gates from registered state, and each bank grants its lowest waiting
-slot. No count or maximum over the grant decisions is formed. The hold is
-duplicated for fanout and drives the clock gates of the upstream stages, so
-it reaches a few dozen gate enables rather than each flop. Extra-end cycles
+slot. No count or maximum over the grant decisions is formed. The hold
+drives one clock gate for each of the six upstream stages (V0 to M5), so it
+reaches a few gate enables and the skid control rather than each flop, and
+its remaining fanout is buffered in placement. Extra-end cycles
 are inserted at V0 as empty beats, on each of which ``lkf_end_resolve``
 resolves one further end of the word it keeps. Nothing after A6 stalls. The
 credit from the bitmap FIFO stops V0 early enough that the rows in flight
@@ -140,11 +141,34 @@ with an average of 0.07 um2 for the other cells, the partition's cells take
 about 4,400 um2.
 
 ``END_SLOTS`` is the number of string ends that ``lkf_end_resolve`` resolves
-for each lane word. It is planned at 2 and may be set from 1 to 4. Each end
-slot costs roughly 3,000 cells (a 16-entry alignment of 21-bit code points
-and 16 comparators). The value is chosen at the first synthesis to bring the
-partition nearest to 28,000 cells. The chosen value and the measured counts
-are given in the README.
+for each lane word. It was planned at 2 and may be set from 1 to 4. The plan
+gave each end slot roughly 3,000 cells, a 16-entry alignment of 21-bit code
+points and 16 comparators. The suffix engine instead compares every lane
+with all sixteen suffix code points and carries the match state from word to
+word, so it keeps no history of code points and an end slot only selects one
+row bit (about 100 cells). Built the planned way, the end resolver alone
+measured 8,875, 12,880 and 20,686 cells for 1, 2 and 4 slots. The value is
+chosen at the first synthesis to bring the partition nearest to 28,000
+cells. The measured counts below are the synthesized netlist of the whole
+partition, ABC's buffers included, before the floorplan removes about 6,200
+of them.
+
+========== ========
+END_SLOTS  Cells
+========== ========
+1          54,060
+2          54,403
+3          54,511
+4          54,594
+========== ========
+
+``END_SLOTS`` is 1, the value nearest to the plan, although every value is
+far above it. By unit, the range map (about 12,000 cells against 5,500), the
+return crossbar and scatter (about 10,400 against 5,000), the suffix engine
+(about 17,600) and one output inverter for each of the 8,218 flops, which
+map to ``DFFHQN`` with an inverting output, account for most of the excess.
+The match block also needs one stage more than planned: rows are registered
+in E13 and the bitmap FIFO in B14.
 
 4 Memories
 ==========

@@ -1,0 +1,72 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst -- table of implementation runs
+.. ----------------------------------------------------------------------------
+
+=====================
+Halibut-LKF Run Table
+=====================
+
+Each row is one run of the flow on ``lkf_part`` at SS (0.63 V, 100 C) with
+5% OCV, 10% on the SRAMs and 30 ps setup uncertainty, ideal clocks and
+placement parasitics. Hold, DRC and overflow after detailed routing are not
+available before the clock tree and routing, so those columns give the
+global-route estimate or "not run". The records beside this file give cause
+and fix for the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow (estimate)
+     - DRC
+     - Cell area (um2)
+   * - P1
+     - units as first written
+     - global placement
+     - -266.6
+     - -52,325
+     - not run
+     - not run
+     - not run
+     - 9,378 (placed, with inflation)
+   * - P2
+     - working copy before ``8d0e34f``
+     - global placement, port buffers, repair_design
+     - -158.3
+     - -19,351
+     - not run
+     - not run
+     - not run
+     - 8,226
+   * - P3
+     - ``b607af7`` (working copy)
+     - global placement, port buffers, repair_design
+     - -273.9
+     - -2,909
+     - not run
+     - 150 on 116 gcell edges
+     - not run
+     - 8,226
+   * - P4
+     - ``07b904f``
+     - global placement, repair_design, repair_timing
+     - -3.8
+     - -19.0
+     - not run
+     - 1,979 on 1,647 gcell edges
+     - not run
+     - 8,255
+   * - P5
+     - ``ab15772`` (END_SLOTS 1)
+     - global placement, repair_design, repair_timing
+     - -1.8
+     - -10.6
+     - not run
+     - 1,522 on 1,259 gcell edges
+     - not run
+     - 8,219
