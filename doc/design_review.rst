@@ -9,7 +9,9 @@ Halibut-LKF Design Review
 Each row below is a case that failed when worked through the implementation
 plan, R1 to R13 from the first review and S1 to S4 from a second review that
 read the fixed plan and ran nothing, with the fix now in the design and the
-testbench run, flow run or check that covers it.
+testbench run, flow run or check that covers it. C1 to C5 come from a review
+of the changes made to the architecture since the plan, which read the RTL,
+ran short simulations and timed the placed partition of run P5.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +190,50 @@ testbench run, flow run or check that covers it.
        without being performed and flagged in STATUS.CORE_RESET (Interface
        Specification, section 1.2).
      - top testbench run ``resets``
+   * - C1
+     - After the changes made since the plan (suffix engine, input slice,
+       barrier at the port, bank matrix without request bits), STA of run P5
+       showed the stall loop short of its reserve: 29.3 ps from
+       ``m5_requests`` to ``u_value_in.in_flight``, 134.6 ps at the V0 clock
+       gate and 154.8 to 157.3 ps at the D1 to A6 gates, against 160 ps.
+     - serious
+     - Not fixed yet. The stall arrives after about nine gate levels, and the
+       V0 counters and pointers spend about 310 ps after it. The fix is to
+       prepare both next states of the V0 registers and let the stall only
+       select, and to bring the request bits into the registered pair terms
+       without lengthening M5. Listed in ``signoff/pending``.
+     - placed STA, run P5 (not yet met)
+   * - C2
+     - The interface specification still gave ``END_SLOTS`` as 2 after it
+       was set to 1, so a word with two string ends cost one cycle there and
+       two in the RTL.
+     - serious
+     - The interface specification now gives 1. The value rests on the rule
+       of coming nearest to 28,000 cells, although 2 costs only 343 cells
+       more and halves the cycles of rows of eight bytes or less.
+     - partition testbench run ``rows``
+   * - C3
+     - A word that waits in the input slice behind an extra-end beat or a
+       credit wait reaches F9 after more than 10 cycles with no conflict.
+     - minor
+     - The latency is stated for a word that nothing holds, and no alignment
+       depends on its exact value (Interface Specification, section 3.5).
+     - ``make check-latency``
+   * - C4
+     - With an empty pipeline, a first word accepted in the cycle in which
+       ``cfg_stop`` rises left ``sts_held`` and ``sts_idle`` at 1 for one
+       cycle while it sat in the input slice, so a configuration write in
+       that cycle applied to a word already accepted.
+     - minor
+     - The status is specified as valid from the second cycle after a change
+       of ``cfg_stop``. The top waits 15 cycles after each change. A
+       registered ``held`` and ``idle`` masked by the handshake would remove
+       the window.
+     - partition testbench run ``barrier`` (the window itself is not tested)
+   * - C5
+     - A configuration write in the first cycle after a reset was dropped,
+       because ``sts_idle`` is still 0 there.
+     - minor
+     - The interface specification now says a configuration write waits for
+       ``sts_idle``.
+     - partition testbench run ``reset``

@@ -67,8 +67,9 @@ first COMMIT completes, so no row is matched against an unloaded pattern.
 At the partition, ``rst_n`` is synchronous to ``clk`` and is driven by the top
 through one register stage. A partition in reset drives ``value_tready``,
 ``bitmap_valid``, ``sts_idle`` and ``sts_held`` to 0 and ignores ``cfg_valid``.
-The first access after a reset (a stream beat, a register request or a
-configuration write) may come in the first cycle after the reset ends.
+The first stream beat or register request after a reset may come in the
+first cycle after the reset ends. A partition configuration write waits for
+``sts_idle`` (section 3.3), which rises no earlier than the second cycle.
 
 2 Function
 ==========
@@ -210,7 +211,10 @@ The partition counts the ``tlast`` words that it accepts (``sts_column``).
 It is inside a column from the first accepted word of a segment until it
 accepts the ``tlast`` word. With ``cfg_stop`` at 1, the partition accepts no
 first word of a new segment while ``cfg_target_valid`` is 0, or while
-``sts_column`` equals ``cfg_target``. It then reports ``sts_held``. When also
+``sts_column`` equals ``cfg_target``. It then reports ``sts_held``. Since the
+``cfg_`` inputs act one cycle late, a word may still be accepted in the cycle
+in which ``cfg_stop`` rises, and ``sts_held`` and ``sts_idle`` are valid from
+the second cycle after a change of ``cfg_stop``. When also
 every accepted word has left the pipeline, and its bitmaps have been taken, it
 reports ``sts_idle``. The top uses this in two steps. It asserts ``cfg_stop``,
 waits for ``sts_held`` from every partition, sets ``cfg_target`` to the
@@ -259,8 +263,9 @@ consecutive slots costs one read. In revision A0 every lookup counts.
 ------------------
 
 A lane word's folded code points are registered 10 cycles after it is loaded
-into the partition's input register (the input slice), when no conflict
-holds it. The limit is 10 cycles.
+into the partition's input register (the input slice), when nothing holds it:
+no bank conflict, no extra-end beat of an earlier word and no wait for bitmap
+credit. Each such hold adds its cycles. The limit is 10 cycles.
 
 4 Top ports (``lkf_top``)
 =========================

@@ -97,11 +97,11 @@ so no division is needed (Halibut-LKF Interface Specification, section 2.2).
 A word taken into the input slice has its folded code points registered at
 the end of F9, 10 cycles later, when no conflict holds it. That is 9 cycles
 from the V0 register, and the plan's spare cycle is spent on the input slice,
-whose two-entry skid buffer keeps ``value_tready`` a register independent of
-the stall. The limit is 10 cycles (Halibut-LKF Interface Specification,
-section 3.5), so no spare cycle is left. The latency must not change,
-because the alignment of the match engines and the row ordering of the top
-depend on it.
+whose two-entry skid buffer keeps ``value_tready`` a register, so that the
+stall does not reach the port in the same cycle. The limit is 10 cycles (Halibut-LKF Interface Specification,
+section 3.5), so no spare cycle is left. Every stage carries its own word
+and extra-beat flags and the top merges bitmaps through FIFOs, so no
+alignment depends on the exact figure, but it must stay within the limit.
 
 The stall decision is a one-cycle loop and the main timing risk of the
 partition. M5 registers the bank-equality matrix of the eight slots. In A6
