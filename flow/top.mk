@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------------
+# top.mk -- lkf_top stages from synthesis to global placement
+# ----------------------------------------------------------------------------
+
+THREADS    ?= 4
+PYTHON     ?= python3
+TOP_LIMIT  ?= 3600
+
+TOP_DIR    := build/lkf_top
+VIEW_DIR   := build/lkf_part/views
+TOP_DESIGN := design.json
+TOP_SDC    := constraints/lkf_top_func.sdc
+TOP_RTL    := $(if $(wildcard $(TOP_DESIGN)),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))'))
+TOP_COMMON := flow/common/platform.tcl flow/common/openroad.tcl
+
+# The partition's newest database: placed now, routed later
+PART_DB       ?= build/lkf_part/placed.odb
+PART_VIEW_SDC ?= constraints/lkf_part_func.sdc
+VIEW_CORNERS  := SS FF TT
+VIEW_LIBS     := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/lkf_part_$(corner).lib)
+
+TOP_ENV  = BUILD_DIR=$(TOP_DIR) VIEW_DIR=$(VIEW_DIR) THREADS=$(THREADS) SDC_FILE=$(TOP_SDC) \
+           PART_DB=$(PART_DB) PART_SDC=$(PART_VIEW_SDC) RTL_FILES="$(TOP_RTL)"
+TOP_RUN  = $(TOP_ENV) timeout $(TOP_LIMIT) nice
+TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: top-synth part-abstract top-floorplan top-pdn top-place check-top-floorplan FORCE
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on a change of content, never on a date alone.
+define top_stamp
+	@mkdir -p $(TOP_DIR)/logs $(VIEW_DIR)
+	@{ sha256sum $(filter-out FORCE,$^); echo "THREADS=$(THREADS)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(1) names the log, $(2) is the command. The log's tail is shown on failure.
+define top_stage
+	@echo "[$(1)] $(2)"
+	@start=$$(date +%s); \
+	if $(TOP_RUN) $(2) > $(TOP_DIR)/logs/$(1).log 2>&1; then \
+	  echo "[$(1)] done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  status=$$?; tail -n 40 $(TOP_DIR)/logs/$(1).log; \
+	  echo "[$(1)] failed ($$status), log $(TOP_DIR)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+$(TOP_DIR)/synth.stamp: $(TOP_DESIGN) $(TOP_RTL) flow/top/synth.tcl flow/common/platform.tcl FORCE
+	$(top_stamp)
+
+$(VIEW_DIR)/views.stamp: $(PART_DB) $(PART_VIEW_SDC) flow/top/part_views.tcl flow/top/part_lef.tcl $(TOP_COMMON) FORCE
+	$(top_stamp)
+
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v $(VIEW_DIR)/lkf_part.lef $(VIEW_LIBS) flow/top/floorplan.tcl $(TOP_COMMON) FORCE
+	$(top_stamp)
+
+$(TOP_DIR)/pdn.stamp: $(TOP_DIR)/floorplan.odb flow/top/pdn.tcl $(TOP_COMMON) FORCE
+	$(top_stamp)
+
+$(TOP_DIR)/place.stamp: $(TOP_DIR)/pdn.odb $(TOP_SDC) flow/top/place.tcl $(TOP_COMMON) FORCE
+	$(top_stamp)
+
+FORCE:
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
+	@test -n "$(TOP_RTL)" || { echo "no RTL files in $(TOP_DESIGN)"; exit 1; }
+	$(call top_stage,synth,yosys -c flow/top/synth.tcl)
+
+# One session for each corner: with several corners loaded, every view would
+# take the slow corner's clock-to-output.
+$(VIEW_DIR)/lkf_part.lef $(VIEW_LIBS) &: $(VIEW_DIR)/views.stamp
+	$(call top_stage,part_lef,$(TOP_OPENROAD) flow/top/part_lef.tcl)
+	$(call top_stage,part_view_SS,env CORNER=SS $(TOP_OPENROAD) flow/top/part_views.tcl)
+	$(call top_stage,part_view_FF,env CORNER=FF $(TOP_OPENROAD) flow/top/part_views.tcl)
+	$(call top_stage,part_view_TT,env CORNER=TT $(TOP_OPENROAD) flow/top/part_views.tcl)
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
+	$(call top_stage,floorplan,$(TOP_OPENROAD) flow/top/floorplan.tcl)
+
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.stamp
+	$(call top_stage,pdn,$(TOP_OPENROAD) flow/top/pdn.tcl)
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
+	$(call top_stage,place,$(TOP_OPENROAD) flow/top/place.tcl)
+
+top-synth: $(TOP_DIR)/synth.v
+
+part-abstract: $(VIEW_DIR)/lkf_part.lef $(VIEW_LIBS)
+
+top-floorplan: $(TOP_DIR)/floorplan.odb
+
+top-pdn: $(TOP_DIR)/pdn.odb
+
+top-place: $(TOP_DIR)/place.odb
+
+# ============================================================================
+# Floorplan check
+# ============================================================================
+
+check-top-floorplan: top-place
+	$(PYTHON) scripts/check_top_floorplan.py $(TOP_DIR)/floorplan_check.rpt

@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------------
+# part_views.tcl -- partition Liberty view for one corner
+# ----------------------------------------------------------------------------
+
+source flow/common/openroad.tcl
+
+set corner   $::env(CORNER)
+set view_dir $::env(VIEW_DIR)
+
+read_db $::env(PART_DB)
+read_corner_libs $corner $place_vts
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# The partition's own SDC, less its port drivers and derates. With a driving
+# cell, write_timing_model counts the driver into every arc, which the top
+# then counts again with its own buffers. The top derates the view as a cell,
+# so derates here would be counted twice. Only this corner's Liberty is
+# loaded, because with several corners the view takes the slow corner's
+# clock-to-output.
+set source  [open $::env(PART_SDC)]
+set text    [string map [list "\\\n" " "] [read $source]]
+close $source
+set kept    {}
+set dropped 0
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*(set_driving_cell|set_timing_derate)\s} $line]} {
+    incr dropped
+    continue
+  }
+  lappend kept $line
+}
+if {$dropped == 0} {
+  error "no driver or derate found in $::env(PART_SDC)"
+}
+set view_sdc $view_dir/lkf_part_view.sdc
+set channel  [open $view_sdc w]
+puts $channel [join $kept "\n"]
+close $channel
+read_sdc $view_sdc
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+set_wire_parasitics
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+# ============================================================================
+# View
+# ============================================================================
+
+write_timing_model -library_name lkf_part_$corner -cell_name lkf_part \
+  $view_dir/lkf_part_$corner.lib

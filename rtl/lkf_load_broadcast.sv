@@ -1,0 +1,228 @@
+// ----------------------------------------------------------------------------
+// lkf_load_broadcast.sv -- column barrier and configuration broadcast
+// ----------------------------------------------------------------------------
+
+module lkf_load_broadcast
+  import lkf_pkg::*;
+#(
+  parameter int PARTS = 8
+) (
+  input  logic                               clk,
+  input  logic                               rst_n,
+
+  input  logic                               command_commit,
+  input  logic                               command_pause,
+  input  logic                               command_resume,
+  input  logic                               command_table,
+  output logic                               command_done,
+  output logic                               paused,
+  output logic                               configured,
+
+  input  config_t                            shadow,
+  input  logic [10:0]                        table_addr,
+  input  logic [63:0]                        table_word,
+
+  input  logic [PARTS-1:0]                   held,
+  input  logic [PARTS-1:0]                   idle,
+  input  logic [PARTS-1:0][COLUMN_BITS-1:0]  column,
+
+  output logic                               cfg_valid,
+  output logic                               cfg_table,
+  output logic [10:0]                        cfg_addr,
+  output logic [63:0]                        cfg_data,
+  output logic                               cfg_stop,
+  output logic                               cfg_target_valid,
+  output logic [COLUMN_BITS-1:0]             cfg_target
+);
+
+  localparam logic [4:0] LENGTHS_ADDR = 5'(CFG_LENGTHS);
+  localparam logic [4:0] LAST_PREFIX  = 5'(CFG_PREFIX_BASE + 5);
+  localparam logic [4:0] LAST_SUFFIX  = 5'(CFG_SUFFIX_BASE + 5);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    STOP,
+    MAXIMUM,
+    DRAIN,
+    BROADCAST,
+    TABLE
+  } state_t;
+
+  state_t                 state;
+  logic [4:0]             step;
+  logic                   commit_pending;
+  logic                   settled;
+  logic [COLUMN_BITS-1:0] candidate;
+  logic [COLUMN_BITS-1:0] distance;
+
+  // The partitions see cfg_ one spine stage late and report sts_ one stage
+  // late, and their own response takes a few cycles more. Each barrier step
+  // therefore waits 15 cycles before it trusts sts_held or sts_idle.
+  assign settled = step[3:0] == 4'hF;
+
+  // Newest column, modulo 256
+  assign candidate = column[step[2:0]];
+  assign distance  = candidate - cfg_target;
+
+  // ==========================================================================
+  // Barrier sequence
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state            <= IDLE;
+      step             <= '0;
+      commit_pending   <= 1'b0;
+      command_done     <= 1'b0;
+      paused           <= 1'b0;
+      configured       <= 1'b0;
+      cfg_stop         <= 1'b1;
+      cfg_target_valid <= 1'b0;
+    end else begin
+      command_done <= 1'b0;
+      case (state)
+        IDLE: begin
+          step <= '0;
+          if (command_commit) begin
+            commit_pending <= 1'b1;
+            cfg_stop       <= 1'b1;
+            if (paused) begin
+              state <= BROADCAST;
+            end else begin
+              state <= STOP;
+            end
+          end
+          if (command_pause) begin
+            commit_pending <= 1'b0;
+            cfg_stop       <= 1'b1;
+            command_done   <= paused;
+            if (!paused) begin
+              state <= STOP;
+            end
+          end
+          // Partitions stay stopped until the first COMMIT
+          if (command_resume) begin
+            paused           <= 1'b0;
+            cfg_stop         <= !configured;
+            cfg_target_valid <= 1'b0;
+            command_done     <= 1'b1;
+          end
+          if (command_table) begin
+            state <= TABLE;
+          end
+        end
+
+        STOP: begin
+          step <= step + {4'd0, !settled};
+          if (settled & (&held)) begin
+            step  <= 5'd1;
+            state <= MAXIMUM;
+          end
+        end
+
+        MAXIMUM: begin
+          step <= step + 5'd1;
+          if (step[2:0] == 3'd7) begin
+            step             <= '0;
+            cfg_target_valid <= 1'b1;
+            state            <= DRAIN;
+          end
+        end
+
+        DRAIN: begin
+          step <= step + {4'd0, !settled};
+          if (settled & (&idle)) begin
+            step         <= '0;
+            paused       <= !commit_pending;
+            command_done <= !commit_pending;
+            if (commit_pending) begin
+              state <= BROADCAST;
+            end else begin
+              state <= IDLE;
+            end
+          end
+        end
+
+        BROADCAST: begin
+          step <= step + 5'd1;
+          if (step == LENGTHS_ADDR) begin
+            step <= 5'(CFG_PREFIX_BASE);
+          end
+          if (step == LAST_PREFIX) begin
+            step <= 5'(CFG_SUFFIX_BASE);
+          end
+          if (step == LAST_SUFFIX) begin
+            configured       <= 1'b1;
+            cfg_stop         <= paused;
+            cfg_target_valid <= paused;
+            command_done     <= 1'b1;
+            state            <= IDLE;
+          end
+        end
+
+        default: begin
+          command_done <= 1'b1;
+          state        <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Running maximum, seeded from partition 0
+  always_ff @(posedge clk) begin
+    if (state == STOP) begin
+      cfg_target <= column[0];
+    end else if ((state == MAXIMUM) & !distance[COLUMN_BITS-1]) begin
+      cfg_target <= candidate;
+    end
+  end
+
+  // ==========================================================================
+  // Configuration words
+  // ==========================================================================
+
+  logic [3*6-1:0][CP_BITS-1:0] prefix_padded;
+  logic [3*6-1:0][CP_BITS-1:0] suffix_padded;
+  logic [7:0][63:0]            range_word;
+  logic [7:0][63:0]            prefix_word;
+  logic [7:0][63:0]            suffix_word;
+  logic [63:0]                 length_word;
+  logic [63:0]                 config_word;
+
+  // Entries 16 and 17 of the last pattern word are sent as 0
+  assign prefix_padded = {{2*CP_BITS{1'b0}}, shadow.prefix};
+  assign suffix_padded = {{2*CP_BITS{1'b0}}, shadow.suffix};
+
+  for (genvar k = 0; k < 8; k++) begin : g_word
+    assign range_word[k] = {8'd0, shadow.ranges[k].enable, shadow.ranges[k].delta, shadow.ranges[k].high, shadow.ranges[k].low};
+    if (k < 6) begin : g_pattern
+      assign prefix_word[k] = {1'b0, prefix_padded[3*k+2], prefix_padded[3*k+1], prefix_padded[3*k]};
+      assign suffix_word[k] = {1'b0, suffix_padded[3*k+2], suffix_padded[3*k+1], suffix_padded[3*k]};
+    end else begin : g_unused
+      assign prefix_word[k] = '0;
+      assign suffix_word[k] = '0;
+    end
+  end
+
+  assign length_word = {51'd0, shadow.suffix_length, 3'd0, shadow.prefix_length};
+
+  // Addresses 0 to 8, 16 to 21 and 24 to 29, selected by bits [4:3]
+  always_comb begin
+    case (step[4:3])
+      2'd0:    config_word = range_word[step[2:0]];
+      2'd1:    config_word = length_word;
+      2'd2:    config_word = prefix_word[step[2:0]];
+      default: config_word = suffix_word[step[2:0]];
+    endcase
+  end
+
+  // ==========================================================================
+  // Configuration writes
+  // ==========================================================================
+
+  assign cfg_valid = (state == BROADCAST) | (state == TABLE);
+  assign cfg_table = state == TABLE;
+  assign cfg_addr  = cfg_table ? table_addr : {6'd0, step};
+  assign cfg_data  = cfg_table ? table_word : config_word;
+
+endmodule
