@@ -70,3 +70,12 @@ and fix for the runs that decided something.
      - 1,522 on 1,259 gcell edges
      - not run
      - 8,219
+   * - T1 (top)
+     - ``92c9593``, partition views of P5
+     - global placement, repair_design
+     - -384.0
+     - -109,699
+     - -20.0 (ideal clocks)
+     - not run
+     - not run
+     - 3,150 (top cells from synthesis, before scan)
