@@ -10,29 +10,36 @@ bitmaps in row order onto a 512-bit stream.
 
 ![lkf_part after global placement](runs/lkf_part_place.png)
 
-The partition after global placement (run P4): eight `fakeram_256x64` in
+The partition after global placement (run P5): eight `fakeram_256x64` in
 facing pairs on the north and south edges, logic between them, `value_` pins
 on the west edge and all other pins on the east (spine) edge.
 
 ## Status
 
-Revision A0 has been taken through global placement at the partition level.
-The top level is synthesized and floorplanned, and its placement does not
-yet finish. Nothing is routed, so nothing is signed off. Revision B0 (the ECO)
-is not started. Figures below come from commit `07b904f` unless a row says
-otherwise.
+Revision A0 has been taken through global placement at both levels. The
+partition meets its placed-timing target. The top is placed with setup
+misses that need RTL register stages. Nothing is routed, so nothing is signed
+off, and the RTL is not frozen. Revision B0 (the ECO) is not started.
+Partition figures come from commit `ab15772` (run P5), top figures from
+commit `92c9593` (run T1); `runs/runs.rst` lists every run.
 
 The following table gives each target against what has been measured.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, placed setup at SS with OCV and uncertainty (partition) | WNS >= -47 ps before RTL freeze, 0 at sign-off | WNS -3.8 ps, TNS -19.0 ps | P4, `runs/runs.rst` |
-| Stall loop reserve for B0 (M5 to the hold) | >= 160 ps | 180 ps (V0 gate), 236 ps (D1 to M5 gates) | P4 |
-| Lane words per 1,000 cycles, partition bench | >= 1000 | 1000 | `signoff run signoff/lkf_part.toml --only bench` |
-| Lookup latency, input slice to folded text | <= 10 cycles | 10 cycles | `make check-latency` |
+| Core clock, placed setup at SS with OCV and uncertainty (partition) | WNS >= -47 ps before RTL freeze, 0 at sign-off | WNS -1.8 ps, TNS -10.6 ps | P5 |
+| Core clock, placed setup at SS (top) | 0 at sign-off | WNS -384.0 ps, TNS -109.7 ns | T1 |
+| Stall loop reserve for B0 (M5 to the hold) | >= 160 ps | 29.3 ps at `u_value_in.in_flight`, 134.6 ps at the V0 gate: not met | P5, review row C1 |
+| Channel port budget at the top | 375 ps | met, 51.9 ps to spare | T1 |
+| Lane words per 1,000 cycles, partition bench | >= 1000 | 1000 | `signoff run signoff/lkf_part.toml --only bench` on `ab15772` |
+| Lane words per 1,000 cycles, top bench | >= 1000 | not yet in the repository | |
+| Lookup latency, input slice to folded text | <= 10 cycles | 10 cycles (no spare cycle) | `make check-latency` |
 | SLVT share | <= 28% of cells | 0% (placed partition) | P4 |
-| Partition outline | 1.3:1 at 52% | 184.03 x 141.48 um die, 52.00% | P4, `build/lkf_part/floorplan_outline.rpt` |
-| Partition cells | plan 28,000 | 48,197 after buffer removal (54,403 from synthesis) | P4 |
+| Partition outline | 1.3:1 at 52% | 183.762 x 141.480 um die, 52.00% | P5 |
+| Top outline | two columns of four, channels <= 12 um | 405.540 x 601.830 um die, 4 um channels | T1 |
+| Partition cells | plan 28,000 | 47,875 after buffer removal (54,060 from synthesis) | P5 |
+| Top cells | plan 16,000 | 20,844 own cells | top synthesis of `92c9593` |
+| Mutants and coverage (partition) | 26 of 30, 14 of 20, 90% | 30 of 30, 19 of 20, 100% of lines and branches | `signoff --only mutants,coverage` on `ab15772` |
 | Hold at SS and FF, skew, routing, DRC, LVS, IR drop, power | as specified | not run | |
 | Top placed timing, result and register port budgets | 375 / 420 / 5000 ps | not run to completion | |
 
@@ -50,7 +57,8 @@ them):
 | 3 | 54,511 |
 | 4 | 54,594 |
 
-Every value is far above the planned 28,000, because the suffix engine
+`END_SLOTS` is set to 1, the value nearest the planned 28,000 cells. Every
+value is far above that plan, because the suffix engine
 matches each lane against all sixteen suffix code points instead of aligning
 sixteen code points to each end, which makes an end slot cost about 100 cells
 instead of about 3,000. The range map (11,981 cells against 5,500), the return
@@ -81,12 +89,20 @@ the floorplan and scan check (and its failing case), and `signoff run --early`.
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make part-synth`, `part-floorplan`, `part-place` | partition flow stages, checkpoints in `build/lkf_part/` |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan-chain targets of the placed partition |
+| `make top-synth`, `part-abstract`, `top-floorplan`, `top-place` | top flow stages, checkpoints in `build/lkf_top/` |
+| `make early` | `signoff run --early` on the placed partition and the top's netlist |
 
 `build/` may be a link to a cache folder. Stages rerun when the content of
 their inputs changes.
 
 ## Open items
 
-Open items stand in `signoff/pending`. The documents are in `doc/`: the design
+Open items stand in `signoff/pending`. The main ones are the stall-loop
+reserve for B0, the top's placed timing, the top's scan chains, the cell
+counts against the plan, and everything from the clock tree on: routing,
+GDS, hold, IR drop, DRC, LVS, gate-level simulation, equivalence, flat
+timing, the scan shift and four-state simulations, the hand-off views and the
+B0 ECO. `make signoff` is not written yet. The locked cell counts (56,000 and
+32,000) are twice the specification's plan, which `signoff/pending` notes. The documents are in `doc/`: the design
 specification, the interface specification, the integration notes and the
 design review table.
