@@ -22,6 +22,7 @@ model-test:
 
 vectors:
 	$(PYTHON) model/gen_part_vectors.py
+	$(PYTHON) model/gen_top_vectors.py
 
 check-vectors: vectors
 	git diff --exit-code -- tests/cases
@@ -77,7 +78,7 @@ early: part-place top-synth
 # Continuous integration
 # ============================================================================
 
-ci: model-test check-vectors check-latency bench-part part-place check-floorplan check-floorplan-bad early
+ci: model-test check-vectors check-latency bench-part bench-top part-place check-floorplan check-floorplan-bad early
 
 clean:
 	rm -rf build/*

@@ -53,7 +53,26 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "lkf_top_tb",
+    "files": [
+      "tb/lkf_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=registers",
+      "+test=commit",
+      "+test=merge +seed=1",
+      "+test=reset_core +seed=1",
+      "+test=reset_reg +seed=1",
+      "+test=reset_both +seed=2",
+      "+test=workload"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/lkf_model.py",
   "macros": [
