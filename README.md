@@ -32,7 +32,7 @@ The following table gives each target against what has been measured.
 | Stall loop reserve for B0 (M5 to the hold) | >= 160 ps | 29.3 ps at `u_value_in.in_flight`, 134.6 ps at the V0 gate: not met | P5, review row C1 |
 | Channel port budget at the top | 375 ps | met, 51.9 ps to spare | T1 |
 | Lane words per 1,000 cycles, partition bench | >= 1000 | 1000 | `signoff run signoff/lkf_part.toml --only bench` on `ab15772` |
-| Lane words per 1,000 cycles, top bench | >= 1000 | not yet in the repository | |
+| Lane words per 1,000 cycles, top bench (lowest channel) | >= 1000 | 1000 | `signoff run signoff/lkf_top.toml --only design,bench` on `59f892e` |
 | Lookup latency, input slice to folded text | <= 10 cycles | 10 cycles (no spare cycle) | `make check-latency` |
 | SLVT share | <= 28% of cells | 0% (placed partition) | P4 |
 | Partition outline | 1.3:1 at 52% | 183.762 x 141.480 um die, 52.00% | P5 |
@@ -78,7 +78,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model tests, checks that the committed vectors match their
 generators, the lookup latency check, `signoff run --only lock,design,bench`
-at both levels, the partition flow through global placement with its checks,
+at both levels (with mutants at the partition), the partition flow through global placement with its checks,
 the floorplan and scan check (and its failing case), and `signoff run --early`.
 
 | Target | What it does |
