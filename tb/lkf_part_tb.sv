@@ -209,7 +209,7 @@ module lkf_part_tb;
   int   drain_wait;
 
   // ==========================================================================
-  // Helpers
+  // Utility tasks
   // ==========================================================================
 
   function automatic int unsigned next_random();
