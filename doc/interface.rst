@@ -185,7 +185,7 @@ Port                    Dir   Width Description
 
 The value stream is AXI4-Stream. A word is accepted in each cycle in which
 ``value_tvalid`` and ``value_tready`` are both 1. A word costs one cycle, plus
-one cycle for each string end beyond ``END_SLOTS`` (2), plus one cycle for
+one cycle for each string end beyond ``END_SLOTS`` (1), plus one cycle for
 each cycle that the bank arbiter holds it (section 3.4). With a source that is
 always valid, a sink that is always ready and no such extra cycles, the
 partition accepts one word in every cycle. ``value_tready`` may also be 0
