@@ -117,6 +117,8 @@ $(PART_DIR)/cts.odb: $(PART_DIR)/cts.stamp
 $(PART_DIR)/global_route.odb: $(PART_DIR)/global_route.stamp
 	$(call run_stage,global_route,$(OPENROAD) flow/part/global_route.tcl)
 
+# Detailed routing of the whole partition runs past the usual hour.
+$(PART_DIR)/detail_route.odb: STAGE_LIMIT = 18000
 $(PART_DIR)/detail_route.odb: $(PART_DIR)/detail_route.stamp
 	$(call run_stage,detail_route,$(OPENROAD) flow/part/detail_route.tcl)
 

@@ -14,8 +14,10 @@ set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 # Global routing
 # ============================================================================
 
+# Pin access is computed ahead of the global route, so that the guides
+# reach the access points that the detailed router will use.
 set_global_routing_layer_adjustment M2-M6 0.25
-
+pin_access
 set congestion_file $build_dir/global_route_congestion.rpt
 file delete -force $congestion_file
 global_route -congestion_iterations 100 -congestion_report_file $congestion_file -verbose
@@ -37,6 +39,15 @@ set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 repair_timing -hold -hold_margin 6
 
 # Only the nets that the repair and legalization touched are routed again.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_file
+
+# A second hold pass on the parasitics of the repaired routes. The first one
+# stopped at -55 ps at FF in run P7, on shift paths into flops whose leaf
+# buffer lies across the south SRAM row from its parent buffer.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 6
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file

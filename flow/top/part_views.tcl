@@ -35,28 +35,16 @@ foreach line [split $text "\n"] {
 if {$dropped == 0} {
   error "no driver or derate found in $::env(PART_SDC)"
 }
-set view_sdc $view_dir/lkf_part_view.sdc
+set view_sdc $view_dir/lkf_part_view_$corner.sdc
 set channel  [open $view_sdc w]
 puts $channel [join $kept "\n"]
 close $channel
-read_sdc $view_sdc
 
 # ============================================================================
 # Parasitics
 # ============================================================================
 
 set_wire_parasitics
-
-# Once the partition has its clock tree, the view's arcs and clock tree
-# paths carry the tree's latency, which the top balances its spine
-# registers to. A placed partition still has its clock port on every clock
-# gate and keeps an ideal clock.
-set direct_sinks [llength [get_pins -quiet -of_objects [get_nets clk] -filter "direction == input"]]
-if {$direct_sinks < 100} {
-  set_propagated_clock [all_clocks]
-}
-puts "clock port loads: $direct_sinks, clock [expr {$direct_sinks < 100 ? {propagated} : {ideal}}]"
-
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -64,9 +52,16 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+
+# On a routed partition the tree exists, so its latency goes into every arc
+# and the port budgets count from the registers' mean arrival.
 if {$routed} {
+  set ::clock_tree_built 1
+  read_sdc $view_sdc
+  set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
+  read_sdc $view_sdc
   estimate_parasitics -placement
 }
 
