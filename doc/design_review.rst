@@ -11,7 +11,9 @@ plan, R1 to R13 from the first review and S1 to S4 from a second review that
 read the fixed plan and ran nothing, with the fix now in the design and the
 testbench run, flow run or check that covers it. C1 to C5 come from a review
 of the changes made to the architecture since the plan, which read the RTL,
-ran short simulations and timed the placed partition of run P5.
+ran short simulations and timed the placed partition of run P5. C6 and C7
+come from reading the top's register stages (Design Specification, section
+5.3) against the plan's single-cycle spine.
 
 .. list-table::
    :header-rows: 1
@@ -246,3 +248,28 @@ ran short simulations and timed the placed partition of run P5.
      - The interface specification now says a configuration write waits for
        ``sts_idle``.
      - partition testbench run ``reset``
+   * - C6
+     - Registering the bitmap beat in the spine unit and again in the north
+       band puts four cycles between a merge pop and the beat that refills
+       it. A merge with a plain ready, or with fewer than four entries a
+       partition, would let each partition deliver a beat only every second
+       to fourth cycle, below one lane word a cycle.
+     - serious
+     - Each partition has a head register and a queue of three behind it in
+       the north band, and a spine unit sends only against a registered
+       credit for a free entry (Design Specification, section 5.3). The
+       lowest channel then keeps one beat a cycle.
+     - top testbench runs ``merge`` and ``workload`` (1000 lane words per
+       1,000 cycles on the lowest channel)
+   * - C7
+     - The configuration chain down each column delivers a change to
+       partition ``p`` after ``2 + (p mod 4)`` cycles, and the status copies
+       lag by four more, so a barrier that trusted the copies after the
+       plan's two cycles would release a commit before the southern
+       partitions had stopped.
+     - serious
+     - The barrier waits 15 cycles after each change of stop against the
+       nine of the longest round trip, and every ``cfg_`` field passes the
+       same registers, so a write still reaches each partition one cycle
+       ahead of the release after it (Design Specification, section 5.3).
+     - top testbench runs ``commit`` and ``registers``
