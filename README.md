@@ -58,7 +58,7 @@ The following table gives each target against what has been measured.
 | Partition cells | plan 28,000 | 48,027 after buffer removal (54,199 from synthesis) | P8 |
 | Top cells | plan 16,000 | 24,302 standard cells from synthesis (T1: 22,379 by the same count) | T4 |
 | Mutants and coverage (partition) | mutants 85%, control 70%, coverage 90% | 30 of 30, 20 of 20; coverage 100% of lines and branches | `make bench-part` on `14db41b`; coverage on `ab15772` |
-| Mutants and coverage (top) | mutants 85%, control 70%, coverage 90% | 27 of 30, 20 of 20; 100% of lines, 99.6% of branches | `make bench-top` on `ec3a473` |
+| Mutants and coverage (top) | mutants 85%, control 70%, coverage 90% | 27 of 30, 20 of 20, the three survivors not observable at a specified port (B2); 100% of lines, 99.6% of branches | mutants on `bc9c5dd` (B2); coverage `make bench-top` on `ec3a473` |
 | Detailed routing, DRC, LVS, IR drop, power, equivalence, crossings, gatesim, flat timing | as specified | not run | |
 
 ## END_SLOTS
