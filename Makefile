@@ -35,7 +35,7 @@ check-vectors: vectors
 bench: bench-part bench-top
 
 bench-part:
-	signoff run signoff/lkf_part.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench_part
+	signoff run signoff/lkf_part.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/bench_part
 
 bench-top:
 	signoff run signoff/lkf_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/bench_top

@@ -57,7 +57,7 @@ The following table gives each target against what has been measured.
 | Top outline | two columns of four, channels <= 12 um | 405.540 x 601.830 um die, 4 um channels | T1 |
 | Partition cells | plan 28,000 | 48,027 after buffer removal (54,199 from synthesis) | P8 |
 | Top cells | plan 16,000 | 24,302 standard cells from synthesis (T1: 22,379 by the same count) | T4 |
-| Mutants and coverage (partition) | mutants 85%, control 70%, coverage 90% | 30 of 30, 20 of 20; coverage 100% of lines and branches | `make bench-part` on `14db41b`; coverage on `ab15772` |
+| Mutants and coverage (partition) | mutants 85%, control 70%, coverage 90% | 30 of 30, 20 of 20; coverage 100% of lines and branches | `make bench-part` on `bc9c5dd` (B3) |
 | Mutants and coverage (top) | mutants 85%, control 70%, coverage 90% | 27 of 30, 20 of 20, the three survivors not observable at a specified port (B2); 100% of lines, 99.6% of branches | mutants on `bc9c5dd` (B2); coverage `make bench-top` on `ec3a473` |
 | Detailed routing, DRC, LVS, IR drop, power, equivalence, crossings, gatesim, flat timing | as specified | not run | |
 
@@ -96,7 +96,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model tests, checks that the committed vectors match their
 generators, the lookup latency check, `signoff run --only lock,design,bench`
-at both levels (with mutants at both and coverage at the top), the partition flow through global placement with its checks,
+at both levels (with mutants and coverage at both), the partition flow through global placement with its checks,
 the floorplan and scan check (and its failing case), and `signoff run --early`.
 
 | Target | What it does |
@@ -104,7 +104,7 @@ the floorplan and scan check (and its failing case), and `signoff run --early`.
 | `make model-test` | reference model tests |
 | `make vectors` | regenerate `tests/cases/` from the model |
 | `make check-latency` | lookup latency in simulation, and the same check failing at a limit of 9 |
-| `make bench` | `signoff run --only lock,design,bench` and mutants at both levels, coverage at the top |
+| `make bench` | `signoff run --only lock,design,bench` with mutants and coverage at both levels |
 | `make check-fourstate` | four-state reset simulation of both levels in Icarus |
 | `make check-fourstate-bad` | the same partition check failing on a copy whose `bitmap_valid` has no reset |
 | `make part-synth`, `part-floorplan`, `part-place` | partition flow stages, checkpoints in `build/lkf_part/` |
@@ -160,7 +160,6 @@ the top's hold repair after its tree and its routing, the top's scan shift
 simulation, flat timing (the script exists and waits for routed
 databases), the cell counts against the plan, and revision B0. The locked
 cell counts (56,000 and 32,000) are twice the specification's plan, which
-`signoff/pending` notes. Coverage is not yet in CI at the partition, and the
-RTL is not frozen. The documents are in `doc/`: the design
+`signoff/pending` notes. The RTL is not frozen. The documents are in `doc/`: the design
 specification, the interface specification, the integration notes and the
 design review table.
