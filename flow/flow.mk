@@ -15,7 +15,7 @@ FLOW_ENV     = BUILD_DIR=$(PART_DIR) THREADS=$(THREADS) SDC_FILE=$(PART_SDC) RTL
 RUN          = $(FLOW_ENV) timeout $(STAGE_LIMIT) nice
 OPENROAD     = openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-gds part-final part-views
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-eco part-gds part-final part-views
 .PHONY: check-floorplan check-floorplan-bad FORCE
 
 # ============================================================================
@@ -66,7 +66,7 @@ $(PART_DIR)/resize.stamp: $(PART_DIR)/scan_stitch.odb flow/part/resize.tcl $(PAR
 $(PART_DIR)/check_place.stamp: $(PART_DIR)/placed.odb flow/part/check_place.tcl $(PART_SDC) $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
-$(PART_DIR)/cts.stamp: $(PART_DIR)/placed.odb flow/part/cts.tcl $(PART_SDC) $(FLOW_COMMON) FORCE
+$(PART_DIR)/cts.stamp: $(PART_DIR)/placed.odb flow/part/cts.tcl flow/part/stall_reserve.tcl $(PART_SDC) $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
 $(PART_DIR)/global_route.stamp: $(PART_DIR)/cts.odb flow/part/global_route.tcl $(PART_SDC) $(FLOW_COMMON) FORCE
@@ -75,7 +75,10 @@ $(PART_DIR)/global_route.stamp: $(PART_DIR)/cts.odb flow/part/global_route.tcl $
 $(PART_DIR)/detail_route.stamp: $(PART_DIR)/global_route.odb flow/part/detail_route.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
-$(PART_DIR)/final.stamp: $(PART_DIR)/detail_route.odb flow/part/final.tcl $(PART_SDC) $(FLOW_COMMON) FORCE
+$(PART_DIR)/eco.stamp: $(PART_DIR)/detail_route.odb flow/part/eco.tcl flow/part/stall_reserve.tcl $(PART_SDC) $(FLOW_COMMON) FORCE
+	$(content_stamp)
+
+$(PART_DIR)/final.stamp: $(PART_DIR)/eco.odb flow/part/final.tcl $(PART_SDC) $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
 $(PART_DIR)/gds.stamp: $(PART_DIR)/final.def flow/common/stream_gds.py FORCE
@@ -122,6 +125,9 @@ $(PART_DIR)/detail_route.odb: STAGE_LIMIT = 18000
 $(PART_DIR)/detail_route.odb: $(PART_DIR)/detail_route.stamp
 	$(call run_stage,detail_route,$(OPENROAD) flow/part/detail_route.tcl)
 
+$(PART_DIR)/eco.odb: $(PART_DIR)/eco.stamp
+	$(call run_stage,eco,$(OPENROAD) flow/part/eco.tcl)
+
 $(PART_DIR)/final.odb $(PART_DIR)/final.def &: $(PART_DIR)/final.stamp
 	$(call run_stage,final,$(OPENROAD) flow/part/final.tcl)
 
@@ -140,6 +146,8 @@ part-place: $(PART_DIR)/check_place.rpt
 part-cts: $(PART_DIR)/cts.odb
 
 part-route: $(PART_DIR)/detail_route.odb
+
+part-eco: $(PART_DIR)/eco.odb
 
 part-gds: $(PART_DIR)/final.gds
 

@@ -3,12 +3,114 @@
 # ----------------------------------------------------------------------------
 
 source flow/common/openroad.tcl
+source flow/part/stall_reserve.tcl
 load_checkpoint_corners placed
 read_flow_constraints
 set_wire_parasitics
 set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 
-set block [ord::get_db_block]
+# ============================================================================
+# Clock gate cloning
+# ============================================================================
+
+# Synthesis gives each enable one gate, which can drive 700 registers. The
+# tree builder then hangs a deep branch below the gate, whose clock pin sits
+# that branch's insertion delay ahead of the registers, and the enable (the
+# stall loop among them) loses it. Each gate is split into clones of at most
+# gate_sinks registers, placed among them, so every gated branch is shallow.
+# The gates of V0 to A6 stay whole: there the stall would have to reach every
+# clone, and that wire cost more than the shallower branches gained.
+set gate_sinks  24
+set whole_gates {u_value_in.* u_decode.* u_fold.* u_range_map.* u_arbiter.*}
+
+proc split_sinks {sinks parts} {
+  if {$parts == 1} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis     [expr {$spread_x >= $spread_y ? 1 : 2}]
+  set sorted   [lsort -integer -index $axis $sinks]
+  set first    [expr {$parts / 2}]
+  set cut      [expr {[llength $sorted] * $first / $parts}]
+  return [concat \
+    [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_sinks [lrange $sorted $cut end] [expr {$parts - $first}]]]
+}
+
+set block  [ord::get_db_block]
+set gates  {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set whole 0
+  foreach pattern $whole_gates {
+    if {[string match $pattern [$inst getName]]} {
+      set whole 1
+    }
+  }
+  if {!$whole} {
+    lappend gates $inst
+  }
+}
+
+set clones 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set parts [expr {([llength $sinks] + $gate_sinks - 1) / $gate_sinks}]
+  if {$parts < 2} {
+    continue
+  }
+
+  set index 0
+  foreach group [split_sinks $sinks $parts] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+
+    if {$index == 0} {
+      set clone $gate
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+      set net   [odb::dbNet_create $block "[$gated getName]_clone$index"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$clone findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "clock gates split: [llength $gates], clones added: $clones, at most $gate_sinks registers a gate"
+global_connect
+detailed_placement
 
 # ============================================================================
 # Scan enable
@@ -47,10 +149,12 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets
 
-# Each SRAM goes onto the leaf net of the ungated tree whose driver is
-# nearest its clock pin, so that it is clocked with the registers beside it.
-# Nets below a clock gate are not candidates, because the SRAM would then
-# stop with that gate.
+# Each SRAM gets a clock buffer of its own beside its clock pin, driven from
+# the parent net of the nearest ungated leaf, so that it is clocked with the
+# registers around it. Hung on a leaf net directly, up to four SRAMs shared
+# one leaf 20 to 60 um away, and global routing then read 156 ps of wire to
+# the pin at FF. Nets below a clock gate are not candidates, because the
+# SRAM would then stop with that gate.
 set root      [[$block findBTerm clk] getNet]
 set ungated   [list $root]
 for {set index 0} {$index < [llength $ungated]} {incr index} {
@@ -61,19 +165,26 @@ for {set index 0} {$index < [llength $ungated]} {incr index} {
     }
   }
 }
-set leaves {}
+set leaf_buffers {}
 foreach net $ungated {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves $net
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          lappend leaf_buffers [$driver getInst]
+        }
+      }
       break
     }
   }
 }
-if {![llength $leaves]} {
-  error "no ungated leaf net for the SRAMs"
+if {![llength $leaf_buffers]} {
+  error "no ungated leaf buffer for the SRAMs"
 }
 
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set units       [$block getDbUnitsPerMicron]
+set index       0
 foreach sram $srams {
   set pin      [$sram findITerm clk]
   set pin_box  [$pin getBBox]
@@ -81,22 +192,36 @@ foreach sram $srams {
   set pin_y    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set nearest  ""
   set distance 1e12
-  foreach net $leaves {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set box  [[$iterm getInst] getBBox]
-        set gap  [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-        if {$gap < $distance} {
-          set distance $gap
-          set nearest  $net
-        }
-      }
+  foreach leaf $leaf_buffers {
+    set box [$leaf getBBox]
+    set gap [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$gap < $distance} {
+      set distance $gap
+      set nearest  $leaf
     }
   }
-  $pin connect $nearest
-  puts [format "%-32s on %-28s %6.1f um" [$sram getName] [$nearest getName] \
-    [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  set parent [[$nearest findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$index"]
+  set net    [odb::dbNet_create $block "clknet_sram_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+
+  set macro_box [$sram getBBox]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - 3 * $units}]
+  } else {
+    set x [expr {[$macro_box xMax] + 1 * $units}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%-32s from %-28s parent %-28s %6.1f um" [$sram getName] [$nearest getName] \
+    [$parent getName] [expr {$distance / double($units)}]]
+  incr index
 }
+detailed_placement
 
 # ============================================================================
 # Constraints after the tree
@@ -118,12 +243,15 @@ report_worst_slack -min -digits 1
 # ============================================================================
 
 # SLVT enters in setup repair only, to stay within its 28% share of the
-# cells. Hold is repaired to 6 ps above the uncertainty, because flat timing
-# with the top reads a block's hold a few ps worse than the block alone.
+# cells. Setup is repaired to 50 ps and hold to 15 ps, because global
+# routing's parasitics read setup about 50 ps and hold up to 40 ps worse
+# (runs P8 and P9), and repair on those parasitics is too slow to carry it.
+set_stall_reserve
 set_dont_use $dont_use_cells
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 50 -repair_tns 100
 set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 15
+unset_stall_reserve
 
 detailed_placement
 check_placement

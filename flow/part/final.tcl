@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/common/openroad.tcl
-load_checkpoint_corners detail_route
+load_checkpoint_corners eco
 set ::clock_tree_built 1
 read_flow_constraints
 set_wire_parasitics

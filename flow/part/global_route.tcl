@@ -33,9 +33,9 @@ report_worst_slack -min -digits 1
 
 repair_design
 
-set_dont_use $dont_use_cells
-repair_timing -setup -repair_tns 100
-set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
+# Setup is left to the clock-tree stage's margin and to the ECO on the routed
+# database. Repair on global-routing parasitics reroutes for every batch of
+# moves and did not finish within the stage limit (run P8).
 repair_timing -hold -hold_margin 6
 
 # Only the nets that the repair and legalization touched are routed again.
