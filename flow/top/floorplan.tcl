@@ -75,9 +75,13 @@ foreach {label value} [list \
   puts $outline $line
 }
 
+# The core starts one row above the die edge, at the lowest row below. The
+# placement check numbers rows from the core edge, so with the core at the
+# die edge it reads every cell one row too high and refuses the top row of
+# each fence (DPL-0008).
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $row_height $die_width $die_height] \
   -site      $place_site
 source $platform_dir/openRoad/make_tracks.tcl
 
@@ -156,8 +160,7 @@ tapcell \
 # Each partition's spine unit is fenced into a 10 um strip of the spine
 # beside its partition's spine edge. The middle of the spine stays free for
 # the clock trunk, the broadcast wiring and its buffers. The fences are
-# inclusive. With exclusive ones, a cell broke the region rule after
-# electrical repair, whose buffers join no group.
+# inclusive, but the legalizer still keeps every other cell out of them.
 set fence_width 10.0
 foreach inst $partitions {
   regexp {^u_part(\d)$} [$inst getName] -> index

@@ -38,10 +38,20 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
-# Global placement leaves some cells in the channels, which have no rows.
-# Placement blockages over the channels would keep them out, but with them
-# global placement finds no free area in the spine fences and diverges, so
-# the legalizer is allowed to move cells up to 200 um instead.
+# Global placement stops at an overflow of 0.30 and leaves cells over the
+# partitions and in the channels, which have no rows. Placement blockages
+# there would keep them out, but with them global placement finds no free
+# area in the spine fences and diverges, so the legalizer is allowed to move
+# cells up to 200 um instead.
+detailed_placement -max_displacement {200 200}
+
+# Those moves cost over 100 ps on the paths between the spine and the north
+# band (run T5), so the nets are repaired again from their legal places and
+# the few new cells legalized.
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement {200 200}
 check_placement -verbose
 
