@@ -146,3 +146,14 @@ and fix for the runs that decided something.
      - not run
      - not run
      - 3,471 (top cells from synthesis, before scan)
+   * - T5 (top)
+     - tree of ``670e1ac``, partition views of its placement at
+       ``THREADS=4``
+     - global placement, repair, legalization, repair again, placement
+       and floorplan checks pass; ``placed.odb`` written
+     - +0.5
+     - 0.0
+     - -9.9 (ideal clocks)
+     - not run
+     - not run
+     - 4,383 (placed standard cells, without taps)

@@ -24,17 +24,17 @@ finish within the stage limit, and the stall loop is 12 ps short of its
 reserve at one clock gate once the tree is built. Detailed routing, GDS,
 the routed hand-off views and the full `signoff run` have not yet run on the
 committed RTL, so nothing is signed off and the RTL is not frozen. The top
-is pipelined (run T2) and its committed flow places it and repairs setup to
-+0.3 ps (run T4), but the placement check then refuses cells against the
-spine and north-band fences, so no placed top database is written. Its scan
-chains and clock-trunk stage ran on the earlier RTL (run T3), where hold
+is pipelined (run T2), and its committed flow places it, passes the
+placement and floorplan checks and meets placed setup at SS with +0.5 ps
+(run T5). Its clock-trunk stage ran on the earlier RTL (run T3), where hold
 repair stopped at the buffer limit.
 Revision B0 (the ECO) is not started.
 
 Figures come from the commits and runs named in the table. `runs/runs.rst`
 lists every run. Run P8 was made from the partition flow and
 RTL of commit `1a7cbbe`, run T4 from the tree of commit `2de32fa`, both with
-`THREADS=8`.
+`THREADS=8`. Run T5 was made from the tree of commit `670e1ac` with
+`THREADS=4`.
 
 The following table gives each target against what has been measured.
 
@@ -45,7 +45,7 @@ The following table gives each target against what has been measured.
 | Hold after the tree (partition) | 0 at sign-off | +6.7 ps at SS, +3.6 ps at FF, 1,509 hold buffers | P8 |
 | Partition global route | no overflow | 0 overflow, 39.8% of resources | P8 |
 | Stall loop reserve for B0 (M5 to the hold) | >= 160 ps | ideal clocks: 231.4 ps at the V0 registers, 304.2 ps at the clock gates; after the tree: 192.9 ps and 147.8 ps (`u_arbiter.u_a6_gate`), not met | P8, review row C1 |
-| Core clock, placed setup at SS (top) | 0 at sign-off | +0.3 ps after setup repair, before legalization; the placement check then refuses cells against the spine and north-band fences, so no placed database is written | T4 |
+| Core clock, placed setup at SS (top) | 0 at sign-off | WNS +0.5 ps, TNS 0.0 ps | T5 |
 | Top hold after the tree | 0 at sign-off | -93.3 ps, repair stopped at the buffer limit | T3 (RTL of T1) |
 | Lane words per 1,000 cycles, partition bench | >= 1000 | 1000 | `make bench-part` on `14db41b` |
 | Lane words per 1,000 cycles, top bench (lowest channel) | >= 1000 | 1000 | `make bench-top` on `ec3a473` |
