@@ -10,17 +10,20 @@ CHECK_DIR   := build/checks
 CHECK_TCL    = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 # Each check reads the newest database of a level: placed now, final later.
-# Sign-off's own netlist and parasitics are used where its run has them.
-LEVEL        ?= part
-CORNER       ?= SS
-MODE         ?= func
-ESTIMATE     ?= 0
-TOP_DB       ?= build/lkf_top/place.odb
-CHAIN_LIST   ?= build/lkf_part/scan_chains.txt
-PART_SIGNOFF ?= build/signoff/lkf_part
-TOP_SIGNOFF  ?= build/signoff/lkf_top
+# The top's place.odb still has the synthesized scan links, so the top is
+# read after its stitch. Sign-off's own netlist and parasitics are used
+# where its run has them.
+LEVEL          ?= part
+CORNER         ?= SS
+MODE           ?= func
+ESTIMATE       ?= 0
+TOP_DB         ?= build/lkf_top/scan_stitch.odb
+CHAIN_LIST     ?= build/lkf_part/scan_chains.txt
+TOP_CHAIN_LIST ?= build/lkf_top/scan_chains.txt
+PART_SIGNOFF   ?= build/signoff/lkf_part
+TOP_SIGNOFF    ?= build/signoff/lkf_top
 
-.PHONY: checks checks-bad check-scan check-scan-part check-scan-top check-scan-bad \
+.PHONY: checks checks-bad check-scan check-scan-part check-scan-top check-scan-bad check-scan-top-bad \
         check-cells check-cells-part check-cells-top check-cells-bad \
         check-clocks check-clocks-part check-clocks-top check-clocks-bad \
         check-flat-timing check-flat-timing-bad
@@ -33,7 +36,7 @@ TOP_SIGNOFF  ?= build/signoff/lkf_top
 # the summary. A check that prints no verdict has failed to run.
 CHECK_RUNS := check-scan-part:SS check-scan-top:SS check-cells-part:SS check-cells-top:SS \
               check-clocks-top:SS check-clocks-top:FF check-flat-timing:SS check-flat-timing:FF
-BAD_RUNS   := check-scan-bad check-cells-bad check-clocks-bad check-flat-timing-bad
+BAD_RUNS   := check-scan-bad check-scan-top-bad check-cells-bad check-clocks-bad check-flat-timing-bad
 
 checks:
 	@mkdir -p $(CHECK_DIR)
@@ -65,16 +68,19 @@ $(SCAN_MODELS): scripts/scan/cell_models.tcl flow/common/platform.tcl
 	MODELS=$@ yosys -q -c scripts/scan/cell_models.tcl > $(CHECK_DIR)/cell_models.log 2>&1
 
 # $(1) folder, $(2) top module, $(3) netlists, $(4) prepare options,
-# $(5) Verilator options, $(6) report
+# $(5) Verilator options, $(6) report, $(7) clocks, one run each
 define scan_shift
 	$(SCAN_PY) prepare --top $(2) --netlist $(3) $(4) --stimulus $(1)/stimulus.txt \
 	  --gates $(1)/gates.v --expected $(1)/expected.json
 	$(VERILATOR) $(5) $(SCAN_MODELS) $(SCAN_FIXED) $(1)/gates.v $(3) $(SCAN_BENCH) \
 	  --Mdir $(1)/obj > $(1)/verilator.log 2>&1 || { tail -n 20 $(1)/verilator.log; exit 1; }
-	timeout $(CHECK_LIMIT) $(1)/obj/Vlkf_scan_tb +stimulus=$(1)/stimulus.txt \
-	  +response=$(1)/response.txt > $(1)/simulation.log 2>&1 || { tail -n 20 $(1)/simulation.log; exit 1; }
+	for clock in $(7); do \
+	  timeout $(CHECK_LIMIT) $(1)/obj/Vlkf_scan_tb +clocks=$$clock +stimulus=$(1)/stimulus.txt \
+	    +response=$(1)/response_$$clock.txt > $(1)/simulation_$$clock.log 2>&1 \
+	    || { tail -n 20 $(1)/simulation_$$clock.log; exit 1; }; \
+	done
 	$(SCAN_PY) judge --expected $(1)/expected.json --stimulus $(1)/stimulus.txt \
-	  --response $(1)/response.txt --report $(6)
+	  $(foreach clock,$(7),--response $(clock)=$(1)/response_$(clock).txt) --report $(6)
 endef
 
 # $(1) database, $(2) netlist, $(3) edit script or nothing
@@ -88,34 +94,68 @@ endef
 SCAN_EDIT        ?=
 SCAN_PART        ?= $(CHECK_DIR)/scan_part
 SCAN_PART_REPORT ?= $(CHECK_DIR)/scan_part.rpt
+SCAN_TOP_EDIT    ?=
 SCAN_TOP         ?= $(CHECK_DIR)/scan_top
+SCAN_TOP_REPORT  ?= $(CHECK_DIR)/scan_top.rpt
+SCAN_TOP_LISTS    = --chain-list $(TOP_CHAIN_LIST) --part-chain-list $(CHAIN_LIST)
 
 check-scan: check-scan-$(LEVEL)
 
-check-scan-part: $(SCAN_MODELS)
+check-scan-part: $(SCAN_MODELS) $(PART_DB)
 	@test -f $(CHAIN_LIST) || { echo "FAIL: no chain list $(CHAIN_LIST)"; exit 1; }
 	$(call write_netlist,$(PART_DB),$(SCAN_PART)/lkf_part.v,$(SCAN_EDIT))
-	$(call scan_shift,$(SCAN_PART),lkf_part,$(SCAN_PART)/lkf_part.v,--chain-list $(CHAIN_LIST),,$(SCAN_PART_REPORT))
+	$(call scan_shift,$(SCAN_PART),lkf_part,$(SCAN_PART)/lkf_part.v,--chain-list $(CHAIN_LIST),,$(SCAN_PART_REPORT),clk)
 
-# The top's chains run through all eight partitions, which share one netlist.
-check-scan-top: $(SCAN_MODELS)
+# The top's chains run through all eight partitions, which share one
+# netlist. Chains 0 to 7 are shifted by clk with reg_clk held, chain 8 by
+# reg_clk with clk held.
+check-scan-top: $(SCAN_MODELS) $(PART_DB) $(TOP_DB)
+	@test -f $(CHAIN_LIST) || { echo "FAIL: no chain list $(CHAIN_LIST)"; exit 1; }
+	@test -f $(TOP_CHAIN_LIST) || { echo "FAIL: no chain list $(TOP_CHAIN_LIST)"; exit 1; }
 	$(call write_netlist,$(PART_DB),$(SCAN_TOP)/lkf_part.v,)
-	$(call write_netlist,$(TOP_DB),$(SCAN_TOP)/lkf_top.v,)
-	$(call scan_shift,$(SCAN_TOP),lkf_top,$(SCAN_TOP)/lkf_top.v $(SCAN_TOP)/lkf_part.v,,+define+TOP_LEVEL,$(CHECK_DIR)/scan_top.rpt)
+	$(call write_netlist,$(TOP_DB),$(SCAN_TOP)/lkf_top.v,$(SCAN_TOP_EDIT))
+	$(call scan_shift,$(SCAN_TOP),lkf_top,$(SCAN_TOP)/lkf_top.v $(SCAN_TOP)/lkf_part.v,$(SCAN_TOP_LISTS),+define+TOP_LEVEL,$(SCAN_TOP_REPORT),clk reg_clk)
 
 # The partition with one flop's scan enable tied low must be refused, and
-# for chain 3, where the fault is.
-SCAN_BAD := $(CHECK_DIR)/scan_bad
+# for chain 3, where the fault is. So must one with a tie on scan_out[5],
+# for chain 5. The database is brought up to date here, and the recursive
+# make is told to leave it.
+SCAN_BAD  := $(CHECK_DIR)/scan_bad
+SCAN_TIED := $(CHECK_DIR)/scan_tied
 
-check-scan-bad:
+check-scan-bad: $(PART_DB)
 	@mkdir -p $(CHECK_DIR)
-	@if $(MAKE) --no-print-directory check-scan-part SCAN_EDIT=tests/cases/scan_enable_tied_low.tcl \
+	@if $(MAKE) --no-print-directory -o $(PART_DB) check-scan-part SCAN_EDIT=tests/cases/scan_enable_tied_low.tcl \
 	    SCAN_PART=$(SCAN_BAD) SCAN_PART_REPORT=$(SCAN_BAD)/scan.rpt > $(SCAN_BAD).log 2>&1; then \
 	  cat $(SCAN_BAD).log; echo "check_scan.py passed a flop without scan enable"; exit 1; \
 	elif grep -q '^FAIL: chain 3: ' $(SCAN_BAD).log; then \
 	  grep '^FAIL' $(SCAN_BAD).log; echo "check_scan.py refused the flop without scan enable, as it must"; \
 	else \
 	  tail -n 20 $(SCAN_BAD).log; echo "check_scan.py failed for another reason"; exit 1; \
+	fi
+	@if $(MAKE) --no-print-directory -o $(PART_DB) check-scan-part SCAN_EDIT=tests/cases/scan_output_tied.tcl \
+	    SCAN_PART=$(SCAN_TIED) SCAN_PART_REPORT=$(SCAN_TIED)/scan.rpt > $(SCAN_TIED).log 2>&1; then \
+	  cat $(SCAN_TIED).log; echo "check_scan.py passed a scan output with two drivers"; exit 1; \
+	elif grep -q '^FAIL: chain 5: net .* has 2 drivers' $(SCAN_TIED).log; then \
+	  grep '^FAIL' $(SCAN_TIED).log; echo "check_scan.py refused the scan output with two drivers, as it must"; \
+	else \
+	  tail -n 20 $(SCAN_TIED).log; echo "check_scan.py failed for another reason"; exit 1; \
+	fi
+
+# The top with the last flop of chain 1 moved to reg_clk must be refused,
+# for chain 1 and by its shift. The chain is intact, so only the run with
+# reg_clk held shows it.
+SCAN_TOP_BAD := $(CHECK_DIR)/scan_top_bad
+
+check-scan-top-bad: $(PART_DB) $(TOP_DB)
+	@mkdir -p $(CHECK_DIR)
+	@if $(MAKE) --no-print-directory -o $(PART_DB) -o $(TOP_DB) check-scan-top SCAN_TOP_EDIT=tests/cases/scan_top_clock_moved.tcl \
+	    SCAN_TOP=$(SCAN_TOP_BAD) SCAN_TOP_REPORT=$(SCAN_TOP_BAD)/scan.rpt > $(SCAN_TOP_BAD).log 2>&1; then \
+	  cat $(SCAN_TOP_BAD).log; echo "check_scan.py passed a chain with a flop of the other clock"; exit 1; \
+	elif grep -q '^FAIL: chain 1: [0-9]* of [0-9]* bits wrong' $(SCAN_TOP_BAD).log; then \
+	  grep '^FAIL' $(SCAN_TOP_BAD).log; echo "check_scan.py refused the flop of the other clock, as it must"; \
+	else \
+	  tail -n 20 $(SCAN_TOP_BAD).log; echo "check_scan.py failed for another reason"; exit 1; \
 	fi
 
 # ============================================================================

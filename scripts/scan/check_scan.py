@@ -16,7 +16,8 @@ from collections import defaultdict
 EXTRA_CYCLES = 300     # shift cycles beyond the longest chain, all compared
 SEED         = 20260
 CLOCK_GATE   = "ICGx1_ASAP7_75t_R"
-CHAINS       = {"lkf_part": 8, "lkf_top": 9}
+CELL_OUTPUTS = {"Y", "QN", "Q", "CON", "SN", "H", "L", "GCLK"}
+CHAIN_CLOCKS = {"lkf_part": ["clk"] * 8, "lkf_top": ["clk"] * 8 + ["reg_clk"]}
 
 TOKEN = re.compile(
     r"(//[^\n]*|/\*.*?\*/)"            # comment
@@ -266,6 +267,17 @@ class View:
                 found[pin] = [(f"{pin}[{len(nets) - 1 - index}]", net) for index, net in enumerate(nets)]
         return found
 
+    def drivers(self, net, modules):
+        """Cell and module outputs on a net, and the module's input port."""
+        found = [bit for bit, direction in self.port_of.get(net, []) if direction == "input"]
+        for instance, pin in self.loads.get(net, []):
+            master, name, _ = self.module.instances[instance]
+            child = modules.get(master)
+            output = child.directions.get(pin) == "output" if child else pin in CELL_OUTPUTS
+            if output:
+                found.append(f"{plain(name)}/{pin}")
+        return found
+
     def net_of(self, instance, pin_bit, modules):
         master, _, pins = self.module.instances[instance]
         for bits in self.pin_bits(master, pins, modules).values():
@@ -308,7 +320,7 @@ class Tracer:
             self.views[name] = View(self.modules[name], self.modules)
         return self.views[name]
 
-    def next_stop(self, module_name, net):
+    def next_stop(self, module_name, net, number):
         """The one scan terminal that a net reaches through buffers and inverters."""
         view = self.view(module_name)
         stops, frontier, seen = [], [(net, 0)], set()
@@ -317,6 +329,13 @@ class Tracer:
             if current in seen:
                 continue
             seen.add(current)
+
+            # A second driver, such as a tie left on a scan output, is a
+            # short in the netlist even where a simulator picks one driver.
+            drivers = view.drivers(current, self.modules)
+            if len(drivers) > 1:
+                raise NetlistError(f"chain {number}: net {plain(current)} of {module_name} has "
+                                   f"{len(drivers)} drivers ({', '.join(drivers)})")
             for bit, direction in view.port_of.get(current, []):
                 if direction == "output" and bit.startswith("scan_out["):
                     stops.append(("up", bit, inversion))
@@ -344,7 +363,7 @@ class Tracer:
         flops, inversions, where = [], 0, port
         while True:
             module_name, path = stack[-1]
-            stops = self.next_stop(module_name, net)
+            stops = self.next_stop(module_name, net, number)
             if not stops:
                 raise NetlistError(f"chain {number} is open after {where}")
             if len(stops) > 1:
@@ -395,8 +414,11 @@ class Tracer:
         return count
 
 
-def read_chain_list(path):
+def read_chain_list(path, partition=None):
+    """Flop names of each chain. With a partition's list, an element u_partN
+    stands for that partition's chain of the same index."""
     chains = defaultdict(list)
+    elements = defaultdict(int)
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -408,9 +430,14 @@ def read_chain_list(path):
         if len(fields) != 3 or not fields[0].isdigit() or not fields[1].isdigit():
             raise NetlistError(f"{path} line {number}: unparsed: {line}")
         chain, order = int(fields[0]), int(fields[1])
-        if order != len(chains[chain]):
+        if order != elements[chain]:
             raise NetlistError(f"{path} line {number}: chain {chain} out of order")
-        chains[chain].append(plain(fields[2]))
+        elements[chain] += 1
+        element = plain(fields[2])
+        if partition is not None and re.fullmatch(r"u_part\d+", element):
+            chains[chain] += [f"{element}/{name}" for name in partition.get(chain, [])]
+        else:
+            chains[chain].append(element)
     return chains
 
 
@@ -418,21 +445,29 @@ def read_chain_list(path):
 # Steps
 # ============================================================================
 
+def first_difference(listed, traced):
+    for position, (expected, found) in enumerate(zip(listed, traced)):
+        if expected != found:
+            return f" at position {position}: {found} where the list has {expected}"
+    return f": {len(traced)} flops traced, {len(listed)} listed"
+
+
 def prepare(arguments):
     modules = read_modules(arguments.netlist)
     if arguments.top not in modules:
         raise NetlistError(f"no module {arguments.top} in {' '.join(arguments.netlist)}")
     tracer = Tracer(modules, arguments.top)
-    listed = read_chain_list(arguments.chain_list) if arguments.chain_list else None
+    partition = read_chain_list(arguments.part_chain_list) if arguments.part_chain_list else None
+    listed = read_chain_list(arguments.chain_list, partition) if arguments.chain_list else None
 
     chains = []
-    for number in range(CHAINS[arguments.top]):
-        entry = {"chain": number, "error": None, "flops": 0, "inverted": 0}
+    for number, clock in enumerate(CHAIN_CLOCKS[arguments.top]):
+        entry = {"chain": number, "clock": clock, "error": None, "flops": 0, "inverted": 0}
         try:
             flops, inversions = tracer.chain(number)
             entry.update(flops=len(flops), inverted=inversions % 2, names=flops)
             if listed is not None and listed.get(number) != flops:
-                entry["error"] = f"chain {number} differs from the chain list"
+                entry["error"] = f"chain {number} differs from the chain list{first_difference(listed.get(number, []), flops)}"
         except NetlistError as error:
             entry["error"] = str(error)
         chains.append(entry)
@@ -469,6 +504,17 @@ def prepare(arguments):
           f"{plain} flops and latches without scan")
 
 
+def read_responses(pairs, width, lines):
+    """{clock: columns} from CLOCK=PATH arguments, one simulation run each."""
+    responses = {}
+    for pair in pairs:
+        clock, _, path = pair.partition("=")
+        if not path:
+            raise NetlistError(f"--response {pair} is not CLOCK=PATH")
+        responses[clock] = read_columns(path, width, lines)
+    return responses
+
+
 def read_columns(path, width, lines):
     try:
         rows = open(path).read().split()
@@ -498,11 +544,14 @@ def judge(arguments):
     chains = expected["chains"]
     width, cycles = len(chains), expected["cycles"]
     stimulus = read_columns(arguments.stimulus, width, cycles)
-    response = read_columns(arguments.response, width, cycles + 1)
+    responses = read_responses(arguments.response, width, cycles + 1)
 
     failures, rows = [], []
     for entry in chains:
-        number, flops, inverted = entry["chain"], entry["flops"], entry["inverted"]
+        number, flops, inverted, clock = entry["chain"], entry["flops"], entry["inverted"], entry["clock"]
+        if clock not in responses:
+            raise NetlistError(f"no simulation run with {clock} for chain {number}")
+        response = responses[clock]
         found = relation(stimulus[number], response[number])
         shifted = "none" if found is None else f"{found[0]}{' inverted' if found[1] else ''}"
         behaviour = ("no consistent shift" if found is None else
@@ -515,7 +564,7 @@ def judge(arguments):
         elif wrong:
             failures.append(f"chain {number}: {wrong} of {compared} bits wrong, "
                             f"the simulation shows {behaviour}")
-        rows.append(f"{number:<6} {flops:>6} {'yes' if inverted else 'no':>9} {shifted:>16} "
+        rows.append(f"{number:<6} {clock:>8} {flops:>6} {'yes' if inverted else 'no':>9} {shifted:>16} "
                     f"{compared:>9} {wrong:>7}")
     if expected["traced_flops"] != expected["scan_flops"] or expected["distinct_flops"] != expected["traced_flops"]:
         failures.append(f"{expected['traced_flops']} flops on chains ({expected['distinct_flops']} distinct) "
@@ -529,7 +578,8 @@ def judge(arguments):
         handle.write(f"scan_flops {expected['scan_flops']} traced {expected['traced_flops']} "
                      f"without_scan {expected['plain_flops']}\n")
         handle.write(f"shift_cycles {cycles}\n\n")
-        handle.write(f"{'chain':<6} {'flops':>6} {'inverted':>9} {'simulated':>16} {'compared':>9} {'wrong':>7}\n")
+        handle.write(f"{'chain':<6} {'clock':>8} {'flops':>6} {'inverted':>9} {'simulated':>16} "
+                     f"{'compared':>9} {'wrong':>7}\n")
         handle.write("\n".join(rows) + "\n")
         for failure in failures:
             handle.write(f"FAIL: {failure}\n")
@@ -541,23 +591,25 @@ def judge(arguments):
         print(f"FAIL scan shift {level}: {len(failures)} of its items failed, see {arguments.report}")
         raise SystemExit(1)
     print(f"PASS scan shift {level}: {width} chains, {expected['scan_flops']} flops, "
-          f"at least {cycles + 1 - max(entry['flops'] for entry in chains)} bits a chain")
+          f"at least {cycles + 1 - max(entry['flops'] for entry in chains)} bits a chain, "
+          f"each chain shifted by its own clock ({', '.join(sorted(responses))})")
 
 
 def main():
     parser = argparse.ArgumentParser(description="scan chain trace and shift check")
     steps = parser.add_subparsers(dest="step", required=True)
     first = steps.add_parser("prepare")
-    first.add_argument("--top", required=True, choices=sorted(CHAINS))
+    first.add_argument("--top", required=True, choices=sorted(CHAIN_CLOCKS))
     first.add_argument("--netlist", required=True, nargs="+")
     first.add_argument("--chain-list")
+    first.add_argument("--part-chain-list")
     first.add_argument("--stimulus", required=True)
     first.add_argument("--gates", required=True)
     first.add_argument("--expected", required=True)
     second = steps.add_parser("judge")
     second.add_argument("--expected", required=True)
     second.add_argument("--stimulus", required=True)
-    second.add_argument("--response", required=True)
+    second.add_argument("--response", required=True, action="append", help="CLOCK=PATH, once for each run")
     second.add_argument("--report", required=True)
     arguments = parser.parse_args()
     try:

@@ -14,17 +14,38 @@ module lkf_scan_tb;
 
   localparam real PERIOD_NS = 5.0;
 
-  logic              clk = 1'b0;
+  logic              shift_clock = 1'b0;
+  logic              clk;
+  logic              reg_clk;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
-  always #(PERIOD_NS / 2.0) clk = ~clk;
+  always #(PERIOD_NS / 2.0) shift_clock = ~shift_clock;
 
-  // Both top clocks run at the shift period, so one clock serves both.
+  // Each run clocks one domain and holds the other low, so a chain that
+  // picked up a flop of the other domain stops at that flop.
+  string clocks = "clk";
+  logic  clk_on = 1'b0;
+  logic  reg_clk_on = 1'b0;
+
+  initial begin
+    void'($value$plusargs("clocks=%s", clocks));
+    if (clocks == "clk") begin
+      clk_on = 1'b1;
+    end else if (clocks == "reg_clk") begin
+      reg_clk_on = 1'b1;
+    end else begin
+      $fatal(1, "SCAN ERROR: +clocks=%s is neither clk nor reg_clk", clocks);
+    end
+  end
+
+  assign clk     = shift_clock & clk_on;
+  assign reg_clk = shift_clock & reg_clk_on;
+
 `ifdef TOP_LEVEL
   lkf_top dut (
     .clk       (clk),
-    .reg_clk   (clk),
+    .reg_clk   (reg_clk),
     .rst_n     (1'b1),
     .reg_rst_n (1'b1),
     .scan_en   (1'b1),
@@ -62,17 +83,17 @@ module lkf_scan_tb;
     end
 
     while ($fscanf(stimulus, "%b\n", bits) == 1) begin
-      @(negedge clk);
+      @(negedge shift_clock);
       $fwrite(response, "%b\n", scan_out);
       scan_in = bits;
       cycles++;
     end
-    @(negedge clk);
+    @(negedge shift_clock);
     $fwrite(response, "%b\n", scan_out);
 
     $fclose(stimulus);
     $fclose(response);
-    $display("SCAN SHIFTED %0d cycles on %0d chains", cycles, CHAINS);
+    $display("SCAN SHIFTED %0d cycles of %s on %0d chains", cycles, clocks, CHAINS);
     $finish;
   end
 
