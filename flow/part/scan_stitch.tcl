@@ -132,6 +132,11 @@ for {set band 0} {$band < $chains} {incr band} {
   set tied [$scan_output getNet]
   $scan_output disconnect
   $scan_output connect $previous
+
+  # The tie net can keep other loads (flops with a constant D) and with them
+  # the port's name. A netlist written from the database would then join the
+  # tie to the port, so the net is renamed first.
+  $tied rename "scan_tie_$chain"
   sweep_constant $tied
   puts "chain $chain: $position flops"
 }
