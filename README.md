@@ -28,7 +28,10 @@ is pipelined (run T2) and its committed flow places it and repairs setup to
 +0.3 ps (run T4), but the placement check then refuses cells against the
 spine and north-band fences, so no placed top database is written. Its scan
 chains and clock-trunk stage ran on the earlier RTL (run T3), where hold
-repair stopped at the buffer limit.
+repair stopped at the buffer limit. All nine chains of the stitched top
+shift through the eight partitions (run S1), but the partition's netlist
+joins `scan_out[0]` to a tie, which the partition's scan stitch now
+avoids and a rerun of the flows has yet to show.
 Revision B0 (the ECO) is not started.
 
 Figures come from the commits and runs named in the table. `runs/runs.rst`
@@ -51,7 +54,7 @@ The following table gives each target against what has been measured.
 | Lane words per 1,000 cycles, top bench (lowest channel) | >= 1000 | 1000 | `make bench-top` on `ec3a473` |
 | Lookup latency, input slice to folded text | <= 10 cycles | 10 cycles (no spare cycle) | `make check-latency` on `14db41b` |
 | SLVT share | <= 28% of cells | 0 of 59,104 cells after the partition's tree; 0.00% at both levels placed | P8; `make check-cells` on P5 and a top placed at `aba54f6` |
-| Scan shift through every chain | every chain, both levels | partition: 8 chains of 1,027 or 1,028 flops pass; top: not yet run on the stitched top | `make check-scan` on P5 |
+| Scan shift through every chain | every chain, both levels | top: 9 chains, 72,715 flops, every bit right, each chain on its own clock; partition: 8 chains of 1,028 flops, every bit right. Both fail chain 0 because the partition's `scan_out[0]` has a second driver (a tie) in the written netlist; with that net renamed, all chains pass | S1 |
 | No unknown control output after reset (Icarus) | none | none at either level | `make check-fourstate` on `ec3a473` |
 | Partition outline | 1.3:1 at 52% | 183.708 x 141.480 um die (25,991 um2), core 181.548 x 139.320 um, 52.00% | P8 |
 | Top outline | two columns of four, channels <= 12 um | 405.540 x 601.830 um die, 4 um channels | T1 |
@@ -128,7 +131,7 @@ refuse.
 
 | Check | Target | Bar | Bad input that must be refused |
 |---|---|---|---|
-| Scan shift | `check-scan LEVEL=part` or `top` | every chain traced from `scan_in` to `scan_out` shifts its length and polarity in Verilator, every bit compared; every flop is a scan flop | `scan_enable_tied_low.tcl`: the second flop of chain 3 without scan enable |
+| Scan shift | `check-scan LEVEL=part` or `top` | every chain traced from `scan_in` to `scan_out` in the order of the stitch's chain list, with one driver on each of its nets, shifts its length and polarity in Verilator with only its own clock running, every bit compared; every flop is a scan flop | `scan_enable_tied_low.tcl`: the second flop of chain 3 without scan enable; `scan_output_tied.tcl`: a tie on the partition's `scan_out[5]`; `scan_top_clock_moved.tcl`: the top's last flop of chain 1 on `reg_clk` |
 | Utilization and SLVT share | `check-cells` | at most 28% SLVT cells at each level and over the whole design; standard-cell utilization of the core outside the macros is reported | `cells_slvt_over.rpt`: 30.9% SLVT |
 | Insertion delay and spine balance | `check-clocks LEVEL=top CORNER=SS` or `FF` | every spine register within 30 ps of its partition's mean register arrival (Design Specification, section 9.3); the partition's port registers reported against the planned 250 ps | `clocks_top_spine_early.rpt`: spine registers of `u_part3` 190 ps early (review row R11) |
 | Flat timing | `check-flat-timing CORNER=SS` or `FF` | no negative setup (SS) or hold (SS, FF) slack in any path class of the eight partitions' netlists with the top, compared with the top's view-based timing | `flat_timing_hold_miss/`: a hold miss from the top into a partition; placed databases without parasitics |
@@ -144,8 +147,10 @@ says so. Static IR drop needs no check of its own, because `signoff`
 measures the partition's drop from its own supply pins and the top's down
 to the partition pins, against the locked limits of 1.5% and 1.0%.
 
-The top's scan shift builds about 470,000 cells in Verilator, which took 33
-minutes. The flat and view sessions of one corner took 12 to 16 minutes.
+The top's scan shift builds about 470,000 cells in Verilator, which took
+about 50 minutes on one thread (run S1). `TOP_DB` defaults to the top after its
+stitch (`scan_stitch.odb`), because its `place.odb` still holds the
+synthesized scan links. The flat and view sessions of one corner took 12 to 16 minutes.
 
 `build/` may be a link to a cache folder. Stages rerun when the content of
 their inputs changes.
@@ -156,8 +161,8 @@ Open items stand in `signoff/pending`, each with its figure. The main ones
 are the partition's routing (setup repair at global route did not finish,
 and detailed route, GDS and the routed views have not run on the committed
 RTL), the stall loop's reserve after the tree (147.8 ps at the A6 gate),
-the top's hold repair after its tree and its routing, the top's scan shift
-simulation, flat timing (the script exists and waits for routed
+the top's hold repair after its tree and its routing, the tie on the
+partition's `scan_out[0]` (run S1), flat timing (the script exists and waits for routed
 databases), the cell counts against the plan, and revision B0. The locked
 cell counts (56,000 and 32,000) are twice the specification's plan, which
 `signoff/pending` notes. Coverage is not yet in CI at the partition, and the
