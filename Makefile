@@ -10,7 +10,7 @@ THREADS ?= 4
 export TMPDIR := /tmp
 
 .PHONY: all ci model-test vectors check-vectors bench bench-part bench-top early signoff clean check-latency \
-        check-fourstate check-fourstate-bad
+        check-fourstate check-fourstate-bad check-mcp check-mcp-part check-mcp-top
 
 all: part-place
 
@@ -106,6 +106,42 @@ check-fourstate-bad: $(FOURSTATE_RAM)
 	grep -q '^FOURSTATE FAIL lkf_part: bitmap_valid unknown' $(FOURSTATE)/bad/part.log
 
 # ============================================================================
+# Range registers against the range map
+# ============================================================================
+
+# The paths from the range registers are timed over two cycles. The check
+# binds lkf_range_multicycle_check into every partition and repeats each
+# bench run of a level with it. It takes the four-state copy of the SRAM
+# model, because the kit model ORs a rewritten table word into the old one.
+MULTICYCLE       = build/checks/multicycle
+MULTICYCLE_CHECK = tb/lkf_range_multicycle_check.sv
+MULTICYCLE_PART  = $(MULTICYCLE)/part/Vlkf_part_tb
+MULTICYCLE_TOP   = $(MULTICYCLE)/top/Vlkf_top_tb
+MULTICYCLE_SIM   = verilator --binary --timing -Wno-fatal -j $(THREADS)
+MULTICYCLE_RUNS  = $(PYTHON) scripts/multicycle/check_multicycle.py
+
+$(MULTICYCLE_PART): $(PART_FILES) tb/lkf_part_tb.sv $(MULTICYCLE_CHECK) $(FOURSTATE_RAM)
+	mkdir -p $(MULTICYCLE)
+	$(MULTICYCLE_SIM) --top-module lkf_part_tb tb/models/ICGx1_ASAP7_75t_R.v $(FOURSTATE_RAM) $(PART_FILES) \
+	  tb/lkf_part_tb.sv $(MULTICYCLE_CHECK) --Mdir $(MULTICYCLE)/part > $(MULTICYCLE)/part.build.log 2>&1
+
+$(MULTICYCLE_TOP): $(TOP_FILES) tb/lkf_top_tb.sv $(MULTICYCLE_CHECK) $(FOURSTATE_RAM)
+	mkdir -p $(MULTICYCLE)
+	$(MULTICYCLE_SIM) --top-module lkf_top_tb tb/models/ICGx1_ASAP7_75t_R.v $(FOURSTATE_RAM) $(TOP_FILES) \
+	  tb/lkf_top_tb.sv $(MULTICYCLE_CHECK) --Mdir $(MULTICYCLE)/top > $(MULTICYCLE)/top.build.log 2>&1
+
+check-mcp: check-mcp-part check-mcp-top
+
+check-mcp-part: $(MULTICYCLE_PART)
+	$(MULTICYCLE_RUNS) --bench $(MULTICYCLE_PART) --design designs/lkf_part.json --instances 1 \
+	  --logs $(MULTICYCLE)/part_runs
+
+# Eight partitions, so eight summaries a run
+check-mcp-top: $(MULTICYCLE_TOP)
+	$(MULTICYCLE_RUNS) --bench $(MULTICYCLE_TOP) --design design.json --instances 8 \
+	  --logs $(MULTICYCLE)/top_runs
+
+# ============================================================================
 # Flow
 # ============================================================================
 
@@ -124,7 +160,7 @@ early: part-place top-synth
 # Continuous integration
 # ============================================================================
 
-ci: model-test check-vectors check-latency bench-part bench-top part-place check-floorplan check-floorplan-bad early
+ci: model-test check-vectors check-latency check-mcp-part bench-part bench-top part-place check-floorplan check-floorplan-bad early
 
 # ============================================================================
 # Sign-off: every level to GDS, the command and the own checks
@@ -142,7 +178,7 @@ signoff:
 	signoff run signoff/lkf_part.toml -j $(THREADS) --out build/signoff/lkf_part || status=1; \
 	signoff run signoff/lkf_top.toml -j $(THREADS) --out build/signoff/lkf_top || status=1; \
 	$(MAKE) checks PART_DB=$(FINAL_PART_DB) TOP_DB=$(FINAL_TOP_DB) THREADS=$(THREADS) || status=1; \
-	$(MAKE) check-latency check-fourstate THREADS=$(THREADS) || status=1; \
+	$(MAKE) check-latency check-fourstate check-mcp THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 clean:

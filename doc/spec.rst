@@ -593,4 +593,6 @@ cell mix                   at most 28% SLVT cells (section 9.5), and the standar
 skew and insertion delay   spine registers against each partition's insertion delay, at
                            each corner
 lookup latency             10 cycles from the input slice to the F9 register (section 2)
+range multicycle path      no range-map stage loads a valid word in the cycle in which a range
+                           register changes or the next, in every bench run of both levels
 ========================== ==================================================================
