@@ -10,7 +10,7 @@ THREADS ?= 4
 export TMPDIR := /tmp
 
 .PHONY: all ci model-test vectors check-vectors bench bench-part bench-top early signoff clean check-latency \
-        check-fourstate check-fourstate-bad check-mcp check-mcp-part check-mcp-top
+        check-fourstate check-fourstate-bad check-mcp check-mcp-part check-mcp-top check-mcp-bad
 
 all: part-place
 
@@ -140,6 +140,20 @@ check-mcp-part: $(MULTICYCLE_PART)
 check-mcp-top: $(MULTICYCLE_TOP)
 	$(MULTICYCLE_RUNS) --bench $(MULTICYCLE_TOP) --design design.json --instances 8 \
 	  --logs $(MULTICYCLE)/top_runs
+
+# A copy that applies range writes while words are in flight must stop a
+# partition run on the check itself
+check-mcp-bad: $(FOURSTATE_RAM)
+	rm -rf $(MULTICYCLE)/bad
+	mkdir -p $(MULTICYCLE)/bad
+	cp -r rtl $(MULTICYCLE)/bad/
+	patch -d $(MULTICYCLE)/bad -p1 < tests/cases/mcp_range_write_busy.patch
+	$(MULTICYCLE_SIM) --top-module lkf_part_tb tb/models/ICGx1_ASAP7_75t_R.v $(FOURSTATE_RAM) \
+	  $(addprefix $(MULTICYCLE)/bad/,$(PART_FILES)) tb/lkf_part_tb.sv $(MULTICYCLE_CHECK) \
+	  --Mdir $(MULTICYCLE)/bad/obj > $(MULTICYCLE)/bad/build.log 2>&1
+	! $(MULTICYCLE)/bad/obj/Vlkf_part_tb +test=random +seed=3 +period_ns=0.9375 > $(MULTICYCLE)/bad/run.log 2>&1
+	grep 'BENCH FAIL .*u_range_multicycle_check: u_config\.g_range\[[0-7]\]\.[a-z]* changed in cycle' \
+	  $(MULTICYCLE)/bad/run.log
 
 # ============================================================================
 # Flow

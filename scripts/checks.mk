@@ -33,7 +33,7 @@ TOP_SIGNOFF  ?= build/signoff/lkf_top
 # the summary. A check that prints no verdict has failed to run.
 CHECK_RUNS := check-scan-part:SS check-scan-top:SS check-cells-part:SS check-cells-top:SS \
               check-clocks-top:SS check-clocks-top:FF check-flat-timing:SS check-flat-timing:FF
-BAD_RUNS   := check-scan-bad check-cells-bad check-clocks-bad check-flat-timing-bad
+BAD_RUNS   := check-scan-bad check-cells-bad check-clocks-bad check-flat-timing-bad check-mcp-bad
 
 checks:
 	@mkdir -p $(CHECK_DIR)

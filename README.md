@@ -108,6 +108,7 @@ the floorplan and scan check (and its failing case), and `signoff run --early`.
 | `make check-fourstate` | four-state reset simulation of both levels in Icarus |
 | `make check-fourstate-bad` | the same partition check failing on a copy whose `bitmap_valid` has no reset |
 | `make check-mcp` | every bench run of both levels with the range multicycle check bound into each partition (`check-mcp-part` alone in CI) |
+| `make check-mcp-bad` | the same check stopping a partition run on a copy that applies range writes while words are in flight |
 | `make part-synth`, `part-floorplan`, `part-place` | partition flow stages, checkpoints in `build/lkf_part/` |
 | `make part-cts`, `part-route`, `part-gds`, `part-views` | partition clock tree, global and detailed route, final database and GDS, hand-off views (LEF, Liberty per corner) |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan-chain targets of the placed partition |
@@ -134,7 +135,7 @@ refuse.
 | Insertion delay and spine balance | `check-clocks LEVEL=top CORNER=SS` or `FF` | every spine register within 30 ps of its partition's mean register arrival (Design Specification, section 9.3); the partition's port registers reported against the planned 250 ps | `clocks_top_spine_early.rpt`: spine registers of `u_part3` 190 ps early (review row R11) |
 | Flat timing | `check-flat-timing CORNER=SS` or `FF` | no negative setup (SS) or hold (SS, FF) slack in any path class of the eight partitions' netlists with the top, compared with the top's view-based timing | `flat_timing_hold_miss/`: a hold miss from the top into a partition; placed databases without parasitics |
 | Lookup latency | `check-latency` | 10 cycles from the input slice to the folded text | a limit of 9 |
-| Range multicycle path | `check-mcp` | no M4 or M5 load of a valid word in the cycle in which a range register changes or the next, in every bench run of both levels | not yet |
+| Range multicycle path | `check-mcp` | no M4 or M5 load of a valid word in the cycle in which a range register changes or the next, in every bench run of both levels | `mcp_range_write_busy.patch`: range writes without the idle qualifier |
 
 The clock and flat timing checks take the netlist and
 `parasitics/CORNER.spef` of the level's sign-off run (`PART_SIGNOFF`,
