@@ -75,10 +75,10 @@ $(PART_DIR)/global_route.stamp: $(PART_DIR)/cts.odb flow/part/global_route.tcl $
 $(PART_DIR)/detail_route.stamp: $(PART_DIR)/global_route.odb flow/part/detail_route.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
-$(PART_DIR)/eco.stamp: $(PART_DIR)/detail_route.odb flow/part/eco.tcl flow/part/stall_reserve.tcl $(PART_SDC) $(FLOW_COMMON) FORCE
+$(PART_DIR)/eco.stamp: $(PART_DIR)/detail_route.odb flow/part/eco.tcl flow/part/stall_reserve.tcl $(PART_SDC) constraints/lkf_part_func_config.sdc $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
-$(PART_DIR)/final.stamp: $(PART_DIR)/eco.odb flow/part/final.tcl $(PART_SDC) $(FLOW_COMMON) FORCE
+$(PART_DIR)/final.stamp: $(PART_DIR)/eco.odb flow/part/final.tcl $(PART_SDC) constraints/lkf_part_func_config.sdc $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
 $(PART_DIR)/gds.stamp: $(PART_DIR)/final.def flow/common/stream_gds.py FORCE

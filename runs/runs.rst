@@ -107,6 +107,16 @@ and fix for the runs that decided something.
      - 0 (global route, 39.8% of resources)
      - not run
      - not read
+   * - P9
+     - ``14db41b`` RTL, P8's placement, back-end stages of ``5237253``
+     - clock tree, global route; detailed route in its third pass,
+       not finished
+     - -56.2 (global route, no setup repair there); -24.0 after the tree
+     - -2,350 (global route)
+     - +6.5 SS, +6.2 FF (global route); +15.4 SS, +9.3 FF after the tree
+     - 0 (global route, 39.9% of resources)
+     - 38,171 after the first pass, 11,829 after the second
+     - not read
    * - T1 (top)
      - ``92c9593``, partition views of P5
      - global placement, repair_design

@@ -16,7 +16,7 @@ gds   = "build/lkf_part/final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/lkf_part_func.sdc"]
+sdc  = ["constraints/lkf_part_func.sdc", "constraints/lkf_part_func_config.sdc"]
 
 [[mode]]
 name = "shift"

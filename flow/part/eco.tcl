@@ -7,6 +7,7 @@ source flow/part/stall_reserve.tcl
 load_checkpoint_corners detail_route
 set ::clock_tree_built 1
 read_flow_constraints
+read_sdc constraints/lkf_part_func_config.sdc
 set_wire_parasitics
 set_propagated_clock [all_clocks]
 set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]

@@ -6,6 +6,7 @@ source flow/common/openroad.tcl
 load_checkpoint_corners eco
 set ::clock_tree_built 1
 read_flow_constraints
+read_sdc constraints/lkf_part_func_config.sdc
 set_wire_parasitics
 set_propagated_clock [all_clocks]
 

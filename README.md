@@ -17,13 +17,18 @@ on the west edge and all other pins on the east (spine) edge.
 ## Status
 
 The partition is placed from committed files by make and meets its
-placed-timing target and, with ideal clocks, keeps the stall-loop
-reserve for B0. Its clock tree and global route have run (run P8): global
-routing has no overflow, but setup repair on the routed parasitics did not
-finish within the stage limit, and the stall loop is 12 ps short of its
-reserve at one clock gate once the tree is built. Detailed routing, GDS,
-the routed hand-off views and the full `signoff run` have not yet run on the
-committed RTL, so nothing is signed off and the RTL is not frozen. The top
+placed-timing target. Its clock tree (run P9) splits the clock gates
+outside V0 to A6 into clones, gives each SRAM its own clock buffer and
+holds the stall loop to its reserve for B0 (208.7 ps at the gates with
+placement parasitics). Global routing has no overflow and reads -56.2 ps of
+setup at SS and positive hold at both corners. The detailed route did not
+finish in this pass (11,829 violations after its second pass, mostly M2
+end-of-line keep-outs), so the ECO stage, fill, GDS, the routed hand-off
+views and the full `signoff run` have not run on the committed RTL, nothing
+is signed off, and the RTL is not frozen. From the ECO stage on, the paths
+from the range registers take two cycles
+(`constraints/lkf_part_func_config.sdc`), which `make check-mcp` backs
+with a checker in both benches (run B4). The top
 is pipelined (run T2), and its committed flow places it, passes the
 placement and floorplan checks and meets placed setup at SS with +0.5 ps
 (run T5). Its clock-trunk stage ran on the earlier RTL (run T3), where hold
@@ -34,7 +39,8 @@ avoids and a rerun of the flows has yet to show.
 Revision B0 (the ECO) is not started.
 
 Figures come from the commits and runs named in the table. `runs/runs.rst`
-lists every run. Run P8 was made from the partition flow and
+lists every run. Run P9 was made from the back-end stages of commit
+`5237253` on P8's placement. Run P8 was made from the partition flow and
 RTL of commit `1a7cbbe`, run T4 from the tree of commit `2de32fa`, both with
 `THREADS=8`. Run T5 was made from the tree of commit `670e1ac` with
 `THREADS=4`.
@@ -44,10 +50,10 @@ The following table gives each target against what has been measured.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, placed setup at SS with OCV and uncertainty (partition) | WNS >= -47 ps before RTL freeze, 0 at sign-off | WNS -2.7 ps, TNS -5.4 ps | P8 |
-| Core clock after the tree, setup at SS (partition) | 0 at sign-off | -32.7 ps (placement parasitics), -83.6 ps at global route before repair | P8 |
-| Hold after the tree (partition) | 0 at sign-off | +6.7 ps at SS, +3.6 ps at FF, 1,509 hold buffers | P8 |
-| Partition global route | no overflow | 0 overflow, 39.8% of resources | P8 |
-| Stall loop reserve for B0 (M5 to the hold) | >= 160 ps | ideal clocks: 231.4 ps at the V0 registers, 304.2 ps at the clock gates; after the tree: 192.9 ps and 147.8 ps (`u_arbiter.u_a6_gate`), not met | P8, review row C1 |
+| Core clock after the tree, setup at SS (partition) | 0 at sign-off | -24.0 ps after the tree (placement parasitics, repaired to a 50 ps margin), -56.2 ps at global route (no setup repair there) | P9 |
+| Hold after the tree (partition) | 0 at sign-off | +15.4 ps at SS, +9.3 ps at FF after the tree (5,414 hold buffers); +6.5 / +6.2 ps at global route | P9 |
+| Partition global route and detailed route | no overflow, DRC clean | 0 overflow, 39.9% of resources; detailed route 11,829 violations after its second pass, not finished | P9 |
+| Stall loop reserve for B0 (M5 to the hold) | >= 160 ps | after the tree: 208.7 ps at the clock gates of V0 to A6, 263.6 ps at the V0 registers (placement parasitics); not yet measured routed | P9, review row C1 |
 | Core clock, placed setup at SS (top) | 0 at sign-off | WNS +0.5 ps, TNS 0.0 ps | T5 |
 | Top hold after the tree | 0 at sign-off | -93.3 ps, repair stopped at the buffer limit | T3 (RTL of T1) |
 | Lane words per 1,000 cycles, partition bench | >= 1000 | 1000 | `make bench-part` on `14db41b` |
