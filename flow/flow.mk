@@ -80,6 +80,9 @@ $(PART_DIR)/detail_route.stamp: $(PART_DIR)/global_route.odb flow/part/detail_ro
 $(PART_DIR)/eco.stamp: $(PART_DIR)/detail_route.odb flow/part/eco.tcl flow/part/stall_reserve.tcl $(PART_SDC) constraints/lkf_part_func_config.sdc $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
+$(PART_DIR)/eco_route.stamp: $(PART_DIR)/eco_placed.odb flow/part/eco_route.tcl $(FLOW_COMMON) FORCE
+	$(content_stamp)
+
 $(PART_DIR)/final.stamp: $(PART_DIR)/$(FINAL_FROM).odb flow/part/final.tcl $(PART_SDC) constraints/lkf_part_func_config.sdc $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
@@ -127,8 +130,12 @@ $(PART_DIR)/detail_route.odb: STAGE_LIMIT = 18000
 $(PART_DIR)/detail_route.odb: $(PART_DIR)/detail_route.stamp
 	$(call run_stage,detail_route,$(OPENROAD) flow/part/detail_route.tcl)
 
-$(PART_DIR)/eco.odb: $(PART_DIR)/eco.stamp
+$(PART_DIR)/eco_placed.odb: $(PART_DIR)/eco.stamp
 	$(call run_stage,eco,$(OPENROAD) flow/part/eco.tcl)
+
+$(PART_DIR)/eco.odb: STAGE_LIMIT = 10800
+$(PART_DIR)/eco.odb: $(PART_DIR)/eco_route.stamp
+	$(call run_stage,eco_route,$(OPENROAD) flow/part/eco_route.tcl)
 
 $(PART_DIR)/final.odb $(PART_DIR)/final.def &: $(PART_DIR)/final.stamp
 	$(call run_stage,final,$(OPENROAD) flow/part/final.tcl)

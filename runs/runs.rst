@@ -127,6 +127,19 @@ and fix for the runs that decided something.
      - 0 (global route, 45.1% of resources)
      - 0 router violations after 8 passes; sign-off DRC see record
      - 14,687 (cells and SRAMs, 58% of the core)
+   * - P11
+     - ``14db41b`` RTL, P10's ``detail_route.odb``, ECO stage of this
+       record
+     - ECO repair and the route of 1,302 changed nets; stopped in the
+       router (signal 11), no ``eco.odb``
+     - -152.6 before repair (per-corner SPEF, as sign-off); -7.4 after it
+       with the stall reserve, changed nets unannotated
+     - -7,970.6 before repair; -17.4 after it
+     - +8.0 after repair (estimate)
+     - incremental global route of 1,288 nets, no overflow reported
+     - 46 router violations after 6 passes of the changed nets, against
+       held wires
+     - not measured
    * - T1 (top)
      - ``92c9593``, partition views of P5
      - global placement, repair_design

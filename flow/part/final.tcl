@@ -59,7 +59,13 @@ write_verilog $build_dir/final.v
 # Timing on extracted parasitics
 # ============================================================================
 
+# With both corners loaded, extract_parasitics leaves the timing far from
+# sign-off's, so the SPEF is written and read back for each corner.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/final.spef
+}
 foreach corner {SS FF} {
   puts "corner $corner"
   report_checks -path_delay max -scenes $corner -format slack_only -digits 1

@@ -20,22 +20,28 @@ of run P8 is in `runs/lkf_part_place.png`.
 The partition is routed to GDS from committed files by make (run P10).
 Global routing derates M2 and M3 and keeps one free site beside each cell,
 and the detailed route then converged to 0 violations in eight passes
-(3 h 11 min on eight threads, against two unfinished passes in run P9). On
-OpenROAD's extraction, setup is met at SS with +91.1 ps and the stall loop
-keeps 367.1 ps at the gates of V0 to A6, but hold misses by -14.1 ps at SS
-and -29.1 ps at FF (522 endpoints, worst on SRAM write data). The ECO stage
-repairs hold on the routed database; its first run stopped in the
-incremental global route and its second had not finished at this commit,
-so the GDS and the first `signoff run` of the partition come from the
-router's database without the ECO (`FINAL_FROM=detail_route`). That run
-gave SIGNOFF FAIL: DRC, LVS, equivalence, gate-level simulation, IR drop
-and 20 further checks pass, and setup (-152.6 ps at SS on sign-off's
-parasitics), data slew, port-register skew and clock slew at TT fail, each
-with its row in `signoff/pending`. Hold passes there. The RTL is
-frozen (see below) and the partition's outline is fixed. The
-paths from the range registers take two cycles from the ECO stage on and
-in sign-off (`constraints/lkf_part_func_config.sdc`), which `make check-mcp`
-backs with a checker in both benches (run B4).
+(3 h 11 min on eight threads). The GDS and the first `signoff run` of the
+partition come from the router's database without the ECO
+(`FINAL_FROM=detail_route`). That run gave SIGNOFF FAIL: DRC, LVS,
+equivalence, gate-level simulation, IR drop and 20 further checks pass, and
+setup (-152.6 ps at SS), data slew, port-register skew and clock slew at TT
+fail, each with its row in `signoff/pending`. Hold passes there. The RTL is
+frozen (see below) and the partition's outline is fixed. The paths from
+the range registers take two cycles from the ECO stage on and in sign-off
+(`constraints/lkf_part_func_config.sdc`), which `make check-mcp` backs with
+a checker in both benches (run B4).
+
+The ECO stage (run P11) now times the routed database as sign-off does:
+the flow's earlier +91.1 ps came from extracting with both corners loaded,
+and the same extraction read back for each corner gives sign-off's
+-152.6 ps. On that timing the stage repairs setup, hold and slew, moves
+port registers into the skew window (13 clock hops, 4 delay buffers) and
+the clock-slew leaves next to their registers, and legalizes only the
+changed cells. Its route of the 1,288 changed nets is not finished: the
+router's first pass rips up untouched nets, and with those held as special
+nets the route reached 46 violations in six passes and then stopped with
+signal 11 while writing pin access points. There is no repaired partition
+database yet, so the sign-off figures are still run P10's.
 
 The top is pipelined (run T2) and placed at +0.5 ps (run T5). Its clock
 tree (run T6) splits the clock gates into clones and balances every leaf
@@ -48,7 +54,8 @@ no GDS and has had no full `signoff run`. Revision B0 (the ECO) is not
 started. Nothing is signed off.
 
 Figures come from the commits and runs named in the table. `runs/runs.rst`
-lists every run. Run P10 was made with `THREADS=8` from an empty build
+lists every run. Run P11 ran the ECO stage's scripts of the commit that
+records it directly on P10's routed database, with `THREADS=8`. Run P10 was made with `THREADS=8` from an empty build
 folder with the flow of commit `cdfbbab` up to the detailed route, and its
 final stage and GDS with the flow of the commit that records it (RTL of
 `14db41b`). Run T6 was made with `THREADS=4` from the flow of `a6a0570`
@@ -78,8 +85,9 @@ The following table gives each target against what has been measured.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, placed setup at SS with OCV and uncertainty (partition) | WNS >= -47 ps before RTL freeze, 0 at sign-off | WNS -2.7 ps, TNS -5.4 ps | P8 |
-| Core clock, routed setup at SS (partition) | 0 at sign-off | +91.1 ps on OpenROAD's extraction of the routed database, with the range multicycle paths (-21.9 ps after the tree with placement parasitics) | P10 |
-| Routed hold (partition) | 0 at sign-off | -14.1 ps at SS, -29.1 ps at FF, TNS -1,135.8 ps, before the ECO stage (5,414 hold buffers after the tree) | P10 |
+| Core clock, routed setup at SS (partition) | 0 at sign-off | -152.6 ps on the routed database, in sign-off and in the flow with per-corner SPEF (the flow's earlier +91.1 ps was an extraction with both corners loaded); the ECO's repair estimate is -7.4 ps with the stall reserve, not routed | P10, P11 |
+| Routed hold (partition) | 0 at sign-off | +2.5 ps at FF and +10.4 ps at SS in sign-off; -5.5 ps at SS with the shift paths in the flow's own timing | P10, P11 |
+| Partition ECO after routing | repaired, routed, DRC clean | repair done on sign-off's timing; route of the 1,288 changed nets at 46 violations after six passes, then stopped (signal 11 in the router) | P11 |
 | Partition global route and detailed route | no overflow, DRC clean | 0 overflow, 45.1% of resources; detailed route 0 violations after 8 passes, 0 antenna violations | P10 |
 | Stall loop reserve for B0 (M5 to the hold) | >= 160 ps | routed, extracted at SS: 367.1 ps at the clock gates of V0 to A6, 433.6 ps at the V0 registers | P10, review row C1 |
 | Core clock, placed setup at SS (top) | 0 at sign-off | WNS +0.5 ps, TNS 0.0 ps | T5 |
@@ -212,8 +220,8 @@ their inputs changes.
 ## Open items
 
 Open items stand in `signoff/pending`, each with its figure. The main ones
-are the partition's ECO stage (its detailed route did not converge, so
-hold, setup and slew after routing are not yet repaired), the partition's
+are the partition's ECO stage (its route of the changed nets stopped in the
+router, so setup, slew and clock skew after routing are not yet repaired), the partition's
 sign-off misses in setup and slew (run P10), the top's setup and hold after
 its tree (run T6) and its global route (run T7), the top's own IR drop
 (`ir_split`), scan shift on the routed databases, flat timing (the script
