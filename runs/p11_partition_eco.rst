@@ -141,8 +141,13 @@ router wrote its pin access points back to the database:
     2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
     3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
 
-No ``eco.odb`` was written. The held nets are special when the router
-writes back, which is the likely cause, but it was not traced further.
+No ``eco.odb`` was written. A retry on a copy, with ``pin_access`` run
+first and ``-no_pin_access`` on the router, read 1,282,743 violations at
+30% of its first pass again and was stopped. The million-violation first
+pass therefore follows the pin access points that an ECO session computes
+for pins whose nets are already routed. Held as special nets, those pins get
+no access points, which is the likely cause of the crash on write-back. It
+was not traced further.
 
 4 Not run
 =========
