@@ -31,7 +31,7 @@ TOP_RUN  = $(TOP_ENV) timeout $(TOP_LIMIT) nice
 TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: top-synth part-abstract top-floorplan top-pdn top-scan top-place top-cts top-global-route top-route top-gds \
-        check-top-floorplan FORCE
+        top-timing check-top-floorplan FORCE
 
 # ============================================================================
 # Content stamps
@@ -63,7 +63,11 @@ $(TOP_DIR)/synth.stamp: $(TOP_DESIGN) $(TOP_RTL) flow/top/synth.tcl flow/common/
 $(VIEW_DIR)/views.stamp: $(PART_DB) $(PART_VIEW_SDC) flow/top/part_views.tcl flow/top/part_lef.tcl $(TOP_COMMON) FORCE
 	$(top_stamp)
 
-$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v $(VIEW_DIR)/lkf_part.lef $(VIEW_LIBS) flow/top/floorplan.tcl $(TOP_COMMON) FORCE
+# The physical stages take the partition's timing views as order-only
+# inputs. An ECO of the routed partition keeps its pins and outline, so its
+# new views re-time the top (top-timing and sign-off) and rebuild nothing.
+# The LEF stays a content input.
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v $(VIEW_DIR)/lkf_part.lef flow/top/floorplan.tcl $(TOP_COMMON) FORCE | $(VIEW_LIBS)
 	$(top_stamp)
 
 $(TOP_DIR)/scan_swap.stamp: $(TOP_DIR)/floorplan.odb flow/top/scan_swap.tcl $(TOP_COMMON) FORCE
@@ -72,25 +76,28 @@ $(TOP_DIR)/scan_swap.stamp: $(TOP_DIR)/floorplan.odb flow/top/scan_swap.tcl $(TO
 $(TOP_DIR)/pdn.stamp: $(TOP_DIR)/scan_swap.odb flow/top/pdn.tcl $(TOP_COMMON) FORCE
 	$(top_stamp)
 
-$(TOP_DIR)/place.stamp: $(TOP_DIR)/pdn.odb $(TOP_SDC) $(VIEW_LIBS) flow/top/place.tcl $(TOP_COMMON) FORCE
+$(TOP_DIR)/place.stamp: $(TOP_DIR)/pdn.odb $(TOP_SDC) flow/top/place.tcl $(TOP_COMMON) FORCE | $(VIEW_LIBS)
 	$(top_stamp)
 
 $(TOP_DIR)/scan_stitch.stamp: $(TOP_DIR)/place.odb flow/top/scan_stitch.tcl $(TOP_COMMON) FORCE
 	$(top_stamp)
 
-$(TOP_DIR)/resize.stamp: $(TOP_DIR)/scan_stitch.odb $(TOP_SDC) $(VIEW_LIBS) flow/top/resize.tcl $(TOP_COMMON) FORCE
+$(TOP_DIR)/resize.stamp: $(TOP_DIR)/scan_stitch.odb $(TOP_SDC) flow/top/resize.tcl $(TOP_COMMON) FORCE | $(VIEW_LIBS)
 	$(top_stamp)
 
-$(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb $(TOP_SDC) $(VIEW_LIBS) $(VIEW_ARRIVALS) flow/top/cts.tcl $(TOP_COMMON) FORCE
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb $(TOP_SDC) flow/top/cts.tcl $(TOP_COMMON) FORCE | $(VIEW_LIBS) $(VIEW_ARRIVALS)
 	$(top_stamp)
 
-$(TOP_DIR)/global_route.stamp: $(TOP_DIR)/cts.odb $(TOP_SDC) $(VIEW_LIBS) flow/top/global_route.tcl $(TOP_COMMON) FORCE
+$(TOP_DIR)/global_route.stamp: $(TOP_DIR)/cts.odb $(TOP_SDC) flow/top/global_route.tcl $(TOP_COMMON) FORCE | $(VIEW_LIBS)
 	$(top_stamp)
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/global_route.odb flow/top/route.tcl $(TOP_COMMON) FORCE
 	$(top_stamp)
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb $(TOP_SDC) $(VIEW_LIBS) flow/top/final.tcl $(TOP_COMMON) FORCE
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb flow/top/final.tcl $(TOP_COMMON) FORCE
+	$(top_stamp)
+
+$(TOP_DIR)/timing.stamp: $(TOP_DIR)/final.odb $(TOP_SDC) $(VIEW_LIBS) flow/top/timing.tcl $(TOP_COMMON) FORCE
 	$(top_stamp)
 
 $(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.def $(wildcard $(PART_GDS)) FORCE
@@ -147,6 +154,13 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def &: $(TOP_DIR)/final.stamp
 	$(call top_stage,final,$(TOP_OPENROAD) flow/top/final.tcl)
 
+# Extracted timing of the final database, one corner a session
+TIMING_REPORTS := $(TOP_DIR)/final_timing_SS.rpt $(TOP_DIR)/final_timing_FF.rpt
+
+$(TIMING_REPORTS) &: $(TOP_DIR)/timing.stamp
+	$(call top_stage,timing_SS,env CORNER=SS $(TOP_OPENROAD) flow/top/timing.tcl)
+	$(call top_stage,timing_FF,env CORNER=FF $(TOP_OPENROAD) flow/top/timing.tcl)
+
 # The partitions' layout comes from the partition's own flow. Without it the
 # top's GDS would hold eight empty partitions, so the stage stops instead.
 # The SRAMs have no layout in the kit and stay empty cell references.
@@ -181,6 +195,8 @@ top-global-route: $(TOP_DIR)/global_route.odb
 top-route: $(TOP_DIR)/final.odb
 
 top-gds: $(TOP_DIR)/final.gds
+
+top-timing: $(TIMING_REPORTS)
 
 # ============================================================================
 # Floorplan check
