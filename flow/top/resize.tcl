@@ -29,10 +29,15 @@ set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 estimate_parasitics -placement
 
 # scan_en reaches every scan flop from its port. It gets a buffer of its own
-# beside the port, whose loads repair_design then splits.
+# beside the port, whose loads repair_design then splits. The SDC holds it
+# by case analysis, and repair_design leaves a constant net alone (7,330
+# loads on one net at global route, run T7), so it is released for this
+# repair only.
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en \
   -buffer_name input_scan_en -net_name scan_en_buffered
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Setup repair
 estimate_parasitics -placement
