@@ -295,37 +295,28 @@ proc arrival {pin corner} {
 }
 
 # ============================================================================
-# Gated branches behind a port
+# Gated branches
 # ============================================================================
 
-# res_tready reaches the enables of both output slice gates, every clone,
-# within the cycle, 420 ps after the registers' mean arrival. Such a gate's
-# clock pin is early by the delay of the branch below it, which the tree
-# builder built three buffers deep for 24 registers. Below every gate whose
-# enable an input port reaches, the branch is cut back to the buffer next
-# to the gate, which then drives all the gate's registers. The leaf balance
+# A clock gate's pin is early by the delay of the branch below it, which the
+# tree builder built up to three buffers deep for 24 registers. res_tready
+# reaches the output slice's gates 420 ps after the registers' mean arrival,
+# and the core reset synchronizer and the merge buffer's state reach the
+# register file's and the merge entries' gates (their pins 100 to 125 ps
+# ahead of the registers, run T6). Below every gate the branch is therefore
+# cut back to the buffer next to the gate, which then drives all the gate's
+# registers and is sized up to BUFx12f for their load. The leaf balance
 # below restores their arrival ahead of the gate.
 sta::worst_slack_cmd max
 set register_clock [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
   dict set register_clock [sta::sta_to_db_inst [get_cells -of_objects $pin]] $pin
 }
-set input_names [lmap port [all_inputs] {get_full_name $port}]
+set head_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 set cut     0
 set removed 0
 foreach cell [get_cells -filter "ref_name =~ ICG*"] {
-  set enable [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
-  set from_port 0
-  foreach start [get_fanin -to $enable -startpoints_only -flat] {
-    if {[get_full_name $start] in $input_names} {
-      set from_port 1
-      break
-    }
-  }
-  if {!$from_port} {
-    continue
-  }
   set gate  [sta::sta_to_db_inst $cell]
   set heads {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -370,9 +361,13 @@ foreach cell [get_cells -filter "ref_name =~ ICG*"] {
     odb::dbNet_destroy $output
     incr removed
   }
+  set head [lindex $heads 0]
+  if {[[$head getMaster] getName] ne [$head_master getName]} {
+    $head swapMaster $head_master
+  }
   incr cut
 }
-puts "gated branches behind a port cut back: $cut, branch buffers removed: $removed"
+puts "gated branches cut back: $cut, branch buffers removed: $removed"
 estimate_parasitics -placement
 
 # ============================================================================
@@ -453,17 +448,126 @@ proc leaf_arrivals {corner} {
   return $means
 }
 
+# A buffer that drives both registers and further tree buffers is delayed
+# on its registers' pins alone. Delayed at its input, it took the leaves
+# below it along, and those were then delayed again on their own, which left
+# the spine registers of u_part3 and u_part7 up to 91 ps late (run T8).
+dict for {driver pins} $leaves {
+  set subtree 0
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    dict set leaf_loads $driver [list [dict get $leaf_input $driver]]
+    continue
+  }
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set subtree 1
+      break
+    }
+  }
+  dict set leaf_loads $driver [expr {$subtree ? $pins : [list [dict get $leaf_input $driver]]}]
+}
+
+set leaf_stages [dict create]
 proc add_leaf_stage {driver} {
-  global leaf_cell leaf_input
-  set pin [dict get $leaf_input $driver]
+  global leaf_cell leaf_loads leaf_stages
+  set pins [dict get $leaf_loads $driver]
   lassign [centre $driver] x y
-  insert_buffer -buffer_cell $leaf_cell -net [get_full_name [get_nets -of_objects $pin]] \
-    -load_pins $pin -location [list $x $y] -buffer_name leaf_delay_ -net_name leaf_delay
+  insert_buffer -buffer_cell $leaf_cell -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
+    -load_pins $pins -location [list $x $y] -buffer_name leaf_delay_ -net_name leaf_delay
+  set stage [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+  dict lappend leaf_stages $driver [sta::sta_to_db_inst [get_cells -of_objects $stage]]
+}
+
+# The newest stage of a leaf is taken out, its loads back on its input.
+proc remove_leaf_stage {driver} {
+  global leaf_stages
+  set stage  [lindex [dict get $leaf_stages $driver] end]
+  dict set leaf_stages $driver [lrange [dict get $leaf_stages $driver] 0 end-1]
+  set input  [[$stage findITerm A] getNet]
+  set output [[$stage findITerm Y] getNet]
+  odb::dbInst_destroy $stage
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
 }
 
 set before [leaf_arrivals SS]
 set sorted [lsort -real [dict values $before]]
 set target [lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]]
+
+# Late leaves
+#
+# A leaf more than 12 ps above the target is moved onto the input net of the
+# nearest buffer leaf below the target, within 60 um, and the buffers left
+# without a load are removed. The balance below then delays it like any
+# early leaf. In run T6 the core reset synchronizer's leaf hung 300 um from
+# its tree buffer and launched 217 ps after the mean into the register
+# file's clock gates (-120.4 ps), and its scan neighbour missed hold.
+proc remove_unloaded {net} {
+  set removed 0
+  while {1} {
+    set source {}
+    set loads  0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$loads || $source eq "" || ![string match BUF* [[$source getMaster] getName]]} {
+      return $removed
+    }
+    set input [[$source findITerm A] getNet]
+    odb::dbInst_destroy $source
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+}
+
+set pulled  0
+set dropped 0
+dict for {driver mean} $before {
+  if {$mean - $target <= 12.0} {
+    continue
+  }
+  lassign [centre $driver] x y
+  set nearest  {}
+  set distance 60.0
+  dict for {other other_mean} $before {
+    if {$other_mean > $target || ![string match BUF* [[$other getMaster] getName]]} {
+      continue
+    }
+    lassign [centre $other] other_x other_y
+    set length [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$length < $distance} {
+      set nearest  $other
+      set distance $length
+    }
+  }
+  if {$nearest eq ""} {
+    puts [format "late leaf %s (%.1f ps) has no earlier leaf within 60 um" [$driver getName] $mean]
+    continue
+  }
+  set iterm   [sta::sta_to_db_pin [dict get $leaf_input $driver]]
+  set old_net [$iterm getNet]
+  set new_net [[sta::sta_to_db_pin [dict get $leaf_input $nearest]] getNet]
+  $iterm disconnect
+  $iterm connect $new_net
+  incr dropped [remove_unloaded $old_net]
+  puts [format "late leaf %s (%.1f ps) moved to the net of %s, %.1f um away" \
+    [$driver getName] $mean [$nearest getName] $distance]
+  incr pulled
+}
+puts "late leaves moved: $pulled, buffers removed: $dropped"
+if {$pulled} {
+  estimate_parasitics -placement
+  set before [leaf_arrivals SS]
+}
+
 set short  [dict create]
 dict for {driver mean} $before {
   if {$target - $mean > 12.0} {
@@ -494,8 +598,31 @@ puts [format "leaves: %d, target %.1f ps at SS, %d delayed with %d buffers" \
 detailed_placement -max_displacement {200 200}
 global_connect
 estimate_parasitics -placement
+
+# Legalization moves stages in the crowded ends of the spine, and the stages
+# were counted by the first one's step. Leaf 74 of u_spine3 ended 80 ps over
+# the target (run T9). A leaf more than 12 ps over the target loses its
+# newest stage, round by round, while one remains.
+set trimmed 0
+for {set round 0} {$round < 6} {incr round} {
+  set over {}
+  dict for {driver mean} [leaf_arrivals SS] {
+    if {$mean - $target > 12.0 && [dict exists $leaf_stages $driver] && [llength [dict get $leaf_stages $driver]]} {
+      lappend over $driver
+    }
+  }
+  if {![llength $over]} {
+    break
+  }
+  foreach driver $over {
+    remove_leaf_stage $driver
+    incr trimmed
+  }
+  estimate_parasitics -placement
+}
 set spread [dict values [leaf_arrivals SS]]
-puts [format "leaf arrivals at SS after balance: %.1f to %.1f ps" [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+puts [format "leaf stages taken out again: %d; leaf arrivals at SS after balance: %.1f to %.1f ps" \
+  $trimmed [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
 
 # ============================================================================
 # Balance to the partitions' arrival
