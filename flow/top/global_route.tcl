@@ -38,16 +38,29 @@ proc report_slack {label} {
 
 # The partitions block M1 to M6 over their outlines, so the spine, the north
 # band and the channels carry every top net below M7. Pin access comes first,
-# so that the guides reach the points that the detailed router will use. The
-# router stops with an error if overflow is left, which stops the stage.
+# so that the guides reach the points that the detailed router will use.
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 set congestion_file $build_dir/global_route_congestion.rpt
 file delete -force $congestion_file
-global_route \
-  -congestion_iterations  100 \
-  -congestion_report_file $congestion_file \
-  -verbose
+tee -variable route_messages [list global_route -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $congestion_file -verbose]
+
+# Congestion is allowed so that a route with overflow still leaves its
+# report, a database and a picture to read. Any overflow then stops the
+# stage.
+if {![regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_messages -> overflow]} {
+  error "the global router wrote no congestion table"
+}
+if {$overflow > 0} {
+  write_db $build_dir/global_route_congested.odb
+  set ::env(QT_QPA_PLATFORM) offscreen
+  catch {
+    save_image -resolution 0.5 -display_option {{Heat Maps/Routing Congestion} true} \
+      $build_dir/global_route_congestion.png
+  }
+  error "global route left an overflow of $overflow, see $congestion_file"
+}
 
 estimate_parasitics -global_routing
 report_slack "global route"
