@@ -198,3 +198,35 @@ and fix for the runs that decided something.
      - not written (still in overflow iterations)
      - not run
      - not read
+   * - T8 (top)
+     - RTL of ``ec3a473``, views of the routed partition of P10, flow of
+       ``4775ac4`` less the nested-leaf and trim steps, ``THREADS=6``
+     - synthesis to clock tree; scan enable buffered; every gated branch
+       cut back; global route stopped after 35 minutes in its second round
+       of overflow iterations
+     - -52.4
+     - -625
+     - -26.6 (placement parasitics)
+     - not written (still in overflow iterations)
+     - not run
+     - 30,539 standard cells (area not read)
+   * - T9 (top)
+     - T8's placement, nested leaves delayed on their registers
+     - clock tree
+     - -30.8
+     - -238
+     - -26.9 (placement parasitics)
+     - not run
+     - not run
+     - 30,509 standard cells
+   * - T10 (top)
+     - T8's placement, leaf stages trimmed after legalization (tree stage
+       of ``4775ac4``)
+     - clock tree; global route in a scratch session
+     - -22.5
+     - -105
+     - -27.4 (placement parasitics)
+     - 42,083 after five extra iterations (scratch, rules off the clock
+       nets); 31,181 with the M6 bands opened
+     - not run
+     - 30,392 standard cells
