@@ -46,13 +46,15 @@ set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 # reads a small rise as divergence (GPL-0307) before it has saved a
 # snapshot. The legalizer places the rest.
 #
-# The target density is 0.35. At 0.60 the placer packed the north band's
+# The target density is 0.50. At 0.60 the placer packed the north band's
 # logic into its middle 220 um at 52 to 68% of the rows, about 23 pins per
 # um2 against 7 in the routed partition, and global route could not clear
-# the overflow there (run T10). The band's ends stood nearly empty.
+# the overflow there (run T10). At 0.35 it left 433 cells more than 100 um
+# from any row, whose legalization had not ended after 25 minutes, and
+# setup repair stopped at -271 ps (run T11).
 global_placement \
   -timing_driven \
-  -density  0.35 \
+  -density  0.50 \
   -overflow 0.30
 
 write_db $build_dir/place.odb
