@@ -230,3 +230,25 @@ and fix for the runs that decided something.
        nets); 31,181 with the M6 bands opened
      - not run
      - 30,392 standard cells
+   * - T11 (top)
+     - views with the M6 bands opened, placement at density 0.35 (flow
+       of ``f9c6951``)
+     - floorplan to resize; stopped in the first legalization after 25
+       minutes
+     - -271.5 (first setup repair)
+     - -201,352 (first setup repair)
+     - not run
+     - 0 in the north band (scratch route before repair)
+     - not run
+     - not read
+   * - T12 (top)
+     - T11 at density 0.50 (flow of ``f9c6951`` with the density of the
+       next commit)
+     - floorplan to resize; first setup repair done, stopped in the
+       first legalization after 41 minutes
+     - -2.3 (first setup repair)
+     - -2.3 (first setup repair)
+     - not run
+     - 97 in the north band (scratch route of a scratch placement)
+     - not run
+     - not read

@@ -80,4 +80,24 @@ top of the spine. The placement is therefore the main cause, and run T11
 places the top at a target density of 0.35 instead of 0.60, with the
 bands opened in ``part_lef.tcl``.
 
+3 Clock check
+=============
+
+``make check-clocks LEVEL=top CORNER=SS ESTIMATE=1`` was run on a copy of
+T10's database with the routed partition as ``PART_DB``. It reads every
+partition clock pin at 507.5 to 507.7 ps, as the stage does, but takes the
+partition's register arrival as 366.3 ps, from estimated parasitics and
+the SDC's BUFx4 on ``clk``, where the view's session reads 226.5 ps on the
+extraction of the routed partition:
+
+.. code-block:: text
+
+   PASS clocks lkf_part SS: port registers 326.7 to 413.0 ps after clk, all registers 366.3 ps on average (plan about 250 ps)
+   FAIL clocks lkf_top SS: 1360 spine registers beyond 30 ps of their partition's mean arrival, worst u_spine3.send_valid$_SDFF_PN0_/CLK (u_part3) -185.6 ps
+
+Against the check's partition arrival, every spine register is 136 to
+186 ps early. The check and the view session still disagree on the
+partition's own arrival, as in run T6 (then by 44.9 ps), now by 139.8 ps.
+The FF run of the check was not made.
+
 Not run: the global-route stage on this database, detailed route.

@@ -48,6 +48,55 @@ repair_timing -setup -repair_tns 100
 # there would keep them out, but with them global placement finds no free
 # area in the spine fences and diverges, so the legalizer is allowed to move
 # cells up to 200 um instead.
+#
+# Each such cell is first moved to the nearest point of the spine's or the
+# band's rows. Searching from over a partition, the legalizer had not placed
+# 2,401 of them after 40 minutes (run T12).
+proc row_area {prefix} {
+  global block
+  set box {}
+  foreach row [$block getRows] {
+    if {![string match ${prefix}_row_* [$row getName]]} {
+      continue
+    }
+    set bbox [$row getBBox]
+    set edges [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    if {![llength $box]} {
+      set box $edges
+    } else {
+      set box [list [expr {min([lindex $box 0], [lindex $edges 0])}] [expr {min([lindex $box 1], [lindex $edges 1])}] \
+        [expr {max([lindex $box 2], [lindex $edges 2])}] [expr {max([lindex $box 3], [lindex $edges 3])}]]
+    }
+  }
+  return $box
+}
+set areas [list [row_area spine] [row_area band]]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set bbox   [$inst getBBox]
+  set width  [expr {[$bbox xMax] - [$bbox xMin]}]
+  set height [expr {[$bbox yMax] - [$bbox yMin]}]
+  set x      [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+  set y      [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+  set best   {}
+  foreach area $areas {
+    lassign $area lx ly ux uy
+    set nx [expr {min(max($x, $lx + $width), $ux - $width)}]
+    set ny [expr {min(max($y, $ly + $height), $uy - $height)}]
+    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $nx $ny]
+    }
+  }
+  if {[lindex $best 0] > 0} {
+    $inst setLocation [expr {[lindex $best 1] - $width / 2}] [expr {[lindex $best 2] - $height / 2}]
+    incr moved
+  }
+}
+puts "cells moved onto the row areas before legalization: $moved"
 detailed_placement -max_displacement {200 200}
 
 # Those moves cost over 100 ps on the paths between the spine and the north
