@@ -242,8 +242,7 @@ and fix for the runs that decided something.
      - not run
      - not read
    * - T12 (top)
-     - T11 at density 0.50 (flow of ``f9c6951`` with the density of the
-       next commit)
+     - T11 at density 0.50 (flow of ``d842ef7``)
      - floorplan to resize; first setup repair done, stopped in the
        first legalization after 41 minutes
      - -2.3 (first setup repair)
@@ -252,3 +251,14 @@ and fix for the runs that decided something.
      - 97 in the north band (scratch route of a scratch placement)
      - not run
      - not read
+   * - T13 (top)
+     - T12's placement, off-row cells snapped before legalization (flow
+       of ``48e516b``)
+     - resize, clock tree, global-route stage (see the record)
+     - -55.4
+     - -3,143
+     - -29.1 (placement parasitics)
+     - 6,419 after five extra iterations (scratch, rules off the clock
+       nets)
+     - not run
+     - 31,136 standard cells
