@@ -254,7 +254,8 @@ and fix for the runs that decided something.
    * - T13 (top)
      - T12's placement, off-row cells snapped before legalization (flow
        of ``48e516b``)
-     - resize, clock tree, global-route stage (see the record)
+     - resize, clock tree; global-route stage stopped after 36 minutes
+       in its second round of overflow iterations
      - -55.4
      - -3,143
      - -29.1 (placement parasitics)

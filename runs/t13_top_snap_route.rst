@@ -57,7 +57,22 @@ The congestion report lists 4,987 gcells with 6,404 overflow between them:
 2,394 in the north band and 3,985 over the partitions just below it, most
 of it from x 100 to 200 um, west of the spine's top, and 25 in the spine.
 
-4 Figures
+The global-route stage itself (``make top-global-route``, 30 extra
+iterations with the non-default rules kept) found overflow after its first
+pass, ran its 30 iterations in about 27 minutes, then took the rule off
+one gated-clock root net in the north band and began a second round:
+
+.. code-block:: text
+
+   [INFO GRT-0102] Start extra iteration 30/30
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_reg_file.g_pattern\[13\].suffix_clk
+   [INFO GRT-0102] Start extra iteration 1/30
+
+It was stopped there, after 36 minutes, to leave time for the records, so
+the stage wrote no congestion table and no database. Where T8's stage took
+the rule off 31 root nets after its first round, T13's took it off one.
+
+5 Figures
 =========
 
 The following table compares the tree stage with runs T10 and T6 (SS
@@ -76,3 +91,7 @@ Spine registers against partitions, FF (ps)     -15.7..+18.9   -13.1..+20.4   -8
 Scratch global route overflow                   not routed     42,083         6,419
 Standard cells                                  30,188         30,392         31,136
 =============================================== ============== ============== ==============
+
+Not run: detailed route, fill, the final database, the GDS, the layout
+picture, ``top-timing``, the clock check on T13, flat timing, scan shift
+of the routed top and the full ``signoff run``.
