@@ -43,19 +43,26 @@ nets the route reached 46 violations in six passes and then stopped with
 signal 11 while writing pin access points. There is no repaired partition
 database yet, so the sign-off figures are still run P10's.
 
-The top is pipelined (run T2) and placed at +0.5 ps (run T5). Its clock
-tree (run T6) splits the clock gates into clones and balances every leaf
-after the tree, which puts every spine register within 18.9 ps of its
-partition's arrival at both corners in the stage. After the tree, setup at
-SS is -120.4 ps (from the reset synchronizer into the register file's gate
-enables) and hold -31.7 ps, with placement parasitics. The top's global
-route (run T7) did not clear its overflow, so the top is not routed, has
-no GDS and has had no full `signoff run`. Revision B0 (the ECO) is not
-started. Nothing is signed off.
+The top is pipelined (run T2) and placed at +0.5 ps (run T5). Its timing
+views now come from the routed partition of run P10, one corner per
+session (run T8), and a new view only re-times the top. The scan enable is a
+buffer tree of 125 buffers (T8). The clock tree (runs T8 to T10) fixed the
+late reset synchronizer leaf of T6 and cut back every gated branch, and its
+spine registers stand within -21.1..+4.2 ps (SS) and -8.0..+23.0 ps (FF)
+of the partitions' mean arrival (run T13). After the tree, setup at SS is
+-55.4 ps and hold -29.1 ps with placement parasitics (T13; -22.5 ps setup at
+the denser placement of T10). The top's global route has not reached zero
+overflow in any run (T8 to T13): the north band between x 100 and 200 um
+stays congested, with 6,419 left in T13's scratch route after the
+partition's reserved M6 bands were opened to the top. So the top is not
+routed, has no GDS and has had no full `signoff run`. Revision B0 (the ECO)
+is not started. Nothing is signed off.
 
 Figures come from the commits and runs named in the table. `runs/runs.rst`
 lists every run. Run P11 ran the ECO stage's scripts of the commit that
-records it directly on P10's routed database, with `THREADS=8`. Run P10 was made with `THREADS=8` from an empty build
+records it directly on P10's routed database, with `THREADS=8`. Runs T8 to
+T13 were made with `THREADS=6` from the top flow of the commits that record
+them and the routed partition database of run P10. Run P10 was made with `THREADS=8` from an empty build
 folder with the flow of commit `cdfbbab` up to the detailed route, and its
 final stage and GDS with the flow of the commit that records it (RTL of
 `14db41b`). Run T6 was made with `THREADS=4` from the flow of `a6a0570`
@@ -91,10 +98,10 @@ The following table gives each target against what has been measured.
 | Partition global route and detailed route | no overflow, DRC clean | 0 overflow, 45.1% of resources; detailed route 0 violations after 8 passes, 0 antenna violations | P10 |
 | Stall loop reserve for B0 (M5 to the hold) | >= 160 ps | routed, extracted at SS: 367.1 ps at the clock gates of V0 to A6, 433.6 ps at the V0 registers | P10, review row C1 |
 | Core clock, placed setup at SS (top) | 0 at sign-off | WNS +0.5 ps, TNS 0.0 ps | T5 |
-| Top setup after the tree | 0 at sign-off | -120.4 ps, TNS -37.7 ns (placement parasitics) | T6 |
-| Top hold after the tree | 0 at sign-off | -31.7 ps (placement parasitics) | T6 |
-| Spine balance (review row R11) | within 30 ps | in the stage -17.5..+13.4 ps (SS), -15.7..+18.9 ps (FF); `make check-clocks LEVEL=top` fails at SS with -62.4..-31.5 ps | T6 |
-| Top global route | no overflow | overflow not cleared, stopped | T7 |
+| Top setup after the tree | 0 at sign-off | -55.4 ps, TNS -3,142.8 ps (placement parasitics; -22.5 ps at density 0.60 in T10) | T13 |
+| Top hold after the tree | 0 at sign-off | -29.1 ps on the channel inputs into the partitions (placement parasitics) | T13 |
+| Spine balance (review row R11) | within 30 ps | in the stage -21.1..+4.2 ps (SS), -8.0..+23.0 ps (FF); `make check-clocks LEVEL=top ESTIMATE=1` fails at SS with -185.6..-136.2 ps on T10 (its partition session reads another arrival, see `signoff/pending`) | T13, T10 |
+| Top global route | no overflow | overflow not cleared in any run; 6,419 in a scratch route of T13 | T8 to T13 |
 | Lane words per 1,000 cycles, partition bench | >= 1000 | 1000 | `make bench-part` on `14db41b` |
 | Lane words per 1,000 cycles, top bench (lowest channel) | >= 1000 | 1000 | `make bench-top` on `ec3a473` |
 | Lookup latency, input slice to folded text | <= 10 cycles | 10 cycles (no spare cycle) | `make check-latency` on `14db41b` |
@@ -108,7 +115,7 @@ The following table gives each target against what has been measured.
 | Mutants and coverage (partition) | mutants 85%, control 70%, coverage 90% | 30 of 30, 20 of 20; coverage 100% of lines and branches | `make bench-part` on `bc9c5dd` (B3) |
 | Mutants and coverage (top) | mutants 85%, control 70%, coverage 90% | 27 of 30, 20 of 20, the three survivors not observable at a specified port (B2); 100% of lines, 99.6% of branches | mutants on `bc9c5dd` (B2); coverage `make bench-top` on `ec3a473` |
 | Partition sign-off (`signoff run signoff/lkf_part.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | SIGNOFF FAIL on the database without the ECO: 25 checks pass (DRC, LVS, equivalence, gatesim, IR, power, crossings, routing, bench, coverage, mutants among them); slack fails in setup/func/SS (-152.6 ps, 266 endpoints), electrical in slew (103 pins at SS), clocks in port skew (73.1 ps at SS against 46.9) and clock slew at TT (85.4 ps against 60); record had no row; hold passes (+2.5 ps). `runs/signoff.csv` is written by `signoff run --record` (run here with `--only size,placement,routing,slack,power,bench,goals` on the same database) and holds the figures that the record check compares | P10 |
-| Top sign-off, flat timing | as specified | not run (the top is not routed) | |
+| Top sign-off, flat timing | as specified | full sign-off and flat timing not run (the top is not routed); `signoff run --only lock,size,design,bench,coverage,mutants` passes on the RTL and the synthesized netlist | T13 |
 
 ## END_SLOTS
 
@@ -159,10 +166,10 @@ the floorplan and scan check (and its failing case), and `signoff run --early`.
 | `make check-mcp` | every bench run of both levels with the range multicycle check bound into each partition (`check-mcp-part` alone in CI) |
 | `make check-mcp-bad` | the same check stopping a partition run on a copy that applies range writes while words are in flight |
 | `make part-synth`, `part-floorplan`, `part-place` | partition flow stages, checkpoints in `build/lkf_part/` |
-| `make part-cts`, `part-route`, `part-gds`, `part-views` | partition clock tree, global and detailed route, final database and GDS, hand-off views (LEF, Liberty per corner) |
+| `make part-cts`, `part-route`, `part-eco`, `part-gds`, `part-views` | partition clock tree, global and detailed route, ECO on the routed database, final database and GDS, hand-off views (LEF, Liberty per corner) |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan-chain targets of the placed partition |
 | `make top-synth`, `part-abstract`, `top-floorplan`, `top-scan`, `top-place` | top flow stages through placement, checkpoints in `build/lkf_top/` |
-| `make top-cts`, `top-route`, `top-gds` | top clock tree with repair at SS and FF, routing to `final.odb`, and the GDS with the partitions' layout merged in |
+| `make top-cts`, `top-global-route`, `top-route`, `top-timing`, `top-gds` | top clock tree with repair at SS and FF, global and detailed routing to `final.odb`, extracted timing one corner per session, and the GDS with the partitions' layout merged in |
 | `make early` | `signoff run --early` on the placed partition and the top's netlist |
 | `make signoff` | both levels to GDS, `signoff run` on each, the own checks; fails if any step fails |
 | `make checks` | the project's own checks below, at both levels and both corners |
@@ -222,11 +229,11 @@ their inputs changes.
 Open items stand in `signoff/pending`, each with its figure. The main ones
 are the partition's ECO stage (its route of the changed nets stopped in the
 router, so setup, slew and clock skew after routing are not yet repaired), the partition's
-sign-off misses in setup and slew (run P10), the top's setup and hold after
-its tree (run T6) and its global route (run T7), the top's own IR drop
-(`ir_split`), scan shift on the routed databases, flat timing (the script
-waits for routed databases at both levels), the cell counts against the
-plan, and revision B0. The locked cell counts (56,000 and 32,000) are twice
+sign-off misses in setup, slew and clock skew (run P10), the top's global
+route (overflow left in the north band, runs T8 to T13), its setup and hold
+after its tree (run T13), the top's own IR drop (`ir_split`), scan shift on
+the routed databases, flat timing (the script waits for routed databases
+at both levels), the cell counts against the plan, and revision B0. The locked cell counts (56,000 and 32,000) are twice
 the specification's plan, which `signoff/pending` notes. The documents are
 in `doc/`: the design specification, the interface specification, the
 integration notes and the design review table.
