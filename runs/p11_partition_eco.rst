@@ -143,7 +143,8 @@ router wrote its pin access points back to the database:
 
 No ``eco.odb`` was written. A retry on a copy, with ``pin_access`` run
 first and ``-no_pin_access`` on the router, read 1,282,743 violations at
-30% of its first pass again and was stopped. The million-violation first
+30% of its first pass again and was stopped, as did a second retry with
+``pin_access`` first and the router's own pin access. The million-violation first
 pass therefore follows the pin access points that an ECO session computes
 for pins whose nets are already routed. Held as special nets, those pins get
 no access points, which is the likely cause of the crash on write-back. It
