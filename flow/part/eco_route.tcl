@@ -4,150 +4,179 @@
 
 source flow/common/openroad.tcl
 read_db $build_dir/eco_placed.odb
-read_corner_libs SS $place_vts
-set_wire_parasitics
 
+set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # ============================================================================
-# Held wiring
+# Scratch route
 # ============================================================================
 
-# The router's first pass rips up every routed net in each region that it
-# works on, and nets without guides then break (3.3 million violations and
-# 2,133 broken nets after the first pass in run P11). Every net that kept its
-# wire is therefore held as a special net, with its own shapes as special
-# wires, which the router never rips up. Its regular wire is detached and
-# put back after routing.
-set itr    [odb::dbWirePathItr]
-set path   [odb::dbWirePath]
-set pshape [odb::dbWirePathShape]
-set held   [dict create]
+# The router stopped with signal 11 in dbITerm::setAccessPoint when it wrote
+# back into the ECO's database (run P11), whose resized cells keep the access
+# points of the routed run. The changed nets are therefore routed in a scratch
+# session read from DEF, and their wires are copied back here.
+set scratch_dir $build_dir/eco_scratch
+file mkdir $scratch_dir
+write_def    $scratch_dir/eco_placed.def
+write_guides $scratch_dir/eco_placed.guide
 
-proc hold_net {net} {
-  global itr path pshape held
-  set wire  [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  $itr begin $wire
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $pshape]} {
-      set shape [$pshape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        set box [$shape getBox]
-        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-      }
-    }
-  }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  $wire detach
-  $net clearGuides
-  $net setSpecial
-  dict set held [$net getName] [list $net $wire $swire $guides]
+# The first pass holds every net that kept its wire and routes the rest. It
+# fell from 6,220 violations to 46 in six passes and stayed there in run P11,
+# against held wires, so the held nets named in its violations are released
+# for a second pass.
+proc scratch_pass {pass} {
+  global scratch_dir
+  set ::env(ECO_SCRATCH_DIR) $scratch_dir
+  set ::env(ECO_PASS)        $pass
+  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/part/eco_route_scratch.tcl \
+    >@ stdout 2>@ stderr
 }
 
-# A held net that meets a violation is routed again from its guides.
-proc release_net {name} {
-  global held
-  lassign [dict get $held $name] net wire swire guides
-  odb::dbSWire_destroy $swire
-  $net clearSpecial
-  $wire attach $net
-  odb::dbWire_destroy $wire
-  foreach guide $guides {
-    lassign $guide layer via_layer x_min y_min x_max y_max congested jumper connected
-    set box   [odb::new_Rect $x_min $y_min $x_max $y_max]
-    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $connected
-  }
-  dict unset held $name
+# The first pass takes half an hour. Its results are kept with the hash of
+# its inputs and reused while that hash holds.
+set first_key [list $::env(THREADS)]
+foreach file [list $scratch_dir/eco_placed.def $scratch_dir/eco_placed.guide flow/part/eco_route_scratch.tcl] {
+  lappend first_key [lindex [exec sha256sum $file] 0]
 }
-
-proc restore_net {name} {
-  global held
-  lassign [dict get $held $name] net wire swire guides
-  odb::dbSWire_destroy $swire
-  $net clearSpecial
-  $wire attach $net
-  dict unset held $name
-}
-
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    hold_net $net
+set first_outputs [list $scratch_dir/eco_first.def $scratch_dir/eco_first_drc.rpt \
+  $scratch_dir/eco_first_nets.txt $scratch_dir/eco_first.key]
+set reuse 1
+foreach file $first_outputs {
+  if {![file exists $file]} {
+    set reuse 0
   }
 }
-puts "held nets [dict size $held]"
-
-# ============================================================================
-# Detailed routing
-# ============================================================================
-
-# The first route of run P11 fell from 6,220 violations to 46 in six passes
-# and stayed there, against held wires. Those nets are released and the
-# route runs again.
-detailed_route \
-  -droute_end_iter        6 \
-  -output_drc             $build_dir/eco_route_first_drc.rpt \
-  -verbose                1
+if {$reuse} {
+  set channel [open $scratch_dir/eco_first.key]
+  set reuse [expr {[string trim [read $channel]] eq $first_key}]
+  close $channel
+}
+if {$reuse} {
+  puts "first pass reused: inputs unchanged"
+} else {
+  file delete {*}$first_outputs
+  scratch_pass first
+  set channel [open $scratch_dir/eco_first.key w]
+  puts $channel $first_key
+  close $channel
+}
+file delete {*}[glob -nocomplain $scratch_dir/eco_second* $scratch_dir/eco_release.txt]
 
 set sources [dict create]
-set channel [open $build_dir/eco_route_first_drc.rpt]
+set channel [open $scratch_dir/eco_first_drc.rpt]
 foreach line [split [read $channel] "\n"] {
   if {![regexp {^\s*srcs:\s*(.*)$} $line -> names]} {
     continue
   }
-  foreach source $names {
+  foreach source [regexp -all -inline {\S+} $names] {
     if {[regexp {^inst:(.*)$} $source -> inst_name]} {
       set inst [$block findInst $inst_name]
-      if {$inst ne "NULL"} {
-        foreach iterm [$inst getITerms] {
-          if {[$iterm getNet] ne "NULL"} {
-            dict set sources [[$iterm getNet] getName] 1
-          }
+      if {$inst eq "NULL"} {
+        error "unknown instance $inst_name in the first pass's report"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set sources [[$iterm getNet] getName] 1
         }
       }
-    } else {
-      regsub {^net:} $source {} net_name
+    } elseif {[regexp {^net:(.*)$} $source -> net_name]} {
       dict set sources $net_name 1
+    } else {
+      error "unparsed source $source in the first pass's report"
     }
   }
 }
 close $channel
 
-set released 0
+set channel [open $scratch_dir/eco_first_nets.txt]
+set first_routed [split [string trim [read $channel]] "\n"]
+close $channel
+set release {}
 foreach name [dict keys $sources] {
-  if {[dict exists $held $name]} {
-    release_net $name
-    incr released
+  if {[$block findNet $name] eq "NULL"} {
+    error "unknown net $name in the first pass's report"
+  }
+  if {$name ni $first_routed} {
+    lappend release $name
   }
 }
-puts "held nets released after the first route: $released"
+set channel [open $scratch_dir/eco_release.txt w]
+puts $channel [join $release "\n"]
+close $channel
+puts "held nets released for the second pass: [llength $release]"
 
-detailed_route \
-  -droute_end_iter        20 \
-  -output_drc             $build_dir/eco_route_drc.rpt \
-  -verbose                1
+scratch_pass second
 
 # ============================================================================
-# Held wiring back
+# Wire copy
 # ============================================================================
 
-foreach name [dict keys $held] {
-  restore_net $name
+odb::dbChip_create $db [$db getTech] eco_scratch
+read_def -chip eco_scratch $scratch_dir/eco_second.def
+set scratch_block [[$db findChip eco_scratch] getBlock]
+
+set itr    [odb::dbWirePathItr]
+set path   [odb::dbWirePath]
+set pshape [odb::dbWirePathShape]
+
+proc wire_shapes {wire} {
+  global itr path pshape
+  set shapes {}
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $pshape]} {
+      set shape [$pshape cget -shape]
+      set box   [$shape getBox]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set name [expr {$via eq "NULL" ? [[$shape getVia] getName] : [$via getName]}]
+      } else {
+        set name [[$shape getTechLayer] getName]
+      }
+      lappend shapes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
 }
+
+# A copied wire must hold exactly the scratch wire's shapes.
+set channel [open $scratch_dir/eco_second_nets.txt]
+set names   [split [string trim [read $channel]] "\n"]
+close $channel
+set copied 0
+foreach name $names {
+  set net    [$block findNet $name]
+  set source [$scratch_block findNet $name]
+  if {$net eq "NULL" || $source eq "NULL" || [$source getWire] eq "NULL"} {
+    error "routed net $name has no scratch wire to copy"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set wire [odb::dbWire_create $net]
+  $wire append [$source getWire]
+  if {[wire_shapes $wire] ne [wire_shapes [$source getWire]]} {
+    error "wire of $name differs from its scratch route after the copy"
+  }
+  incr copied
+}
+puts "wires copied from the scratch route: $copied"
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [$net getWire] eq "NULL"} {
+    incr unrouted
+    puts "unrouted net [$net getName]"
+  }
+}
+if {$unrouted > 0} {
+  error "$unrouted nets without a wire after the ECO route"
+}
+
+odb::dbChip_destroy [$db findChip eco_scratch]
+file copy -force $scratch_dir/eco_second_drc.rpt $build_dir/eco_route_drc.rpt
 
 check_antennas
 write_db $build_dir/eco.odb
