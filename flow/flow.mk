@@ -80,7 +80,7 @@ $(PART_DIR)/detail_route.stamp: $(PART_DIR)/global_route.odb flow/part/detail_ro
 $(PART_DIR)/eco.stamp: $(PART_DIR)/detail_route.odb flow/part/eco.tcl flow/part/stall_reserve.tcl $(PART_SDC) constraints/lkf_part_func_config.sdc $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
-$(PART_DIR)/eco_route.stamp: $(PART_DIR)/eco_placed.odb flow/part/eco_route.tcl $(FLOW_COMMON) FORCE
+$(PART_DIR)/eco_route.stamp: $(PART_DIR)/eco_placed.odb flow/part/eco_route.tcl flow/part/eco_route_scratch.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
 $(PART_DIR)/final.stamp: $(PART_DIR)/$(FINAL_FROM).odb flow/part/final.tcl $(PART_SDC) constraints/lkf_part_func_config.sdc $(FLOW_COMMON) FORCE

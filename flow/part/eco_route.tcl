@@ -23,8 +23,10 @@ write_guides $scratch_dir/eco_placed.guide
 
 # The first pass holds every net that kept its wire and routes the rest. It
 # fell from 6,220 violations to 46 in six passes and stayed there in run P11,
-# against held wires, so the held nets named in its violations are released
-# for a second pass.
+# against held wires. Each later pass releases the held nets named in the
+# last pass's violations and routes them with the rest, in a session of its
+# own. Run P12's second pass left one short against a net that its first
+# pass had not named.
 proc scratch_pass {pass} {
   global scratch_dir
   set ::env(ECO_SCRATCH_DIR) $scratch_dir
@@ -33,14 +35,53 @@ proc scratch_pass {pass} {
     >@ stdout 2>@ stderr
 }
 
+proc read_lines {file} {
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  return $lines
+}
+
+# Nets named in a router report, with every net of a named instance
+proc report_nets {report} {
+  global block
+  set nets [dict create]
+  foreach line [read_lines $report] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> names]} {
+      continue
+    }
+    foreach source [regexp -all -inline {\S+} $names] {
+      if {[regexp {^inst:(.*)$} $source -> inst_name]} {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+          error "unknown instance $inst_name in $report"
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            dict set nets [[$iterm getNet] getName] 1
+          }
+        }
+      } elseif {[regexp {^net:(.*)$} $source -> net_name]} {
+        if {[$block findNet $net_name] eq "NULL"} {
+          error "unknown net $net_name in $report"
+        }
+        dict set nets $net_name 1
+      } else {
+        error "unparsed source $source in $report"
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
 # The first pass takes half an hour. Its results are kept with the hash of
 # its inputs and reused while that hash holds.
 set first_key [list $::env(THREADS)]
 foreach file [list $scratch_dir/eco_placed.def $scratch_dir/eco_placed.guide flow/part/eco_route_scratch.tcl] {
   lappend first_key [lindex [exec sha256sum $file] 0]
 }
-set first_outputs [list $scratch_dir/eco_first.def $scratch_dir/eco_first_drc.rpt \
-  $scratch_dir/eco_first_nets.txt $scratch_dir/eco_first.key]
+set first_outputs [list $scratch_dir/eco_pass1.def $scratch_dir/eco_pass1_drc.rpt \
+  $scratch_dir/eco_pass1_nets.txt $scratch_dir/eco_pass1.key]
 set reuse 1
 foreach file $first_outputs {
   if {![file exists $file]} {
@@ -48,72 +89,53 @@ foreach file $first_outputs {
   }
 }
 if {$reuse} {
-  set channel [open $scratch_dir/eco_first.key]
-  set reuse [expr {[string trim [read $channel]] eq $first_key}]
-  close $channel
+  set reuse [expr {[join [read_lines $scratch_dir/eco_pass1.key]] eq $first_key}]
 }
 if {$reuse} {
   puts "first pass reused: inputs unchanged"
 } else {
   file delete {*}$first_outputs
-  scratch_pass first
-  set channel [open $scratch_dir/eco_first.key w]
+  scratch_pass 1
+  set channel [open $scratch_dir/eco_pass1.key w]
   puts $channel $first_key
   close $channel
 }
-file delete {*}[glob -nocomplain $scratch_dir/eco_second* $scratch_dir/eco_release.txt]
-
-set sources [dict create]
-set channel [open $scratch_dir/eco_first_drc.rpt]
-foreach line [split [read $channel] "\n"] {
-  if {![regexp {^\s*srcs:\s*(.*)$} $line -> names]} {
-    continue
+foreach file [glob -nocomplain $scratch_dir/eco_pass* $scratch_dir/eco_release*] {
+  if {$file ni $first_outputs} {
+    file delete $file
   }
-  foreach source [regexp -all -inline {\S+} $names] {
-    if {[regexp {^inst:(.*)$} $source -> inst_name]} {
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        error "unknown instance $inst_name in the first pass's report"
-      }
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-          dict set sources [[$iterm getNet] getName] 1
-        }
-      }
-    } elseif {[regexp {^net:(.*)$} $source -> net_name]} {
-      dict set sources $net_name 1
-    } else {
-      error "unparsed source $source in the first pass's report"
+}
+
+set last_pass 4
+set pass      1
+while {$pass < $last_pass} {
+  set named   [report_nets $scratch_dir/eco_pass${pass}_drc.rpt]
+  set routed  [read_lines $scratch_dir/eco_pass${pass}_nets.txt]
+  set release {}
+  foreach name $named {
+    if {$name ni $routed} {
+      lappend release $name
     }
   }
-}
-close $channel
-
-set channel [open $scratch_dir/eco_first_nets.txt]
-set first_routed [split [string trim [read $channel]] "\n"]
-close $channel
-set release {}
-foreach name [dict keys $sources] {
-  if {[$block findNet $name] eq "NULL"} {
-    error "unknown net $name in the first pass's report"
+  puts "pass $pass: [llength $named] nets in violations, [llength $release] held nets released"
+  if {[llength $named] == 0} {
+    break
   }
-  if {$name ni $first_routed} {
-    lappend release $name
-  }
+  incr pass
+  set channel [open $scratch_dir/eco_release$pass.txt w]
+  puts $channel [join $release "\n"]
+  close $channel
+  scratch_pass $pass
 }
-set channel [open $scratch_dir/eco_release.txt w]
-puts $channel [join $release "\n"]
-close $channel
-puts "held nets released for the second pass: [llength $release]"
-
-scratch_pass second
+set violations [llength [lsearch -all [read_lines $scratch_dir/eco_pass${pass}_drc.rpt] "violation type:*"]]
+puts "router violations after pass $pass: $violations"
 
 # ============================================================================
 # Wire copy
 # ============================================================================
 
 odb::dbChip_create $db [$db getTech] eco_scratch
-read_def -chip eco_scratch $scratch_dir/eco_second.def
+read_def -chip eco_scratch $scratch_dir/eco_pass$pass.def
 set scratch_block [[$db findChip eco_scratch] getBlock]
 
 set itr    [odb::dbWirePathItr]
@@ -141,9 +163,7 @@ proc wire_shapes {wire} {
 }
 
 # A copied wire must hold exactly the scratch wire's shapes.
-set channel [open $scratch_dir/eco_second_nets.txt]
-set names   [split [string trim [read $channel]] "\n"]
-close $channel
+set names [read_lines $scratch_dir/eco_pass${pass}_nets.txt]
 set copied 0
 foreach name $names {
   set net    [$block findNet $name]
@@ -176,7 +196,7 @@ if {$unrouted > 0} {
 }
 
 odb::dbChip_destroy [$db findChip eco_scratch]
-file copy -force $scratch_dir/eco_second_drc.rpt $build_dir/eco_route_drc.rpt
+file copy -force $scratch_dir/eco_pass${pass}_drc.rpt $build_dir/eco_route_drc.rpt
 
 check_antennas
 write_db $build_dir/eco.odb

@@ -6,7 +6,7 @@ source flow/common/openroad.tcl
 
 set scratch_dir $::env(ECO_SCRATCH_DIR)
 set pass        $::env(ECO_PASS)
-set input       [expr {$pass eq "first" ? "eco_placed" : "eco_first"}]
+set input       [expr {$pass == 1 ? "eco_placed" : "eco_pass[expr {$pass - 1}]"}]
 
 read_kit_lefs
 read_def $scratch_dir/$input.def
@@ -14,12 +14,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 
-# In the second pass the held nets come back from the first pass's DEF as
-# special nets. Those named in the first pass's violations are released
-# before the guides are read, since special nets get no guides.
+# In later passes the held nets come back from the last pass's DEF as
+# special nets. Those named in its violations are released before the
+# guides are read, since special nets get no guides.
 set release {}
-if {$pass eq "second"} {
-  set channel [open $scratch_dir/eco_release.txt]
+if {$pass > 1} {
+  set channel [open $scratch_dir/eco_release$pass.txt]
   set release [split [string trim [read $channel]] "\n"]
   close $channel
   foreach name $release {
@@ -80,7 +80,7 @@ proc hold_net {net} {
 # own, because a net released in the session that held it gets no pin access
 # (DRT-0218).
 set routed {}
-if {$pass eq "first"} {
+if {$pass == 1} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
@@ -105,7 +105,7 @@ if {$pass eq "first"} {
   }
   set end_iteration 20
 }
-puts "held nets [expr {$pass eq "first" ? [dict size $held] : "from the first pass"}], nets to route [llength $routed]"
+puts "pass $pass: held nets [expr {$pass == 1 ? [dict size $held] : "from the last pass"}], nets to route [llength $routed]"
 
 foreach name $routed {
   if {[llength [[$block findNet $name] getGuides]] == 0} {
@@ -119,7 +119,7 @@ foreach name $routed {
 
 detailed_route \
   -droute_end_iter        $end_iteration \
-  -output_drc             $scratch_dir/eco_${pass}_drc.rpt \
+  -output_drc             $scratch_dir/eco_pass${pass}_drc.rpt \
   -verbose                1
 
 # ============================================================================
@@ -132,9 +132,9 @@ foreach name $routed {
   }
 }
 
-set channel [open $scratch_dir/eco_${pass}_nets.txt w]
+set channel [open $scratch_dir/eco_pass${pass}_nets.txt w]
 foreach name $routed {
   puts $channel $name
 }
 close $channel
-write_def $scratch_dir/eco_$pass.def
+write_def $scratch_dir/eco_pass$pass.def
