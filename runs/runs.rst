@@ -140,6 +140,18 @@ and fix for the runs that decided something.
      - 46 router violations after 6 passes of the changed nets, against
        held wires
      - not measured
+   * - P12
+     - ``14db41b`` RTL, P10's ``detail_route.odb``, ``make part-eco`` and
+       ``make part-gds`` of ``75c65ca``
+     - ECO, route of 1,331 nets in two DEF sessions, fill, GDS, ``signoff
+       run``
+     - -86.7 in sign-off
+     - -3,595 in sign-off
+     - -4.8 SS, -27.2 FF in sign-off (133 endpoints at FF)
+     - incremental global route of 1,288 nets, no overflow reported
+     - 1 router short; sign-off DRC and routing fail on patches dropped
+       before the route (see record)
+     - 14,703 (cells and SRAMs, 58% of the core)
    * - T1 (top)
      - ``92c9593``, partition views of P5
      - global placement, repair_design

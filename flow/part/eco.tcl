@@ -40,9 +40,20 @@ proc report_slack {label} {
 # extract_parasitics with several corners loaded gave setup +91 ps where
 # sign-off reads -153 ps on the same database (run P10). Written out and read
 # back for each corner, the same extraction gives sign-off's figure.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $build_dir/eco_extracted.spef
-write_spef $spef
+#
+# extract_parasitics also drops the router's patches from the wires that it
+# reads (run P12: 128,752 in detail_route.odb, none in eco_placed.odb, and
+# 20,275 M2 minimum-area rules broken in sign-off), so it runs in a session
+# of its own.
+set spef    $build_dir/eco_extracted.spef
+set extract $build_dir/eco_extract.tcl
+set channel [open $extract w]
+puts $channel "source flow/common/openroad.tcl"
+puts $channel "read_db $build_dir/detail_route.odb"
+puts $channel "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+puts $channel "write_spef $spef"
+close $channel
+exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $extract >@ stdout 2>@ stderr
 foreach corner $corners {
   read_spef -corner $corner $spef
 }

@@ -31,17 +31,20 @@ the range registers take two cycles from the ECO stage on and in sign-off
 (`constraints/lkf_part_func_config.sdc`), which `make check-mcp` backs with
 a checker in both benches (run B4).
 
-The ECO stage (run P11) now times the routed database as sign-off does:
-the flow's earlier +91.1 ps came from extracting with both corners loaded,
-and the same extraction read back for each corner gives sign-off's
--152.6 ps. On that timing the stage repairs setup, hold and slew, moves
-port registers into the skew window (13 clock hops, 4 delay buffers) and
-the clock-slew leaves next to their registers, and legalizes only the
-changed cells. Its route of the 1,288 changed nets is not finished: the
-router's first pass rips up untouched nets, and with those held as special
-nets the route reached 46 violations in six passes and then stopped with
-signal 11 while writing pin access points. There is no repaired partition
-database yet, so the sign-off figures are still run P10's.
+The ECO stage times the routed database as sign-off does (run P11) and
+repairs setup, hold and slew, moves port registers into the skew window
+and legalizes only the changed cells. Its route now runs in scratch
+sessions read from DEF (run P12), which removed the router's crash, and
+routed the 1,331 changed nets to one short. Sign-off of that database
+(SIGNOFF FAIL, run P12) reads setup -86.7 ps at SS against -152.6 ps
+without the ECO, but hold now misses by 27.2 ps at FF, port skew and clock
+slew are not yet inside their limits, and DRC, LVS and the routing rules
+fail. Most of the layout failures come from the ECO stage itself, which
+wrote its database after an extraction that drops the router's patches on
+every untouched net. The stage now extracts in a session of its own, and
+the route repeats its release pass until clean. Neither change has yet run
+through the route, so `make part-gds` on this commit reruns the ECO. The
+top still uses the views of run P10.
 
 The top is pipelined (run T2) and placed at +0.5 ps (run T5). Its timing
 views now come from the routed partition of run P10, one corner per
@@ -59,7 +62,9 @@ routed, has no GDS and has had no full `signoff run`. Revision B0 (the ECO)
 is not started. Nothing is signed off.
 
 Figures come from the commits and runs named in the table. `runs/runs.rst`
-lists every run. Run P11 ran the ECO stage's scripts of the commit that
+lists every run. Run P12 ran `make part-eco`, `make part-gds` and `signoff
+run --record` with `THREADS=8` and the flow of commit `75c65ca` on P10's
+routed database. Run P11 ran the ECO stage's scripts of the commit that
 records it directly on P10's routed database, with `THREADS=8`. Runs T8 to
 T13 were made with `THREADS=6` from the top flow of the commits that record
 them and the routed partition database of run P10. Run P10 was made with `THREADS=8` from an empty build
@@ -75,7 +80,8 @@ commit `670e1ac` with `THREADS=4`.
 The RTL is frozen as it stands at commit `ec3a473`, the last change to
 `rtl/`. From here on, an RTL change needs a reason from a report, a review or a failing test, named
 in its commit message. This pass through routing called for no RTL change:
-the partition's routed setup is met, and the top's misses after its tree
+the partition's routed setup misses (runs P10 and P12) lie on paths that the
+ECO stage shortens, and the top's misses after its tree
 (run T6) are physical (a late reset synchronizer leaf, gate enables behind
 an early branch) and are first taken to the top's tree.
 
@@ -92,9 +98,9 @@ The following table gives each target against what has been measured.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, placed setup at SS with OCV and uncertainty (partition) | WNS >= -47 ps before RTL freeze, 0 at sign-off | WNS -2.7 ps, TNS -5.4 ps | P8 |
-| Core clock, routed setup at SS (partition) | 0 at sign-off | -152.6 ps on the routed database, in sign-off and in the flow with per-corner SPEF (the flow's earlier +91.1 ps was an extraction with both corners loaded); the ECO's repair estimate is -7.4 ps with the stall reserve, not routed | P10, P11 |
-| Routed hold (partition) | 0 at sign-off | +2.5 ps at FF and +10.4 ps at SS in sign-off; -5.5 ps at SS with the shift paths in the flow's own timing | P10, P11 |
-| Partition ECO after routing | repaired, routed, DRC clean | repair done on sign-off's timing; route of the 1,288 changed nets at 46 violations after six passes, then stopped (signal 11 in the router) | P11 |
+| Core clock, routed setup at SS (partition) | 0 at sign-off | -86.7 ps in sign-off after the ECO (227 endpoints); -152.6 ps without it | P12, P10 |
+| Routed hold (partition) | 0 at sign-off | -4.8 ps at SS, -27.2 ps at FF in sign-off after the ECO; +2.5 ps at FF without it | P12, P10 |
+| Partition ECO after routing | repaired, routed, DRC clean | 1,331 nets routed to 1 short in two DEF sessions; router patches of untouched nets dropped by the stage, so DRC, LVS and routing rules fail | P12 |
 | Partition global route and detailed route | no overflow, DRC clean | 0 overflow, 45.1% of resources; detailed route 0 violations after 8 passes, 0 antenna violations | P10 |
 | Stall loop reserve for B0 (M5 to the hold) | >= 160 ps | routed, extracted at SS: 367.1 ps at the clock gates of V0 to A6, 433.6 ps at the V0 registers | P10, review row C1 |
 | Core clock, placed setup at SS (top) | 0 at sign-off | WNS +0.5 ps, TNS 0.0 ps | T5 |
@@ -114,7 +120,7 @@ The following table gives each target against what has been measured.
 | Top cells | plan 16,000 | 24,302 standard cells from synthesis (T1: 22,379 by the same count) | T4 |
 | Mutants and coverage (partition) | mutants 85%, control 70%, coverage 90% | 30 of 30, 20 of 20; coverage 100% of lines and branches | `make bench-part` on `bc9c5dd` (B3) |
 | Mutants and coverage (top) | mutants 85%, control 70%, coverage 90% | 27 of 30, 20 of 20, the three survivors not observable at a specified port (B2); 100% of lines, 99.6% of branches | mutants on `bc9c5dd` (B2); coverage `make bench-top` on `ec3a473` |
-| Partition sign-off (`signoff run signoff/lkf_part.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | SIGNOFF FAIL on the database without the ECO: 25 checks pass (DRC, LVS, equivalence, gatesim, IR, power, crossings, routing, bench, coverage, mutants among them); slack fails in setup/func/SS (-152.6 ps, 266 endpoints), electrical in slew (103 pins at SS), clocks in port skew (73.1 ps at SS against 46.9) and clock slew at TT (85.4 ps against 60); record had no row; hold passes (+2.5 ps). `runs/signoff.csv` is written by `signoff run --record` (run here with `--only size,placement,routing,slack,power,bench,goals` on the same database) and holds the figures that the record check compares | P10 |
+| Partition sign-off (`signoff run signoff/lkf_part.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run P12, after the ECO: SIGNOFF FAIL, 22 checks pass; slack (setup -86.7 ps, hold -27.2 ps at FF), routing, DRC and LVS fail, clocks (port skew 62.8 ps at SS, clock slew 183.4 ps at TT) and electrical (69 slew pins at SS) open; figures in `runs/signoff.csv`. Run P10, SIGNOFF FAIL on the database without the ECO: 25 checks pass (DRC, LVS, equivalence, gatesim, IR, power, crossings, routing, bench, coverage, mutants among them); slack fails in setup/func/SS (-152.6 ps, 266 endpoints), electrical in slew (103 pins at SS), clocks in port skew (73.1 ps at SS against 46.9) and clock slew at TT (85.4 ps against 60); record had no row; hold passes (+2.5 ps). | P12, P10 |
 | Top sign-off, flat timing | as specified | full sign-off and flat timing not run (the top is not routed); `signoff run --only lock,size,design,bench,coverage,mutants` passes on the RTL and the synthesized netlist | T13 |
 
 ## END_SLOTS
@@ -227,9 +233,9 @@ their inputs changes.
 ## Open items
 
 Open items stand in `signoff/pending`, each with its figure. The main ones
-are the partition's ECO stage (its route of the changed nets stopped in the
-router, so setup, slew and clock skew after routing are not yet repaired), the partition's
-sign-off misses in setup, slew and clock skew (run P10), the top's global
+are the partition's ECO stage (patches dropped before its route, one short,
+new hold misses, run P12), the partition's sign-off misses in setup, hold,
+slew, clock skew, DRC, LVS and routing rules (run P12), the top's global
 route (overflow left in the north band, runs T8 to T13), its setup and hold
 after its tree (run T13), the top's own IR drop (`ir_split`), scan shift on
 the routed databases, flat timing (the script waits for routed databases
