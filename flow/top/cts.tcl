@@ -851,12 +851,12 @@ puts "clock network cells fixed: $fixed"
 # Repair at both corners
 # ============================================================================
 
-# The channel nets run from the die edge across a channel without rows into
-# the partitions' value_ pins. A hold buffer on one can only be legalized in
-# the spine, up to 200 um away, which cost 450 ps of setup on its net. Their
-# hold slack rests on the balance of the top's registers to the partitions
-# (0.3 ps at FF before repair), so the repair leaves them alone.
-set_dont_touch [get_nets ch*]
+# The channel nets run from the die edge across the edge channel into the
+# partitions' value_ pins. Setup repair leaves them alone, because a buffer
+# legalized in the spine cost 450 ps of setup on its net. Hold repair gives
+# them delay cells in the edge channel rows below.
+set channel_nets [get_nets ch*]
+set_dont_touch $channel_nets
 
 
 # SLVT enters here only, to stay within its 28% share of the cells. Setup
@@ -873,6 +873,15 @@ detailed_placement -max_displacement {200 200}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 10
+
+# The edge channel rows are opened for the channel nets' delay cells. The
+# partitions' view asks 160.4 ps of hold after their clock pin at SS, which
+# a minimum input delay of 0 at the top's mean arrival misses by 29.1 ps
+# (run T13), and the budget may not rise.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+unset_dont_touch $channel_nets
 
 # Hold repair may use the kit's delay cells, which the platform's list bars
 # with every other *xp* cell. Each does the work of several buffers.

@@ -120,6 +120,11 @@ close $outline
 # the partitions carry wiring, so the rows that the floorplan made are
 # replaced by rows in those two areas, clear of a 2 um halo at each
 # partition.
+#
+# The edge channels also get rows, 35 sites wide, for the hold delay of the
+# channel nets. These run from the die edge straight into the partitions'
+# value_ pins and miss hold by up to 29.1 ps at SS without a cell on them
+# (run T13). Without rows here a delay cell could only go to the spine.
 set halo 2.0
 foreach inst $partitions {
   odb::dbBox_create $inst [um $halo] [um $halo] [um $halo] [um $halo]
@@ -128,9 +133,12 @@ foreach inst $partitions {
 set spine_lx [snap [expr {$west_x + $part_width + $halo}] $site_width]
 set spine_ux [expr {$east_x - $halo}]
 set band_ly  [expr {ceil(($top_edge + $halo) / $row_height) * $row_height}]
+set east_lx  [expr {ceil(($east_x + $part_width + $halo) / $site_width) * $site_width}]
 set areas [list \
-  spine [list $spine_lx $row_height $spine_ux $band_ly] \
-  band  [list $site_width $band_ly [expr {$die_width - $site_width}] $die_height]]
+  spine   [list $spine_lx $row_height $spine_ux $band_ly] \
+  band    [list $site_width $band_ly [expr {$die_width - $site_width}] $die_height] \
+  west    [list $site_width $row_height [expr {$west_x - $halo}] $band_ly] \
+  east    [list $east_lx $row_height [expr {$die_width - $site_width}] $band_ly]]
 
 set site [[lindex [$block getRows] 0] getSite]
 foreach row [$block getRows] {
@@ -152,6 +160,20 @@ tapcell \
   -distance       25 \
   -tapcell_master $tap_cell \
   -endcap_master  $tap_cell
+
+# Edge channel rows are held for hold repair after the tree. Global
+# placement and the legalizer would otherwise fill them with logic that
+# belongs to the band. The blockage leaves the end caps out, which the
+# placement check would otherwise count as cells off their rows (DPL-0004).
+set cap_width [expr {[[[ord::get_db] findMaster $tap_cell] getWidth] / double($dbu)}]
+foreach name {west east} {
+  lassign [dict get $areas $name] lx ly ux uy
+  set sites [expr {int(floor(($ux - $lx) / $site_width))}]
+  set ux [expr {$lx + $sites * $site_width - $cap_width}]
+  set lx [expr {$lx + $cap_width}]
+  odb::dbBlockage_create $block [um $lx] [um $ly] [um $ux] [um $uy]
+  puts [format "%s channel rows held by a placement blockage (%.3f %.3f) (%.3f %.3f)" $name $lx $ly $ux $uy]
+}
 
 # ============================================================================
 # Spine fences

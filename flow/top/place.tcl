@@ -52,9 +52,26 @@ set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 # the overflow there (run T10). At 0.35 it left 433 cells more than 100 um
 # from any row, whose legalization had not ended after 25 minutes, and
 # setup repair stopped at -271 ps (run T11).
+#
+# The placer counts the edge channels' placement blockages as fixed area
+# inside every spine fence, whose utilization then reads -8.2% and the
+# placement diverges (GPL-0305). The blockages are lifted for global
+# placement and set again for the legalizer. The resize stage moves any cell
+# left in an edge channel onto the spine's or the band's rows.
+set held_channels {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend held_channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
+}
+
 global_placement \
   -timing_driven \
   -density  0.50 \
   -overflow 0.30
+
+foreach box $held_channels {
+  odb::dbBlockage_create $block {*}$box
+}
 
 write_db $build_dir/place.odb
