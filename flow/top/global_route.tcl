@@ -39,7 +39,51 @@ proc report_slack {label} {
 # The partitions block M1 to M6 over their outlines, so the spine, the north
 # band and the channels carry every top net below M7. Pin access comes first,
 # so that the guides reach the points that the detailed router will use.
-set_global_routing_layer_adjustment M2-M7 0.25
+#
+# Between x 140 and 180 um, 700 to 760 nets cross the 19.9 um north band
+# from west to east, against about 22 horizontal tracks in each 0.57 um
+# gcell (about 770 over the band) at a flat adjustment of 0.25, and T13's
+# scratch route left 6,419 overflow there and over the partitions below it.
+# M4 and M6 carried 17% and 6% of their resources in that route, so they
+# keep 0.05 and nothing back, which brings the band to about 27 tracks a
+# gcell. M7 is kept at 0.10. M2, M3 and M5 hold the cells' pin access and
+# keep 0.25.
+foreach {layer adjustment} {M2 0.25 M3 0.25 M4 0.05 M5 0.25 M6 0.0 M7 0.10} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Clock nets with every pin in the north band lose the tree's non-default
+# rule (double spacing). They are short gated branches, and the router took
+# the rule off them one by one anyway, restarting its overflow iterations
+# each time (run T13). The trunk and the spine keep it.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set band_bottom 1e9
+foreach row [$block getRows] {
+  if {[string match band_row_* [$row getName]]} {
+    set band_bottom [expr {min($band_bottom, [[$row getBBox] yMin])}]
+  }
+}
+set band_bottom [expr {$band_bottom - round(2.2 * $dbu)}]
+set released 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  set inside 1
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getBBox] yMin] < $band_bottom} {
+      set inside 0
+      break
+    }
+  }
+  if {$inside && [llength [$net getBTerms]] == 0} {
+    $net setNonDefaultRule NULL
+    incr released
+  }
+}
+puts "clock nets in the north band without the non-default rule: $released"
+
 pin_access
 set congestion_file $build_dir/global_route_congestion.rpt
 file delete -force $congestion_file
