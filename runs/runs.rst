@@ -288,3 +288,14 @@ and fix for the runs that decided something.
        nets)
      - not run
      - 31,136 standard cells
+   * - T14 (top)
+     - from the floorplan with rows in the edge channels, band layer
+       adjustments and band clock branches without the rule (flow of
+       ``3f7ec72``)
+     - clock tree, global route with repair
+     - -75.4 (global route, after repair)
+     - -2,264 (global route)
+     - +9.5 after the tree; -1.5 FF after global-route repair
+     - 0 after four extra iterations
+     - not run
+     - 26,821 cells placed at global route

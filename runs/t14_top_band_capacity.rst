@@ -161,7 +161,7 @@ endpoints found, RSZ-0064). The following table compares T13 and T14.
 =============================================== ============== ==============
 Figure                                          T13            T14
 =============================================== ============== ==============
-Global-route overflow                           6,419 (scratch) 0
+Global-route overflow                           6,419          0
 Hold after the tree, SS (ps)                    -29.1          +9.5
 Setup after global-route repair, SS (ps)        not reached    -75.4
 Hold after global-route repair, FF (ps)         not reached    -1.5

@@ -54,11 +54,14 @@ late reset synchronizer leaf of T6 and cut back every gated branch, and its
 spine registers stand within -21.1..+4.2 ps (SS) and -8.0..+23.0 ps (FF)
 of the partitions' mean arrival (run T13). After the tree, setup at SS is
 -55.4 ps and hold -29.1 ps with placement parasitics (T13; -22.5 ps setup at
-the denser placement of T10). The top's global route has not reached zero
-overflow in any run (T8 to T13): the north band between x 100 and 200 um
-stays congested, with 6,419 left in T13's scratch route after the
-partition's reserved M6 bands were opened to the top. So the top is not
-routed, has no GDS and has had no full `signoff run`. Revision B0 (the ECO)
+the denser placement of T10). Run T14 traced the north band's overflow to
+its horizontal capacity (700 to 760 nets cross it between x 140 and 180 um
+against about 770 tracks at a flat 0.25 adjustment). With M4 at 0.05, M6 at
+0 and the band's gated clock branches without the double-spacing rule, the
+global-route stage reached zero overflow, and rows in the edge channels
+took the channel inputs' hold delay (+9.5 ps after the tree). Setup after
+global-route repair is -75.4 ps at SS. The top is not yet detail-routed,
+has no GDS and has had no full `signoff run`. Revision B0 (the ECO)
 is not started. Nothing is signed off.
 
 Figures come from the commits and runs named in the table. `runs/runs.rst`
@@ -105,9 +108,9 @@ The following table gives each target against what has been measured.
 | Stall loop reserve for B0 (M5 to the hold) | >= 160 ps | routed, extracted at SS: 367.1 ps at the clock gates of V0 to A6, 433.6 ps at the V0 registers | P10, review row C1 |
 | Core clock, placed setup at SS (top) | 0 at sign-off | WNS +0.5 ps, TNS 0.0 ps | T5 |
 | Top setup after the tree | 0 at sign-off | -55.4 ps, TNS -3,142.8 ps (placement parasitics; -22.5 ps at density 0.60 in T10) | T13 |
-| Top hold after the tree | 0 at sign-off | -29.1 ps on the channel inputs into the partitions (placement parasitics) | T13 |
+| Top hold after the tree | 0 at sign-off | +9.5 ps at SS with delay cells in the edge channels; -1.5 ps at FF after global-route repair | T14 |
 | Spine balance (review row R11) | within 30 ps | in the stage -21.1..+4.2 ps (SS), -8.0..+23.0 ps (FF); `make check-clocks LEVEL=top ESTIMATE=1` fails at SS with -185.6..-136.2 ps on T10 (its partition session reads another arrival, see `signoff/pending`) | T13, T10 |
-| Top global route | no overflow | overflow not cleared in any run; 6,419 in a scratch route of T13 | T8 to T13 |
+| Top global route | no overflow | 0 overflow in the stage, setup -75.4 ps at SS after its repair | T14 |
 | Lane words per 1,000 cycles, partition bench | >= 1000 | 1000 | `make bench-part` on `14db41b` |
 | Lane words per 1,000 cycles, top bench (lowest channel) | >= 1000 | 1000 | `make bench-top` on `ec3a473` |
 | Lookup latency, input slice to folded text | <= 10 cycles | 10 cycles (no spare cycle) | `make check-latency` on `14db41b` |
@@ -235,8 +238,7 @@ their inputs changes.
 Open items stand in `signoff/pending`, each with its figure. The main ones
 are the partition's ECO stage (patches dropped before its route, one short,
 new hold misses, run P12), the partition's sign-off misses in setup, hold,
-slew, clock skew, DRC, LVS and routing rules (run P12), the top's global
-route (overflow left in the north band, runs T8 to T13), its setup and hold
+slew, clock skew, DRC, LVS and routing rules (run P12), the top's detailed route, GDS and sign-off (global route clean in run T14), its setup and hold
 after its tree (run T13), the top's own IR drop (`ir_split`), scan shift on
 the routed databases, flat timing (the script waits for routed databases
 at both levels), the cell counts against the plan, and revision B0. The locked cell counts (56,000 and 32,000) are twice
