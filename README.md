@@ -68,8 +68,7 @@ Figures come from the commits and runs named in the table. `runs/runs.rst`
 lists every run. Run P12 ran `make part-eco`, `make part-gds` and `signoff
 run --record` with `THREADS=8` and the flow of commit `75c65ca` on P10's
 routed database. Run P11 ran the ECO stage's scripts of the commit that
-records it directly on P10's routed database, with `THREADS=8`. Runs T8 to
-T13 were made with `THREADS=6` from the top flow of the commits that record
+records it directly on P10's routed database, with `THREADS=8`. Runs T8 to T14 were made with `THREADS=6` from the top flow of the commits that record
 them and the routed partition database of run P10. Run P10 was made with `THREADS=8` from an empty build
 folder with the flow of commit `cdfbbab` up to the detailed route, and its
 final stage and GDS with the flow of the commit that records it (RTL of
