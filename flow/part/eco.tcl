@@ -151,6 +151,61 @@ proc driver_pin {pin} {
   return [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
 }
 
+# A hop moves a clock pin up one buffer, so the registers that it clocks
+# launch earlier by the buffer's delay: their hold slack must cover it. Run
+# P12 hopped u_scatter.f9_extra and u_suffix.p10_extra without that check and
+# hold failed from u_scatter.f9_lanes into u_suffix.p10_cp.
+proc clock_sinks {pin} {
+  set cells {}
+  set frontier [list $pin]
+  for {set level 0} {$level < 4 && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach out $frontier {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+          lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+        } else {
+          lappend cells $cell
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $cells
+}
+
+proc launch_hold_slack {cell} {
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    set cells [clock_sinks [get_pins -of_objects $cell -filter "direction == output"]]
+  } else {
+    set cells [list $cell]
+  }
+  set worst 1e9
+  foreach register $cells {
+    foreach out [get_pins -quiet -of_objects $register -filter "direction == output"] {
+      set slack [get_property $out slack_min]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# A hop lands only on a leaf net, one that already clocks a register or a
+# clock gate. The nets above the leaves drive buffers only and are routed as
+# trunks: run P12 hopped u_scatter.f9_extra onto clknet_3_6_0_clk_regs and
+# its clock pin read 183.4 ps of slew at TT.
+proc leaf_net {net} {
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {![regexp {^(BUF|INV|HB)} [get_property [get_cells -of_objects $load] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 dict for {name pin} $registers {
   set offset [expr {[arrival $pin SS] - $mean}]
   if {$offset > $window - 6} {
@@ -176,6 +231,15 @@ dict for {name pin} $registers {
     }
     set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
     set saved [expr {[arrival $driver SS] - [arrival $input SS]}]
+    if {![leaf_net [get_nets -of_objects $input]]} {
+      puts [format "port register %s: %.1f ps late, %s is above the leaves" $name $offset [get_full_name [get_nets -of_objects $input]]]
+      continue
+    }
+    set hold [launch_hold_slack [get_cells -of_objects $load]]
+    if {$hold - $saved < 5} {
+      puts [format "port register %s: %.1f ps late, hold slack %.1f ps from its registers is under %.1f ps saved" $name $offset $hold $saved]
+      continue
+    }
     if {$offset - $saved < -$window + 10} {
       puts [format "port register %s: %.1f ps late, skipping %s would leave it early" $name $offset [get_full_name $driver]]
       continue
