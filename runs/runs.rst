@@ -152,6 +152,17 @@ and fix for the runs that decided something.
      - 1 router short; sign-off DRC and routing fail on patches dropped
        before the route (see record)
      - 14,703 (cells and SRAMs, 58% of the core)
+   * - P13
+     - ``14db41b`` RTL, P10's ``detail_route.odb``, ``make part-gds`` of
+       ``d129a47``
+     - ECO (no clock hop), route of 1,252 nets in two DEF sessions to 0
+       router violations, fill, GDS, ``signoff run``
+     - -115.5 in sign-off
+     - -3,701 in sign-off
+     - -2.7 FF in sign-off (2 endpoints)
+     - incremental global route of 1,216 nets, no overflow reported
+     - 0 router violations; sign-off DRC 4 rules (362 markers), LVS 1 short
+     - 8,966 (standard cells, sign-off figure)
    * - T1 (top)
      - ``92c9593``, partition views of P5
      - global placement, repair_design

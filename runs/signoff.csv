@@ -1,15 +1,15 @@
 name,figure,value
 lkf_part,bench_lane_words_per_kcycle,1000
-lkf_part,cell_area_um2,8968.67
+lkf_part,cell_area_um2,8965.99
 lkf_part,core_area_um2,25293.3
 lkf_part,die_area_um2,25991
 lkf_part,excepted_endpoints,1136
 lkf_part,exceptions,4
-lkf_part,hold_slack_ns,-0.027223
+lkf_part,hold_slack_ns,-0.002658
 lkf_part,multicycles,3
 lkf_part,period_ns,0.9375
-lkf_part,power_mw,66.5893
-lkf_part,setup_slack_ns,-0.086692
+lkf_part,power_mw,66.5786
+lkf_part,setup_slack_ns,-0.115474
 lkf_part,synth_cells,54191
 lkf_part,timed_endpoints,34654
-lkf_part,wire_length_um,632960
+lkf_part,wire_length_um,633060
