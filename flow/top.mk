@@ -25,7 +25,10 @@ KIT_DIR    := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS   := $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/fakeram_256x64.lef
 KIT_GDS    := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-TOP_ENV  = BUILD_DIR=$(TOP_DIR) VIEW_DIR=$(VIEW_DIR) THREADS=$(THREADS) SDC_FILE=$(TOP_SDC) \
+# Detailed-route passes; fewer give a quick, dirty layout for a first look
+TOP_ROUTE_ITERS ?= 20
+
+TOP_ENV  = ROUTE_END_ITER=$(TOP_ROUTE_ITERS) BUILD_DIR=$(TOP_DIR) VIEW_DIR=$(VIEW_DIR) THREADS=$(THREADS) SDC_FILE=$(TOP_SDC) \
            PART_DB=$(PART_DB) PART_SDC=$(PART_VIEW_SDC) RTL_FILES="$(TOP_RTL)"
 TOP_RUN  = $(TOP_ENV) timeout $(TOP_LIMIT) nice
 TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -91,8 +94,12 @@ $(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb $(TOP_SDC) flow/top/cts.tcl $(TOP_CO
 $(TOP_DIR)/global_route.stamp: $(TOP_DIR)/cts.odb $(TOP_SDC) flow/top/global_route.tcl $(TOP_COMMON) FORCE | $(VIEW_LIBS)
 	$(top_stamp)
 
+# The pass count is part of the route's inputs when it is not the default.
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/global_route.odb flow/top/route.tcl $(TOP_COMMON) FORCE
-	$(top_stamp)
+	@mkdir -p $(TOP_DIR)/logs
+	@{ sha256sum $(filter-out FORCE,$^); echo "THREADS=$(THREADS)"; \
+	  $(if $(filter-out 20,$(TOP_ROUTE_ITERS)),echo "ROUTE_END_ITER=$(TOP_ROUTE_ITERS)";) } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb flow/top/final.tcl $(TOP_COMMON) FORCE
 	$(top_stamp)

@@ -69,3 +69,47 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after placement"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+# reg_clk and clk meet only in the register port (Halibut-LKF Design
+# Specification, section 6): a four-phase request and acknowledge
+# handshake, each direction through a two-flop synchronizer, with the
+# address, write data and read data held and taken under the handshake.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_file.core_ack", "u_reg_front.request"]
+reason = "request and acknowledge of the register port's four-phase handshake, each through a two-flop lkf_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_front.hold_we", "u_reg_front.hold_wdata", "u_reg_front.hold_addr"]
+to     = ["u_reg_file.we", "u_reg_file.wdata", "u_reg_file.addr"]
+reason = "held by the front end while its request is up, taken by the core when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_file.core_rdata"]
+to     = ["u_reg_front.reg_rdata"]
+reason = "held by the core until the front end has taken it, taken when the synchronized acknowledge arrives"
+
+# Both resets are asynchronous at the pins, synchronized in their own domain
+# and into the other one (Halibut-LKF Design Specification, section 7).
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reset_ctrl.u_reg_reset.stage1"]
+reason = "asynchronous register-port reset into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_ctrl.u_core_reset.stage1"]
+reason = "asynchronous core reset into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_ctrl.u_core_reset.stage2", "u_reset_ctrl.u_reg_reset.stage2"]
+reason = "each synchronized reset into the other domain's two-flop synchronizer, so that the other side of the handshake can act on it"
