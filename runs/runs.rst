@@ -310,3 +310,14 @@ and fix for the runs that decided something.
      - 0 after four extra iterations
      - not run
      - 26,821 cells placed at global route
+   * - T15 (top)
+     - T14's ``global_route.odb``; ``make top-route`` of ``6fae9fc``,
+       ``make top-gds`` of ``28a4070`` with ``TOP_ROUTE_ITERS=1``
+     - detailed route stopped in pass 3 (11,877 violations after pass 2);
+       one-pass route filled, streamed and signed off; flat timing
+     - -198.4 in sign-off (SS)
+     - -45,570 in sign-off
+     - -13.4 SS, -15.8 TT, -15.2 FF in sign-off; flat -105.6 SS, -66.1 FF
+     - 0 at global route (T14)
+     - 12,271 router violations; 452 LVS shorts
+     - not measured

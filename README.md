@@ -15,6 +15,12 @@ pairs on the north and south edges, logic between them, `value_` pins on
 the west edge and all other pins on the east (spine) edge. The placement
 of run P8 is in `runs/lkf_part_place.png`.
 
+![lkf_top routed](runs/lkf_top_route.png)
+
+The top after the one-pass detailed route of run T15 (12,271 router
+violations left) and fill: eight partitions in two columns of four, the
+spine between them and the north band, under the top's supply straps.
+
 ## Status
 
 The partition is routed to GDS from committed files by make (run P10).
@@ -33,18 +39,19 @@ a checker in both benches (run B4).
 
 The ECO stage times the routed database as sign-off does (run P11) and
 repairs setup, hold and slew, moves port registers into the skew window
-and legalizes only the changed cells. Its route now runs in scratch
-sessions read from DEF (run P12), which removed the router's crash, and
-routed the 1,331 changed nets to one short. Sign-off of that database
-(SIGNOFF FAIL, run P12) reads setup -86.7 ps at SS against -152.6 ps
-without the ECO, but hold now misses by 27.2 ps at FF, port skew and clock
-slew are not yet inside their limits, and DRC, LVS and the routing rules
-fail. Most of the layout failures come from the ECO stage itself, which
-wrote its database after an extraction that drops the router's patches on
-every untouched net. The stage now extracts in a session of its own, and
-the route repeats its release pass until clean. Neither change has yet run
-through the route, so `make part-gds` on this commit reruns the ECO. The
-top still uses the views of run P10.
+and legalizes only the changed cells. It extracts in a session of its own,
+which keeps the router's patches, and routes the changed nets in scratch
+sessions read from DEF, repeating the release of held nets until the
+router is clean. Its clock hops land only on leaf nets and only where the
+hopped registers' hold slack covers them. Run P13 (`make part-gds` of
+`d129a47`) routed the 1,252 changed nets to 0 router violations. Its
+sign-off gave SIGNOFF OPEN: 22 checks pass, hold misses by 2.7 ps at FF on
+2 endpoints, clock slew by 2.8 ps at 4 pins, and setup reads -115.5 ps at
+SS (-86.7 ps in P12, -152.6 ps without the ECO), since the ECO times its
+changed nets without parasitics. DRC (4 spacing rules, 362 markers), the
+routing rules and LVS (1 short) fail between ECO-routed nets and held
+nets, whose patches the scratch router does not see. The scan shift
+passes on P13's database. The top still uses the views of run P10.
 
 The top is pipelined (run T2) and placed at +0.5 ps (run T5). Its timing
 views now come from the routed partition of run P10, one corner per
@@ -60,12 +67,29 @@ against about 770 tracks at a flat 0.25 adjustment). With M4 at 0.05, M6 at
 0 and the band's gated clock branches without the double-spacing rule, the
 global-route stage reached zero overflow, and rows in the edge channels
 took the channel inputs' hold delay (+9.5 ps after the tree). Setup after
-global-route repair is -75.4 ps at SS. The top is not yet detail-routed,
-has no GDS and has had no full `signoff run`. Revision B0 (the ECO)
-is not started. Nothing is signed off.
+global-route repair is -75.4 ps at SS. Run T15 routed it in detail: the
+router did not converge (28,513, 12,271 and 11,877 violations after passes
+0 to 2, about an hour a pass, all in the north band and the spine's north
+end, where T14's adjustments planned nearly every track) and was stopped.
+A one-pass route (`TOP_ROUTE_ITERS=1`, 12,271 violations) was filled,
+streamed to GDS with the partition's layout and signed off: SIGNOFF FAIL
+with setup -198.4 ps at SS, hold -15.8 ps at TT, 452 LVS shorts, the
+routing rules, slew, port buffers and the partition scan inputs in
+equivalence failing (see the table and `signoff/pending`). Flat timing
+ran at both corners on that route and shows boundary misses that the
+partition's views hide (hold -105.6 ps at SS into the partitions' pattern
+registers against -13.4 ps in the views). Revision B0 (the ECO) is not
+started. Nothing is signed off.
 
 Figures come from the commits and runs named in the table. `runs/runs.rst`
-lists every run. Run P12 ran `make part-eco`, `make part-gds` and `signoff
+lists every run. Run T15 ran `make top-route` of `6fae9fc` (stopped in pass
+3) and `make top-gds` of `28a4070` with `TOP_ROUTE_ITERS=1`, both with
+`THREADS=6` from T14's global route and the partition of run P10, then
+`signoff run signoff/lkf_top.toml -j 8 --record` (its crossings entries
+were added after that run and passed on a rerun of that check alone) and
+`make check-flat-timing` at SS and FF. Run P13 ran `make part-gds` and
+`signoff run --record` with `THREADS=8` and the flow of `d129a47` on
+P10's routed database. Run P12 ran `make part-eco`, `make part-gds` and `signoff
 run --record` with `THREADS=8` and the flow of commit `75c65ca` on P10's
 routed database. Run P11 ran the ECO stage's scripts of the commit that
 records it directly on P10's routed database, with `THREADS=8`. Runs T8 to T14 were made with `THREADS=6` from the top flow of the commits that record
@@ -100,9 +124,9 @@ The following table gives each target against what has been measured.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, placed setup at SS with OCV and uncertainty (partition) | WNS >= -47 ps before RTL freeze, 0 at sign-off | WNS -2.7 ps, TNS -5.4 ps | P8 |
-| Core clock, routed setup at SS (partition) | 0 at sign-off | -86.7 ps in sign-off after the ECO (227 endpoints); -152.6 ps without it | P12, P10 |
-| Routed hold (partition) | 0 at sign-off | -4.8 ps at SS, -27.2 ps at FF in sign-off after the ECO; +2.5 ps at FF without it | P12, P10 |
-| Partition ECO after routing | repaired, routed, DRC clean | 1,331 nets routed to 1 short in two DEF sessions; router patches of untouched nets dropped by the stage, so DRC, LVS and routing rules fail | P12 |
+| Core clock, routed setup at SS (partition) | 0 at sign-off | -115.5 ps in sign-off after the ECO (145 endpoints); -86.7 ps in P12; -152.6 ps without it | P13, P12, P10 |
+| Routed hold (partition) | 0 at sign-off | -2.7 ps at FF in sign-off after the ECO (2 endpoints), SS and TT pass; +2.5 ps at FF without it | P13, P10 |
+| Partition ECO after routing | repaired, routed, DRC clean | 1,252 nets routed to 0 router violations in two DEF sessions, patches kept; sign-off DRC 4 spacing rules (362 markers) and 1 LVS short against held nets | P13 |
 | Partition global route and detailed route | no overflow, DRC clean | 0 overflow, 45.1% of resources; detailed route 0 violations after 8 passes, 0 antenna violations | P10 |
 | Stall loop reserve for B0 (M5 to the hold) | >= 160 ps | routed, extracted at SS: 367.1 ps at the clock gates of V0 to A6, 433.6 ps at the V0 registers | P10, review row C1 |
 | Core clock, placed setup at SS (top) | 0 at sign-off | WNS +0.5 ps, TNS 0.0 ps | T5 |
@@ -110,11 +134,13 @@ The following table gives each target against what has been measured.
 | Top hold after the tree | 0 at sign-off | +9.5 ps at SS with delay cells in the edge channels; -1.5 ps at FF after global-route repair | T14 |
 | Spine balance (review row R11) | within 30 ps | in the stage -21.1..+4.2 ps (SS), -8.0..+23.0 ps (FF); `make check-clocks LEVEL=top ESTIMATE=1` fails at SS with -185.6..-136.2 ps on T10 (its partition session reads another arrival, see `signoff/pending`) | T13, T10 |
 | Top global route | no overflow | 0 overflow in the stage, setup -75.4 ps at SS after its repair | T14 |
+| Top detailed route | 0 violations | 11,877 after pass 2 of 20, stopped; 12,271 in the one-pass database that was signed off | T15 |
+| Flat timing (eight partition netlists with the top) | no negative slack | SS: setup -198.4 ps (top internal), -129.3 ps top to partition; hold -105.6 ps top to partition (views -13.4 ps). FF: hold -66.1 ps top to partition (views -15.2 ps) | T15 |
 | Lane words per 1,000 cycles, partition bench | >= 1000 | 1000 | `make bench-part` on `14db41b` |
 | Lane words per 1,000 cycles, top bench (lowest channel) | >= 1000 | 1000 | `make bench-top` on `ec3a473` |
 | Lookup latency, input slice to folded text | <= 10 cycles | 10 cycles (no spare cycle) | `make check-latency` on `14db41b` |
 | SLVT share | <= 28% of cells | 0 of 61,466 cells after the partition's tree; 0 of 30,188 after the top's tree | P10, T6 |
-| Scan shift through every chain | every chain, both levels | partition routed: 8 chains, 8,224 flops, every bit right, each chain on its own clock (`make check-scan LEVEL=part` on P10's `final.odb`); top: 9 chains, 72,715 flops right but chain 0 failed on the partition's tied `scan_out[0]`, not rerun since the fix | P10; S1 |
+| Scan shift through every chain | every chain, both levels | partition routed: 8 chains, 8,224 flops, every bit right, each chain on its own clock (`make check-scan LEVEL=part` on P10's and on P13's `final.odb`); top: 9 chains, 72,715 flops right but chain 0 failed on the partition's tied `scan_out[0]`, not rerun since the fix | P10; S1 |
 | No unknown control output after reset (Icarus) | none | none at either level | `make check-fourstate` on `ec3a473` |
 | Partition outline | 1.3:1 at 52% | 183.708 x 141.480 um die (25,991 um2), core 181.548 x 139.320 um, 52.00%; fixed at RTL freeze | P10 |
 | Top outline | two columns of four, channels <= 12 um | 405.432 x 601.830 um die (244,001 um2); fixed at RTL freeze | T6 |
@@ -122,8 +148,8 @@ The following table gives each target against what has been measured.
 | Top cells | plan 16,000 | 24,302 standard cells from synthesis (T1: 22,379 by the same count) | T4 |
 | Mutants and coverage (partition) | mutants 85%, control 70%, coverage 90% | 30 of 30, 20 of 20; coverage 100% of lines and branches | `make bench-part` on `bc9c5dd` (B3) |
 | Mutants and coverage (top) | mutants 85%, control 70%, coverage 90% | 27 of 30, 20 of 20, the three survivors not observable at a specified port (B2); 100% of lines, 99.6% of branches | mutants on `bc9c5dd` (B2); coverage `make bench-top` on `ec3a473` |
-| Partition sign-off (`signoff run signoff/lkf_part.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run P12, after the ECO: SIGNOFF FAIL, 22 checks pass; slack (setup -86.7 ps, hold -27.2 ps at FF), routing, DRC and LVS fail, clocks (port skew 62.8 ps at SS, clock slew 183.4 ps at TT) and electrical (69 slew pins at SS) open; figures in `runs/signoff.csv`. Run P10, SIGNOFF FAIL on the database without the ECO: 25 checks pass (DRC, LVS, equivalence, gatesim, IR, power, crossings, routing, bench, coverage, mutants among them); slack fails in setup/func/SS (-152.6 ps, 266 endpoints), electrical in slew (103 pins at SS), clocks in port skew (73.1 ps at SS against 46.9) and clock slew at TT (85.4 ps against 60); record had no row; hold passes (+2.5 ps). | P12, P10 |
-| Top sign-off, flat timing | as specified | full sign-off and flat timing not run (the top is not routed); `signoff run --only lock,size,design,bench,coverage,mutants` passes on the RTL and the synthesized netlist | T13 |
+| Partition sign-off (`signoff run signoff/lkf_part.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run P13, after the ECO: SIGNOFF OPEN, 22 checks pass; open with rows in `signoff/pending`: slack (setup -115.5 ps, hold -2.7 ps at FF), clocks (port skew 73.7 ps at SS, clock slew 62.8 ps at TT), electrical (64 slew pins at SS), DRC, LVS (1 short), routing rules. Run P12, after the ECO: SIGNOFF FAIL, 22 checks pass; slack (setup -86.7 ps, hold -27.2 ps at FF), routing, DRC and LVS fail, clocks (port skew 62.8 ps at SS, clock slew 183.4 ps at TT) and electrical (69 slew pins at SS) open; figures in `runs/signoff.csv`. Run P10, SIGNOFF FAIL on the database without the ECO: 25 checks pass (DRC, LVS, equivalence, gatesim, IR, power, crossings, routing, bench, coverage, mutants among them); slack fails in setup/func/SS (-152.6 ps, 266 endpoints), electrical in slew (103 pins at SS), clocks in port skew (73.1 ps at SS against 46.9) and clock slew at TT (85.4 ps against 60); record had no row; hold passes (+2.5 ps). | P12, P10 |
+| Top sign-off (`signoff run signoff/lkf_top.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run T15 on the one-pass route: SIGNOFF FAIL, 18 checks pass (IR drop, power, grid, gatesim, bench, mutants and coverage among them). Fail: slack (setup -198.4 ps at SS, 950 endpoints; output setup -84.1 ps; hold -15.8 ps at TT), electrical (963 slew pins at SS, 770 ports without a buffer), LVS (452 shorts), routing rules (34 of 38), clock slew (82.7 ps at TT, 1 pin); DRC had not finished when the figures were taken; equivalence and rtl fail on the 56 partition scan inputs that the top's stitch relinks, which `[[inserted]]` cannot name (a `tool:` row); crossings failed for want of entries, which now stand in the toml and pass | T15 |
 
 ## END_SLOTS
 
@@ -235,12 +261,15 @@ their inputs changes.
 ## Open items
 
 Open items stand in `signoff/pending`, each with its figure. The main ones
-are the partition's ECO stage (patches dropped before its route, one short,
-new hold misses, run P12), the partition's sign-off misses in setup, hold,
-slew, clock skew, DRC, LVS and routing rules (run P12), the top's detailed route, GDS and sign-off (global route clean in run T14), its setup and hold
-after its tree (run T13), the top's own IR drop (`ir_split`), scan shift on
-the routed databases, flat timing (the script waits for routed databases
-at both levels), the cell counts against the plan, and revision B0. The locked cell counts (56,000 and 32,000) are twice
+are the partition's ECO stage (changed nets timed without parasitics, held
+nets' patches unseen by the scratch router, run P13), the partition's
+sign-off misses in setup, hold, slew, clock skew, DRC, LVS and routing
+rules (run P13), the top's detailed route, which does not converge in the
+north band and the spine's north end (run T15), the top's sign-off misses
+and its boundary timing in flat analysis (run T15), the top's own IR drop
+(`ir_split`), the top's scan shift on the routed database, the cell counts
+against the plan, `make signoff` from a clean checkout (not yet run end to
+end), and revision B0. The locked cell counts (56,000 and 32,000) are twice
 the specification's plan, which `signoff/pending` notes. The documents are
 in `doc/`: the design specification, the interface specification, the
 integration notes and the design review table.
