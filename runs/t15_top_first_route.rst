@@ -116,8 +116,9 @@ partition scan inputs that the top's stitch relinks to its own chains;
 ``[[inserted]]`` takes only the top's ports, and an entry for the
 partitions' pins was refused (``matches no port of the final netlist``),
 so the item stands as a ``tool:`` row with the top's scan shift as the
-check in its place. The scan-shift simulation of the routed top had not
-finished when these figures were taken.
+check in its place. ``make check-scan-top`` on the routed top and P10's partition passed:
+9 chains, 72,715 flops, each shifted by its own clock (``clk``,
+``reg_clk``).
 
 5 Flat timing
 =============

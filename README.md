@@ -140,7 +140,7 @@ The following table gives each target against what has been measured.
 | Lane words per 1,000 cycles, top bench (lowest channel) | >= 1000 | 1000 | `make bench-top` on `ec3a473` |
 | Lookup latency, input slice to folded text | <= 10 cycles | 10 cycles (no spare cycle) | `make check-latency` on `14db41b` |
 | SLVT share | <= 28% of cells | 0 of 61,466 cells after the partition's tree; 0 of 30,188 after the top's tree | P10, T6 |
-| Scan shift through every chain | every chain, both levels | partition routed: 8 chains, 8,224 flops, every bit right, each chain on its own clock (`make check-scan LEVEL=part` on P10's and on P13's `final.odb`); top: 9 chains, 72,715 flops right but chain 0 failed on the partition's tied `scan_out[0]`, not rerun since the fix | P10; S1 |
+| Scan shift through every chain | every chain, both levels | partition routed: 8 chains, 8,224 flops, every bit right, each chain on its own clock (`make check-scan LEVEL=part` on P10's and on P13's `final.odb`); top routed: 9 chains, 72,715 flops, every bit right, each chain on its own clock (`make check-scan-top` on T15's one-pass route and P10's partition) | P10, P13, T15 |
 | No unknown control output after reset (Icarus) | none | none at either level | `make check-fourstate` on `ec3a473` |
 | Partition outline | 1.3:1 at 52% | 183.708 x 141.480 um die (25,991 um2), core 181.548 x 139.320 um, 52.00%; fixed at RTL freeze | P10 |
 | Top outline | two columns of four, channels <= 12 um | 405.432 x 601.830 um die (244,001 um2); fixed at RTL freeze | T6 |
