@@ -267,7 +267,7 @@ sign-off misses in setup, hold, slew, clock skew, DRC, LVS and routing
 rules (run P13), the top's detailed route, which does not converge in the
 north band and the spine's north end (run T15), the top's sign-off misses
 and its boundary timing in flat analysis (run T15), the top's own IR drop
-(`ir_split`), the top's scan shift on the routed database, the cell counts
+(`ir_split`), the cell counts
 against the plan, `make signoff` from a clean checkout (not yet run end to
 end), and revision B0. The locked cell counts (56,000 and 32,000) are twice
 the specification's plan, which `signoff/pending` notes. The documents are
