@@ -49,10 +49,62 @@ set path   [odb::dbWirePath]
 set pshape [odb::dbWirePathShape]
 set held   [dict create]
 
+# The path iterator below returns no patches (the RECT shapes of a routed
+# net), so a held net would lose them and the router would route other nets
+# across them (run P13: one short and 362 spacing markers at sign-off). They
+# are read from the DEF's net section instead.
+proc read_patches {def_file} {
+  global block
+  set scale   [expr {[$block getDbUnitsPerMicron] / 1000.0}]
+  set patches [dict create]
+  set inside  0
+  set name    ""
+  set channel [open $def_file]
+  while {[gets $channel line] >= 0} {
+    if {!$inside} {
+      if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> value]} {
+        set scale [expr {[$block getDbUnitsPerMicron] / double($value)}]
+      } elseif {[regexp {^NETS } $line]} {
+        set inside 1
+      }
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    regexp {^\s*-\s+(\S+)} $line -> name
+    if {![string match "*RECT*" $line]} {
+      continue
+    }
+    if {![regexp {(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)(?:\s+TAPER)?(?:\s+MASK\s+\d+)?\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
+        $line -> layer x y dx1 dy1 dx2 dy2]} {
+      error "unread patch in $def_file: $line"
+    }
+    set box {}
+    foreach value [list [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]] {
+      lappend box [expr {round($value * $scale)}]
+    }
+    dict lappend patches $name [list $layer {*}$box]
+  }
+  close $channel
+  foreach name [dict keys $patches] {
+    if {[$block findNet $name] eq "NULL"} {
+      error "patch of net $name, which the block does not hold"
+    }
+  }
+  return $patches
+}
+
 proc hold_net {net} {
-  global itr path pshape held
+  global itr path pshape held patches tech
   set wire  [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
+  if {[dict exists $patches [$net getName]]} {
+    foreach patch [dict get $patches [$net getName]] {
+      lassign $patch layer x1 y1 x2 y2
+      odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+    }
+  }
   $itr begin $wire
   while {[$itr getNextPath $path]} {
     while {[$itr getNextShape $pshape]} {
@@ -81,6 +133,13 @@ proc hold_net {net} {
 # (DRT-0218).
 set routed {}
 if {$pass == 1} {
+  set tech    [[ord::get_db] getTech]
+  set patches [read_patches $scratch_dir/$input.def]
+  set count 0
+  dict for {name list} $patches {
+    incr count [llength $list]
+  }
+  puts "patches read from $input.def: $count on [dict size $patches] nets"
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
