@@ -163,6 +163,18 @@ and fix for the runs that decided something.
      - incremental global route of 1,216 nets, no overflow reported
      - 0 router violations; sign-off DRC 4 rules (362 markers), LVS 1 short
      - 8,966 (standard cells, sign-off figure)
+   * - P14
+     - ``14db41b`` RTL, P13's ``eco_placed.odb``, ``make part-gds`` of
+       ``ebed13c``
+     - ECO route of 1,263 nets with the held nets' patches, fill, GDS,
+       ``signoff run``
+     - -118.2 in sign-off
+     - -3,661 in sign-off
+     - -2.7 FF in sign-off (2 endpoints)
+     - incremental global route of P13, no overflow reported
+     - 0 router violations; sign-off DRC 2 corner-spacing rules (344
+       markers), LVS pass
+     - 8,966 (standard cells, sign-off figure)
    * - T1 (top)
      - ``92c9593``, partition views of P5
      - global placement, repair_design

@@ -5,11 +5,11 @@ lkf_part,core_area_um2,25293.3
 lkf_part,die_area_um2,25991
 lkf_part,excepted_endpoints,1136
 lkf_part,exceptions,4
-lkf_part,hold_slack_ns,-0.002658
+lkf_part,hold_slack_ns,-0.00267
 lkf_part,multicycles,3
 lkf_part,period_ns,0.9375
-lkf_part,power_mw,66.5786
-lkf_part,setup_slack_ns,-0.115474
+lkf_part,power_mw,66.5794
+lkf_part,setup_slack_ns,-0.118163
 lkf_part,synth_cells,54191
 lkf_part,timed_endpoints,34654
-lkf_part,wire_length_um,633060
+lkf_part,wire_length_um,633192
