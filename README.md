@@ -43,15 +43,16 @@ and legalizes only the changed cells. It extracts in a session of its own,
 which keeps the router's patches, and routes the changed nets in scratch
 sessions read from DEF, repeating the release of held nets until the
 router is clean. Its clock hops land only on leaf nets and only where the
-hopped registers' hold slack covers them. Run P13 (`make part-gds` of
-`d129a47`) routed the 1,252 changed nets to 0 router violations. Its
-sign-off gave SIGNOFF OPEN: 22 checks pass, hold misses by 2.7 ps at FF on
-2 endpoints, clock slew by 2.8 ps at 4 pins, and setup reads -115.5 ps at
-SS (-86.7 ps in P12, -152.6 ps without the ECO), since the ECO times its
-changed nets without parasitics. DRC (4 spacing rules, 362 markers), the
-routing rules and LVS (1 short) fail between ECO-routed nets and held
-nets, whose patches the scratch router does not see. The scan shift
-passes on P13's database. The top still uses the views of run P10.
+hopped registers' hold slack covers them. The scratch sessions hold the
+unchanged nets with their patches, read from the DEF. Run P14 (`make
+part-gds` of `ebed13c` on P13's ECO) routed the 1,263 changed nets to 0
+router violations, and its sign-off passes LVS and leaves two DRC rules
+(corner-to-corner spacing on M2 and M3, 344 markers) and four routing
+rules, all corner spacing between ECO-routed and held nets (P13: 1 short,
+4 DRC rules, 15 routing rules). Hold misses by 2.7 ps at FF on 2
+endpoints and clock slew by 3.6 ps at 4 pins, and setup reads -118.2 ps
+at SS (-152.6 ps without the ECO), since the ECO times its changed nets
+without parasitics. The scan shift passed on P13's database.
 
 The top is pipelined (run T2) and placed at +0.5 ps (run T5). Its timing
 views now come from the routed partition of run P10, one corner per
@@ -87,7 +88,9 @@ lists every run. Run T15 ran `make top-route` of `6fae9fc` (stopped in pass
 `THREADS=6` from T14's global route and the partition of run P10, then
 `signoff run signoff/lkf_top.toml -j 8 --record` (its crossings entries
 were added after that run and passed on a rerun of that check alone) and
-`make check-flat-timing` at SS and FF. Run P13 ran `make part-gds` and
+`make check-flat-timing` at SS and FF. Run P14 ran `make part-gds` with
+`THREADS=8` and the flow of `ebed13c` on P13's ECO database, then `signoff
+run --record` with `-j 4`. Run P13 ran `make part-gds` and
 `signoff run --record` with `THREADS=8` and the flow of `d129a47` on
 P10's routed database. Run P12 ran `make part-eco`, `make part-gds` and `signoff
 run --record` with `THREADS=8` and the flow of commit `75c65ca` on P10's
@@ -124,9 +127,9 @@ The following table gives each target against what has been measured.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, placed setup at SS with OCV and uncertainty (partition) | WNS >= -47 ps before RTL freeze, 0 at sign-off | WNS -2.7 ps, TNS -5.4 ps | P8 |
-| Core clock, routed setup at SS (partition) | 0 at sign-off | -115.5 ps in sign-off after the ECO (145 endpoints); -86.7 ps in P12; -152.6 ps without it | P13, P12, P10 |
-| Routed hold (partition) | 0 at sign-off | -2.7 ps at FF in sign-off after the ECO (2 endpoints), SS and TT pass; +2.5 ps at FF without it | P13, P10 |
-| Partition ECO after routing | repaired, routed, DRC clean | 1,252 nets routed to 0 router violations in two DEF sessions, patches kept; sign-off DRC 4 spacing rules (362 markers) and 1 LVS short against held nets | P13 |
+| Core clock, routed setup at SS (partition) | 0 at sign-off | -118.2 ps in sign-off after the ECO (148 endpoints); -115.5 ps in P13; -152.6 ps without it | P14, P13, P10 |
+| Routed hold (partition) | 0 at sign-off | -2.7 ps at FF in sign-off after the ECO (2 endpoints), SS and TT pass; +2.5 ps at FF without it | P14, P10 |
+| Partition ECO after routing | repaired, routed, DRC clean | 1,263 nets routed to 0 router violations in two DEF sessions against the held nets with their patches; LVS passes, sign-off DRC 2 corner-spacing rules (344 markers), 4 routing rules | P14 |
 | Partition global route and detailed route | no overflow, DRC clean | 0 overflow, 45.1% of resources; detailed route 0 violations after 8 passes, 0 antenna violations | P10 |
 | Stall loop reserve for B0 (M5 to the hold) | >= 160 ps | routed, extracted at SS: 367.1 ps at the clock gates of V0 to A6, 433.6 ps at the V0 registers | P10, review row C1 |
 | Core clock, placed setup at SS (top) | 0 at sign-off | WNS +0.5 ps, TNS 0.0 ps | T5 |
@@ -148,7 +151,7 @@ The following table gives each target against what has been measured.
 | Top cells | plan 16,000 | 24,302 standard cells from synthesis (T1: 22,379 by the same count) | T4 |
 | Mutants and coverage (partition) | mutants 85%, control 70%, coverage 90% | 30 of 30, 20 of 20; coverage 100% of lines and branches | `make bench-part` on `bc9c5dd` (B3) |
 | Mutants and coverage (top) | mutants 85%, control 70%, coverage 90% | 27 of 30, 20 of 20, the three survivors not observable at a specified port (B2); 100% of lines, 99.6% of branches | mutants on `bc9c5dd` (B2); coverage `make bench-top` on `ec3a473` |
-| Partition sign-off (`signoff run signoff/lkf_part.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run P13, after the ECO: SIGNOFF OPEN, 22 checks pass; open with rows in `signoff/pending`: slack (setup -115.5 ps, hold -2.7 ps at FF), clocks (port skew 73.7 ps at SS, clock slew 62.8 ps at TT), electrical (64 slew pins at SS), DRC, LVS (1 short), routing rules. Run P12, after the ECO: SIGNOFF FAIL, 22 checks pass; slack (setup -86.7 ps, hold -27.2 ps at FF), routing, DRC and LVS fail, clocks (port skew 62.8 ps at SS, clock slew 183.4 ps at TT) and electrical (69 slew pins at SS) open; figures in `runs/signoff.csv`. Run P10, SIGNOFF FAIL on the database without the ECO: 25 checks pass (DRC, LVS, equivalence, gatesim, IR, power, crossings, routing, bench, coverage, mutants among them); slack fails in setup/func/SS (-152.6 ps, 266 endpoints), electrical in slew (103 pins at SS), clocks in port skew (73.1 ps at SS against 46.9) and clock slew at TT (85.4 ps against 60); record had no row; hold passes (+2.5 ps). | P12, P10 |
+| Partition sign-off (`signoff run signoff/lkf_part.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run P14, after the ECO: SIGNOFF FAIL only on the LVS pending row, which no longer matches a miss and is now removed (so OPEN); 22 checks pass, LVS among them; open with rows in `signoff/pending`: slack (setup -118.2 ps, hold -2.7 ps at FF), clocks (port skew 73.4 ps at SS, clock slew 63.6 ps at TT), electrical (86 slew pins at SS), DRC (M2.S.6 93, M3.S.6 251), routing rules (corner spacing). Run P13: SIGNOFF OPEN, 22 checks pass, LVS 1 short. Run P10, SIGNOFF FAIL on the database without the ECO: 25 checks pass (DRC, LVS, equivalence, gatesim, IR, power, crossings, routing, bench, coverage, mutants among them); slack fails in setup/func/SS (-152.6 ps, 266 endpoints), electrical in slew (103 pins at SS), clocks in port skew (73.1 ps at SS against 46.9) and clock slew at TT (85.4 ps against 60); hold passes (+2.5 ps). Figures in `runs/signoff.csv`. | P14, P13, P10 |
 | Top sign-off (`signoff run signoff/lkf_top.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run T15 on the one-pass route: SIGNOFF FAIL, 18 checks pass (IR drop, power, grid, gatesim, bench, mutants and coverage among them). Fail: slack (setup -198.4 ps at SS, 950 endpoints; output setup -84.1 ps; hold -15.8 ps at TT), electrical (963 slew pins at SS, 770 ports without a buffer), LVS (452 shorts), routing rules (34 of 38), clock slew (82.7 ps at TT, 1 pin); DRC had not finished when the figures were taken; equivalence and rtl fail on the 56 partition scan inputs that the top's stitch relinks, which `[[inserted]]` cannot name (a `tool:` row); crossings failed for want of entries, which now stand in the toml and pass | T15 |
 
 ## END_SLOTS
