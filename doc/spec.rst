@@ -291,11 +291,15 @@ below.
 ============ ================================================================= ========
 Direction    Make-up                                                           Size
 ============ ================================================================= ========
-East-west    4 um channel, 157 um partition, about 30 um spine, 157 um          352 um
+East-west    4 um channel, 183.7 um partition, 30 um spine, 183.7 um            405.4 um
              partition, 4 um channel
-North-south  4 um channel, four 121 um partitions with three 4 um channels,     520 um
-             about 20 um north band
+North-south  4 um channel, four 141.5 um partitions with three 4 um channels,   611.8 um
+             30 um north band
 ============ ================================================================= ========
+
+The north band is 30 um high. At 20 um its rows were 60 to 85% full after
+the clock tree and timing repair, and the detailed router could not clear
+it (run T15).
 
 The spine holds, beside each partition, its configuration, status and
 bitmap registers (``lkf_spine``). The north band holds the barrier, the

@@ -28,6 +28,9 @@ KIT_GDS    := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gd
 # Detailed-route passes; fewer give a quick, dirty layout for a first look
 TOP_ROUTE_ITERS ?= 20
 
+# The detailed router's threads, in the route's inputs like THREADS elsewhere
+TOP_ROUTE_THREADS ?= $(THREADS)
+
 TOP_ENV  = ROUTE_END_ITER=$(TOP_ROUTE_ITERS) BUILD_DIR=$(TOP_DIR) VIEW_DIR=$(VIEW_DIR) THREADS=$(THREADS) SDC_FILE=$(TOP_SDC) \
            PART_DB=$(PART_DB) PART_SDC=$(PART_VIEW_SDC) RTL_FILES="$(TOP_RTL)"
 TOP_RUN  = $(TOP_ENV) timeout $(TOP_LIMIT) nice
@@ -94,10 +97,11 @@ $(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb $(TOP_SDC) flow/top/cts.tcl $(TOP_CO
 $(TOP_DIR)/global_route.stamp: $(TOP_DIR)/cts.odb $(TOP_SDC) flow/top/global_route.tcl $(TOP_COMMON) FORCE | $(VIEW_LIBS)
 	$(top_stamp)
 
-# The pass count is part of the route's inputs when it is not the default.
+# The pass count is part of the route's inputs when it is not the default,
+# and the router's thread count always.
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/global_route.odb flow/top/route.tcl $(TOP_COMMON) FORCE
 	@mkdir -p $(TOP_DIR)/logs
-	@{ sha256sum $(filter-out FORCE,$^); echo "THREADS=$(THREADS)"; \
+	@{ sha256sum $(filter-out FORCE,$^); echo "THREADS=$(TOP_ROUTE_THREADS)"; \
 	  $(if $(filter-out 20,$(TOP_ROUTE_ITERS)),echo "ROUTE_END_ITER=$(TOP_ROUTE_ITERS)";) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -154,9 +158,9 @@ $(TOP_DIR)/global_route.odb: TOP_LIMIT = 7200
 $(TOP_DIR)/global_route.odb: $(TOP_DIR)/global_route.stamp
 	$(call top_stage,global_route,$(TOP_OPENROAD) flow/top/global_route.tcl)
 
-$(TOP_DIR)/route.odb: TOP_LIMIT = 14400
+$(TOP_DIR)/route.odb: TOP_LIMIT = 21600
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
-	$(call top_stage,route,$(TOP_OPENROAD) flow/top/route.tcl)
+	$(call top_stage,route,env THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/top/route.tcl)
 
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def &: $(TOP_DIR)/final.stamp
 	$(call top_stage,final,$(TOP_OPENROAD) flow/top/final.tcl)

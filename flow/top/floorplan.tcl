@@ -43,12 +43,16 @@ set part_master [[lindex $partitions 0] getMaster]
 set part_width  [expr {[$part_master getWidth] / double($dbu)}]
 set part_height [expr {[$part_master getHeight] / double($dbu)}]
 
+# The north band is 30 um high. At 20 um its top rows were 60 to 85% full
+# after the tree and repair, and the detailed router left 6,576
+# violations there (run T15).
+#
 # Partition origins step on a 0.192 um grid in y, which keeps the
 # partitions' M4 pins (pitch 0.048) and M6 supply pins (pitch 0.064) on the
 # top's tracks, mirrored or not. In x they step on whole sites.
 set channel    4.0
 set spine      30.0
-set band       20.0
+set band       30.0
 set site_width 0.054
 set row_height 0.27
 set y_grid     0.192

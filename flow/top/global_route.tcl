@@ -40,15 +40,11 @@ proc report_slack {label} {
 # band and the channels carry every top net below M7. Pin access comes first,
 # so that the guides reach the points that the detailed router will use.
 #
-# Between x 140 and 180 um, 700 to 760 nets cross the 19.9 um north band
-# from west to east, against about 22 horizontal tracks in each 0.57 um
-# gcell (about 770 over the band) at a flat adjustment of 0.25, and T13's
-# scratch route left 6,419 overflow there and over the partitions below it.
-# M4 and M6 carried 17% and 6% of their resources in that route, so they
-# keep 0.05 and nothing back, which brings the band to about 27 tracks a
-# gcell. M7 is kept at 0.10. M2, M3 and M5 hold the cells' pin access and
-# keep 0.25.
-foreach {layer adjustment} {M2 0.25 M3 0.25 M4 0.05 M5 0.25 M6 0.0 M7 0.10} {
+# M2 and M3 give up more of their capacity to the cells' pin access, as in
+# the partition. Run T14 reached zero overflow with 0.05 on M4 and nothing on M6,
+# which planned the north band and the spine's north end at nearly every
+# track, and the detailed router could not realize it (run T15).
+foreach {layer adjustment} {M2 0.40 M3 0.35 M4 0.20 M5 0.20 M6 0.20 M7 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -121,8 +117,12 @@ report_slack "global route"
 set_dont_use $dont_use_cells
 repair_design
 repair_timing -setup -repair_tns 0 -max_passes 10
+
+# Hold is repaired with 20 ps to spare. With 6 ps, the spine's
+# configuration paths into the partitions missed by 13 to 16 ps after the
+# detailed route (run T15), worst at TT, which the flow does not repair.
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-repair_timing -hold -hold_margin 6 -max_buffer_percent 40
+repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 
 global_route -start_incremental

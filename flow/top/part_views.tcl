@@ -70,8 +70,15 @@ if {$has_tree} {
 }
 
 # An unrouted tree is estimated on M5, as in the partition's own tree stage.
+#
+# extract_parasitics alone leaves the timer without wire parasitics, and the
+# views of run P10 had none: their clock pin read 2.3 fF against 17.7 fF,
+# and their hold values at cfg_data were 32 to 51 ps short of flat timing
+# (run T16). The SPEF is therefore written and read back.
 if {$routed} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $view_dir/lkf_part_$corner.spef
+  read_spef $view_dir/lkf_part_$corner.spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -81,6 +88,11 @@ puts "clock port loads $clock_loads, clock [expr {$has_tree ? {propagated} : {id
 # ============================================================================
 # View
 # ============================================================================
+
+# The top's trunk reaches each partition's clock pin with a slow edge (54 to
+# 60 ps at SS and 34 to 39 ps at FF on the routed top of run T15), which
+# slows the partition's root buffer. TT takes the SS figure.
+set_input_transition [dict get {SS 57 FF 40 TT 57} $corner] [get_ports clk]
 
 write_timing_model -library_name lkf_part_$corner -cell_name lkf_part \
   $view_dir/lkf_part_$corner.lib

@@ -65,10 +65,17 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# Each cell is placed with one free site on either side, because most of
+# the top's first detailed-route violations were end-of-line keep-outs
+# between neighbouring cells' pins (run T15). The legalizer takes no
+# padding here: with the spine fences it crashed in its padding check
+# (signal 11 in dpl::PlacementDRC::checkPadding, run T16).
 global_placement \
   -timing_driven \
   -density  0.50 \
-  -overflow 0.30
+  -overflow 0.30 \
+  -pad_left 1 \
+  -pad_right 1
 
 foreach box $held_channels {
   odb::dbBlockage_create $block {*}$box

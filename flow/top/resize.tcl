@@ -28,6 +28,49 @@ set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 # their rows.
 estimate_parasitics -placement
 
+# Every port gets a buffer of its own, the channel inputs into the
+# partitions' value pins too. buffer_ports skips the clocks and the inputs
+# under case analysis.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
+# Channel port buffers
+# A channel port's buffer stands in the edge channel rows at its port's
+# height. Left to the row mover below, these buffers went to the spine,
+# 190 um from their ports, and the channel inputs lost 140 ps (run T16).
+# The legalizer places them once and they stay fixed from then on. With
+# set_dont_touch the legalizer left them off their rows.
+set die_middle   [expr {[[$block getDieArea] xMax] / 2}]
+set edge_buffers [dict create]
+foreach bterm [$block getBTerms] {
+  if {![string match ch* [$bterm getName]]} {
+    continue
+  }
+  set buffer ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "BUFx4_ASAP7_75t_R"} {
+      set buffer [$iterm getInst]
+      break
+    }
+  }
+  if {$buffer eq ""} {
+    error "channel port [$bterm getName] has no buffer"
+  }
+  set port  [$bterm getBBox]
+  set side  [expr {[$port xMin] < $die_middle ? "west" : "east"}]
+  set row_x [expr {$side eq "west" ? 1e12 : -1e12}]
+  foreach row [$block getRows] {
+    if {[string match ${side}_row_* [$row getName]]} {
+      set row_box [$row getBBox]
+      set row_x [expr {$side eq "west" ? min($row_x, [$row_box xMin]) : max($row_x, [$row_box xMax])}]
+    }
+  }
+  set width [[$buffer getMaster] getWidth]
+  set x [expr {$side eq "west" ? $row_x + 2 * $width : $row_x - 3 * $width}]
+  $buffer setLocation $x [expr {([$port yMin] + [$port yMax]) / 2}]
+  dict set edge_buffers [$buffer getName] $buffer
+}
+puts "channel port buffers beside their ports: [dict size $edge_buffers]"
+
 # scan_en reaches every scan flop from its port. It gets a buffer of its own
 # beside the port, whose loads repair_design then splits. The SDC holds it
 # by case analysis, and repair_design leaves a constant net alone (7,330
@@ -76,6 +119,9 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
     continue
   }
+  if {[dict exists $edge_buffers [$inst getName]]} {
+    continue
+  }
   set bbox   [$inst getBBox]
   set width  [expr {[$bbox xMax] - [$bbox xMin]}]
   set height [expr {[$bbox yMax] - [$bbox yMin]}]
@@ -97,7 +143,22 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cells moved onto the row areas before legalization: $moved"
+
+# The edge channels' placement blockages are lifted for the port buffers'
+# only legalization.
+set edge_blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend edge_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
+}
 detailed_placement -max_displacement {200 200}
+dict for {name buffer} $edge_buffers {
+  $buffer setPlacementStatus FIRM
+}
+foreach box $edge_blockages {
+  odb::dbBlockage_create $block {*}$box
+}
 
 # Those moves cost over 100 ps on the paths between the spine and the north
 # band (run T5), so the nets are repaired again from their legal places and

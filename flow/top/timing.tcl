@@ -16,7 +16,12 @@ read_liberty $view_dir/lkf_part_$corner.lib
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# extract_parasitics alone leaves the timer without wire parasitics, so the
+# SPEF is written and read back.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final_$corner.spef
+read_spef $build_dir/final_$corner.spef
 
 # ============================================================================
 # Reports
