@@ -41,10 +41,14 @@ proc report_slack {label} {
 # so that the guides reach the points that the detailed router will use.
 #
 # M2 and M3 give up more of their capacity to the cells' pin access, as in
-# the partition. Run T14 reached zero overflow with 0.05 on M4 and nothing on M6,
-# which planned the north band and the spine's north end at nearly every
-# track, and the detailed router could not realize it (run T15).
-foreach {layer adjustment} {M2 0.40 M3 0.35 M4 0.20 M5 0.20 M6 0.20 M7 0.15} {
+# the partition. Run T14 reached zero overflow with 0.05 on M4 and nothing
+# on M6, which planned the north band and the spine's north end at nearly
+# every track, and the detailed router could not realize it (run T15).
+# With 0.20 on M4 to M6 and 0.15 on M7, the 30 um band still overflowed by
+# 354 between x 100 and 200 um, and 296 more spilled onto M7 over u_part0
+# (run T16). M4 and M6 run across the band and keep 0.10 and 0.05, and M7,
+# which carries only the top's straps over the partitions, keeps 0.05.
+foreach {layer adjustment} {M2 0.40 M3 0.35 M4 0.10 M5 0.20 M6 0.05 M7 0.05} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -83,9 +87,13 @@ puts "clock nets in the north band without the non-default rule: $released"
 pin_access
 set congestion_file $build_dir/global_route_congestion.rpt
 file delete -force $congestion_file
-tee -variable route_messages [list global_route -allow_congestion -congestion_iterations 30 \
+tee -variable route_messages [list global_route -allow_congestion -congestion_iterations 100 \
   -congestion_report_file $congestion_file -verbose]
 
+# With 30 rounds of rip-up, 13 overflow were left, 10 of them on one clock
+# net routed up an M7 strap column over u_part0 (run T16). The stage takes
+# 100 rounds, as the partition's does.
+#
 # Congestion is allowed so that a route with overflow still leaves its
 # report, a database and a picture to read. Any overflow then stops the
 # stage.
@@ -114,6 +122,17 @@ report_slack "global route"
 # every batch of moves, and on the partition it did not end within an hour
 # (run P8), so it works on the worst path only, for at most ten passes.
 # Only the nets that the repair and legalization touched are routed again.
+# The channel ports' nets end on fixed buffers under set_dont_touch, so
+# hold repair stopped on them (RSZ-3009 on ch5_tuser[14], run T16). Those
+# nets are held too, and hold delay goes after the buffers.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  if {[string match ch* [$bterm getName]]} {
+    lappend port_nets [[$bterm getNet] getName]
+  }
+}
+set_dont_touch [get_nets $port_nets]
+
 set_dont_use $dont_use_cells
 repair_design
 repair_timing -setup -repair_tns 0 -max_passes 10

@@ -37,8 +37,8 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 # A channel port's buffer stands in the edge channel rows at its port's
 # height. Left to the row mover below, these buffers went to the spine,
 # 190 um from their ports, and the channel inputs lost 140 ps (run T16).
-# The legalizer places them once and they stay fixed from then on. With
-# set_dont_touch the legalizer left them off their rows.
+# The legalizer places them once, and from then on they stay fixed and keep
+# their size. A fixed buffer that repair widened stood past its row's end.
 set die_middle   [expr {[[$block getDieArea] xMax] / 2}]
 set edge_buffers [dict create]
 foreach bterm [$block getBTerms] {
@@ -155,10 +155,36 @@ foreach blockage [$block getBlockages] {
 detailed_placement -max_displacement {200 200}
 dict for {name buffer} $edge_buffers {
   $buffer setPlacementStatus FIRM
+  set_dont_touch [get_cells $name]
 }
+
+# The blockages come back around the port buffers' rows, since the placement
+# check counts a cell under a blockage as off its row.
+set pieces 0
 foreach box $edge_blockages {
-  odb::dbBlockage_create $block {*}$box
+  lassign $box lx ly ux uy
+  set taken {}
+  dict for {name buffer} $edge_buffers {
+    set cell [$buffer getBBox]
+    if {[$cell xMax] > $lx && [$cell xMin] < $ux && [$cell yMax] > $ly && [$cell yMin] < $uy} {
+      lappend taken [list [$cell yMin] [$cell yMax]]
+    }
+  }
+  set bottom $ly
+  foreach span [lsort -integer -index 0 $taken] {
+    lassign $span low high
+    if {$low > $bottom} {
+      odb::dbBlockage_create $block $lx $bottom $ux $low
+      incr pieces
+    }
+    set bottom [expr {max($bottom, $high)}]
+  }
+  if {$bottom < $uy} {
+    odb::dbBlockage_create $block $lx $bottom $ux $uy
+    incr pieces
+  }
 }
+puts "edge channel blockages around the port buffers: $pieces"
 
 # Those moves cost over 100 ps on the paths between the spine and the north
 # band (run T5), so the nets are repaired again from their legal places and
@@ -171,7 +197,15 @@ detailed_placement -max_displacement {200 200}
 check_placement -verbose
 
 # Repair buffers join the supply nets only by the grid's connection rules.
+# global_connect passes over cells under set_dont_touch, so the port
+# buffers are released for it.
+dict for {name buffer} $edge_buffers {
+  unset_dont_touch [get_cells $name]
+}
 global_connect
+dict for {name buffer} $edge_buffers {
+  set_dont_touch [get_cells $name]
+}
 
 estimate_parasitics -placement
 
