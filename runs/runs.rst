@@ -333,3 +333,16 @@ and fix for the runs that decided something.
      - 0 at global route (T14)
      - 12,271 router violations; 452 LVS shorts
      - not measured
+   * - T16 (top)
+     - ``ec3a473`` RTL, partition views of P10 read with SPEF, ``make
+       top-global-route`` of the commit that records it
+     - floorplan with a 30 um band, placement, tree, global route; detailed
+       route not started
+     - -265.7 on global-route parasitics after the stage's setup repair
+       (-21.2 after the tree)
+     - -4,466 after repair
+     - -18.1 after the tree (1 endpoint); -198.7 FF before the stage's
+       hold repair
+     - 0 after 100 rounds (794 at 0.20 on M4 to M6)
+     - not run
+     - not measured

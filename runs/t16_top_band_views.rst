@@ -114,3 +114,75 @@ Ten of those are one clock net (``net7312``, from a wire buffer in the
 spine at y 438 um to one in the band) routed on M7 up a gcell column over
 ``u_part0`` that the top's supply straps fill. The stage now takes 100
 rounds of rip-up, as the partition's does.
+With 100 rounds the same settings reached zero overflow (16.4% of the
+derated resources used, 825,452 um of wire).
+
+5 Timing at global route
+========================
+
+The tree stage read setup -21.2 ps (TNS -265.7 ps) and hold -18.1 ps at
+one endpoint (``u_reg_file.count_value[1]/SI``) with placement
+parasitics. On global-route parasitics the picture changed:
+
+.. code-block:: text
+
+   before repair   setup SS -935.7 ps, FF -727.4 ps; hold SS -100.0 ps, FF -198.7 ps
+   repair_design   34,363 nets examined
+   repair_timing   0*  -324.940   588 endpoints  u_result_out.u_output_gate.u_icg_clone3/ENA
+                   final -265.676 122 endpoints
+
+The worst path ends on the enables of the output slice's clock gates,
+which ``res_tready`` reaches within the cycle along the whole band. The
+band is half as high again and ``res_tready`` now has a port buffer, and
+the clones of the gate are spread over the longer band. The stage's
+setup repair works on the worst path for ten passes only. Detailed
+routing was not started with this miss. The next step is a structural one
+for that enable (a registered ready with a skid buffer in the output
+slice, or gate clones placed in a column beside the port), since repair
+moved it by 59 ps only.
+
+6 Attempts that stopped
+=======================
+
+The following table lists the attempts that stopped on the way and the fix
+that followed each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Stop
+     - Fix
+   * - resize
+     - signal 11 in ``dpl::PlacementDRC::checkPadding`` with
+       ``set_placement_padding -global`` and the spine fences
+     - padding in global placement only
+   * - tree (by reading)
+     - setup -136.7 ps on ``ch1_tvalid``: its buffer sat in the spine at
+       x 189.9 um, 190 um from its port
+     - channel port buffers placed beside their ports and fixed; run
+       stopped in global route
+   * - resize
+     - DPL-0004, 1,176 cells off their rows: the fixed port buffers under
+       the edge channels' placement blockages
+     - blockages rebuilt around the buffers' rows
+   * - resize
+     - 1,176 port buffers without supply pins: ``global_connect`` passes
+       over cells under ``set_dont_touch``
+     - buffers released for ``global_connect``
+   * - global route
+     - 794, then 13 overflow
+     - adjustments, then 100 rounds (section 4)
+   * - global route
+     - RSZ-3009 in hold repair on ``ch5_tuser[14]``, whose only load is a
+       fixed buffer under ``set_dont_touch``
+     - channel port nets held as well
+
+7 Not run
+=========
+
+The detailed route, the final stage, the GDS, sign-off and flat timing
+were not run on T16. Flat timing with the new views was measured only on
+T15's route in a scratch session (section 3). The hold repair of the
+global-route stage with its 20 ps margin was still running when this
+record was written; its figures are in the run table once known.

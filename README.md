@@ -79,11 +79,29 @@ routing rules, slew, port buffers and the partition scan inputs in
 equivalence failing (see the table and `signoff/pending`). Flat timing
 ran at both corners on that route and shows boundary misses that the
 partition's views hide (hold -105.6 ps at SS into the partitions' pattern
-registers against -13.4 ps in the views). Revision B0 (the ECO) is not
-started. Nothing is signed off.
+registers against -13.4 ps in the views).
+
+Run T16 took T15's causes into the flow and ran the top again from the
+floorplan. The north band is now 30 um high (die 405.432 x 611.820 um),
+cells are placed with a free site on either side, every port has a
+buffer, and the channel ports' buffers stand fixed in the edge channel
+rows beside their ports. The partition's views had been written without
+wire parasitics (`extract_parasitics` alone gives the timer none), so
+their hold values were 32 to 51 ps short and their mean register arrival
+about 100 ps early at SS, to which every top tree since T8 was balanced.
+The views now read their SPEF back, and T16's tree puts the spine
+registers within -35.7..+18.6 ps of the partitions' arrival at SS, with
+setup -21.2 ps and hold -18.1 ps (one endpoint) after the tree. Global
+route with M2 at 0.40, M3 at 0.35, M4 at 0.10 and M6, M7 at 0.05 reached
+zero overflow after 100 rounds of rip-up (794 at 0.20, see the record).
+Setup on global-route parasitics is -265.6 ps at SS after the stage's
+repair, on the enables of the output slice's clock gates from
+`res_tready`, so the detailed route was not started. Revision B0 (the
+ECO) is not started. Nothing is signed off.
 
 Figures come from the commits and runs named in the table. `runs/runs.rst`
-lists every run. Run T15 ran `make top-route` of `6fae9fc` (stopped in pass
+lists every run. Run T16 ran `make top-global-route THREADS=6` with
+`PART_DB` of run P10 and the flow of the commit that records it. Run T15 ran `make top-route` of `6fae9fc` (stopped in pass
 3) and `make top-gds` of `28a4070` with `TOP_ROUTE_ITERS=1`, both with
 `THREADS=6` from T14's global route and the partition of run P10, then
 `signoff run signoff/lkf_top.toml -j 8 --record` (its crossings entries
@@ -120,7 +138,7 @@ The outlines are fixed at freeze, from the frozen RTL's synthesized area
 | Level | Die (um) | Die area (um2) | Core (um) | Basis |
 |---|---|---|---|---|
 | `lkf_part` | 183.708 x 141.480 | 25,991 | 181.548 x 139.320, 516 rows | 7,535.2 um2 of cells with scan flops and 5,617.9 um2 of SRAMs at 52.00%, 1.303:1 |
-| `lkf_top` | 405.432 x 601.830 | 244,001 | die less one row at the south edge | two columns of four partitions, a 30.024 um spine, a 19.902 um north band |
+| `lkf_top` | 405.432 x 611.820 | 248,051 | die less one row at the south edge | two columns of four partitions, a 30.024 um spine, a 29.892 um north band (19.902 um up to run T15) |
 
 The following table gives each target against what has been measured.
 
@@ -133,10 +151,10 @@ The following table gives each target against what has been measured.
 | Partition global route and detailed route | no overflow, DRC clean | 0 overflow, 45.1% of resources; detailed route 0 violations after 8 passes, 0 antenna violations | P10 |
 | Stall loop reserve for B0 (M5 to the hold) | >= 160 ps | routed, extracted at SS: 367.1 ps at the clock gates of V0 to A6, 433.6 ps at the V0 registers | P10, review row C1 |
 | Core clock, placed setup at SS (top) | 0 at sign-off | WNS +0.5 ps, TNS 0.0 ps | T5 |
-| Top setup after the tree | 0 at sign-off | -55.4 ps, TNS -3,142.8 ps (placement parasitics; -22.5 ps at density 0.60 in T10) | T13 |
-| Top hold after the tree | 0 at sign-off | +9.5 ps at SS with delay cells in the edge channels; -1.5 ps at FF after global-route repair | T14 |
+| Top setup after the tree | 0 at sign-off | -21.2 ps, TNS -265.7 ps (placement parasitics, views with parasitics) | T16 |
+| Top hold after the tree | 0 at sign-off | -18.1 ps at one endpoint (`u_reg_file.count_value[1]/SI`) after the stage's repair | T16 |
 | Spine balance (review row R11) | within 30 ps | in the stage -21.1..+4.2 ps (SS), -8.0..+23.0 ps (FF); `make check-clocks LEVEL=top ESTIMATE=1` fails at SS with -185.6..-136.2 ps on T10 (its partition session reads another arrival, see `signoff/pending`) | T13, T10 |
-| Top global route | no overflow | 0 overflow in the stage, setup -75.4 ps at SS after its repair | T14 |
+| Top global route | no overflow | 0 overflow at M2 0.40, M3 0.35, M4 0.10, M5 0.20, M6 and M7 0.05 after 100 rounds; setup -265.6 ps at SS after the stage's setup repair (output slice clock-gate enables from `res_tready`) | T16 |
 | Top detailed route | 0 violations | 11,877 after pass 2 of 20, stopped; 12,271 in the one-pass database that was signed off | T15 |
 | Flat timing (eight partition netlists with the top) | no negative slack | SS: setup -198.4 ps (top internal), -129.3 ps top to partition; hold -105.6 ps top to partition (views -13.4 ps). FF: hold -66.1 ps top to partition (views -15.2 ps) | T15 |
 | Lane words per 1,000 cycles, partition bench | >= 1000 | 1000 | `make bench-part` on `14db41b` |
@@ -146,7 +164,7 @@ The following table gives each target against what has been measured.
 | Scan shift through every chain | every chain, both levels | partition routed: 8 chains, 8,224 flops, every bit right, each chain on its own clock (`make check-scan LEVEL=part` on P10's and on P13's `final.odb`); top routed: 9 chains, 72,715 flops, every bit right, each chain on its own clock (`make check-scan-top` on T15's one-pass route and P10's partition) | P10, P13, T15 |
 | No unknown control output after reset (Icarus) | none | none at either level | `make check-fourstate` on `ec3a473` |
 | Partition outline | 1.3:1 at 52% | 183.708 x 141.480 um die (25,991 um2), core 181.548 x 139.320 um, 52.00%; fixed at RTL freeze | P10 |
-| Top outline | two columns of four, channels <= 12 um | 405.432 x 601.830 um die (244,001 um2); fixed at RTL freeze | T6 |
+| Top outline | two columns of four, channels <= 12 um | 405.432 x 611.820 um die (248,051 um2), north band raised from 20 to 30 um after run T15 | T16 |
 | Partition cells | plan 28,000 | 48,027 after buffer removal (54,199 from synthesis) | P8 |
 | Top cells | plan 16,000 | 24,302 standard cells from synthesis (T1: 22,379 by the same count) | T4 |
 | Mutants and coverage (partition) | mutants 85%, control 70%, coverage 90% | 30 of 30, 20 of 20; coverage 100% of lines and branches | `make bench-part` on `bc9c5dd` (B3) |
