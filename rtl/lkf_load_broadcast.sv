@@ -226,14 +226,40 @@ module lkf_load_broadcast
 
   assign length_word = {51'd0, shadow.suffix_length, 3'd0, shadow.prefix_length};
 
-  // Addresses 0 to 8, 16 to 21 and 24 to 29, selected by bits [4:3]
+  // Addresses 0 to 8, 16 to 21 and 24 to 29, in the order that step takes
+  // them in BROADCAST. A one-hot copy of that position selects the word, so
+  // that the select of 64 bits does not wait on the decode and fanout of
+  // step: decoded from step, the select missed setup by 198.4 ps at SS in
+  // the first routed top's sign-off (step[1] to cfg_data[17]). The copy
+  // holds position 0 outside BROADCAST, where step is 0 too, and moves one
+  // place a cycle inside it, as step moves one address.
+  localparam int POSITIONS = 21;
+
+  logic [POSITIONS-1:0]       position;
+  logic [POSITIONS-1:0][63:0] position_word;
+
+  always_ff @(posedge clk) begin
+    if (state == BROADCAST) begin
+      position <= {position[POSITIONS-2:0], 1'b0};
+    end else begin
+      position <= POSITIONS'(1);
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_range_position
+    assign position_word[k] = range_word[k];
+  end
+  assign position_word[8] = length_word;
+  for (genvar k = 0; k < 6; k++) begin : g_pattern_position
+    assign position_word[9 + k]  = prefix_word[k];
+    assign position_word[15 + k] = suffix_word[k];
+  end
+
   always_comb begin
-    case (step[4:3])
-      2'd0:    config_word = range_word[step[2:0]];
-      2'd1:    config_word = length_word;
-      2'd2:    config_word = prefix_word[step[2:0]];
-      default: config_word = suffix_word[step[2:0]];
-    endcase
+    config_word = '0;
+    for (int k = 0; k < POSITIONS; k++) begin
+      config_word |= {64{position[k]}} & position_word[k];
+    end
   end
 
   // ==========================================================================
