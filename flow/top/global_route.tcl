@@ -133,6 +133,15 @@ foreach bterm [$block getBTerms] {
 }
 set_dont_touch [get_nets $port_nets]
 
+# Each move of the repairs below reroutes the nets it touched, with the
+# router's rip-up rounds. After 100 rounds the band sits at zero overflow
+# with nothing to spare, so a reroute that adds one overflow ran all 100
+# rounds again for every hold buffer: hold repair had not ended after 75
+# minutes (run T17, grt::Graph2D::updateCongestionHistory under
+# rsz::RepairHold::makeHoldDelay). The repairs' reroutes take 5 rounds, and
+# the incremental route after legalization takes the full 100 again.
+grt::set_congestion_iterations 5
+
 set_dont_use $dont_use_cells
 repair_design
 repair_timing -setup -repair_tns 0 -max_passes 10
@@ -144,6 +153,7 @@ unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 
+grt::set_congestion_iterations 100
 global_route -start_incremental
 detailed_placement -max_displacement {200 200}
 global_route -end_incremental -congestion_report_file $congestion_file
