@@ -136,10 +136,11 @@ set_dont_touch [get_nets $port_nets]
 # Each move of the repairs below reroutes the nets it touched, with the
 # router's rip-up rounds. After 100 rounds the band sits at zero overflow
 # with nothing to spare, so a reroute that adds one overflow ran all 100
-# rounds again for every hold buffer: hold repair had not ended after 75
-# minutes (run T17, grt::Graph2D::updateCongestionHistory under
+# rounds again for every hold buffer: hold repair had not ended after an
+# hour (run T17, grt::Graph2D::updateCongestionHistory under
 # rsz::RepairHold::makeHoldDelay). The repairs' reroutes take 5 rounds, and
-# the incremental route after legalization takes the full 100 again.
+# the incremental route after legalization takes the full 100 again. That
+# did not save the hold repair (see below).
 grt::set_congestion_iterations 5
 
 set_dont_use $dont_use_cells
@@ -149,6 +150,16 @@ repair_timing -setup -repair_tns 0 -max_passes 10
 # Hold is repaired with 20 ps to spare. With 6 ps, the spine's
 # configuration paths into the partitions missed by 13 to 16 ps after the
 # detailed route (run T15), worst at TT, which the flow does not repair.
+#
+# On global-route parasitics every hold buffer reroutes its nets, and each
+# reroute walks the whole grid for its overflow: with 5 rounds, as with
+# 100, hold repair for 2,018 endpoints had not ended after 20 minutes
+# (run T17, grt::FastRouteCore::run under rsz::RepairHold::makeHoldDelay).
+# Hold is therefore repaired on placement parasitics, with the clock wires
+# on M5 as in the tree stage, and the slack on global-route parasitics is
+# reported again after the incremental route below.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
