@@ -346,3 +346,15 @@ and fix for the runs that decided something.
      - 0 after 100 rounds (794 at 0.20 on M4 to M6)
      - not run
      - not measured
+   * - T17 (top)
+     - ``ec3a473`` RTL, T16's tree; ``make top-global-route`` of
+       ``87a8f2a`` and before it
+     - global route and setup repair (T16's figures again); hold repair on
+       global-route parasitics stopped after an hour, and after 20 minutes
+       with 5 rip-up rounds
+     - -265.7 (as T16)
+     - -4,466 (as T16)
+     - -198.7 FF before hold repair (2,018 endpoints at 20 ps margin)
+     - 0
+     - not run
+     - not measured
