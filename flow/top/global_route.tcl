@@ -113,6 +113,15 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 report_slack "global route"
 
+# The worst paths before any repair, so that a repair that does not end
+# still leaves them to read (run T18: setup -5,677.9 ps and hold -887.4 ps
+# at SS before repair, and repair_design ran into the stage's limit).
+foreach corner $corners {
+  set unrepaired $build_dir/global_route_unrepaired_$corner.rpt
+  report_checks -path_delay max -scenes $corner -fields {fanout cap slew} -digits 1 > $unrepaired
+  report_checks -path_delay min -scenes $corner -fields {fanout cap slew} -digits 1 >> $unrepaired
+}
+
 # ============================================================================
 # Repair on routed parasitics
 # ============================================================================
