@@ -358,3 +358,26 @@ and fix for the runs that decided something.
      - 0
      - not run
      - not measured
+   * - T18 (top)
+     - ``4cf0a2c`` RTL (one-hot broadcast select); ``make
+       top-global-route`` of ``8274aa2`` from an empty top build
+     - synthesis to global route; ``repair_design`` on global-route
+       parasitics stopped by the stage's 7,200 s limit
+     - -38.8 after the tree; -5,677.9 on global-route parasitics before
+       repair (cause not found)
+     - -412.8 after the tree; -2,802,724 before repair
+     - +9.9 after the tree; -887.4 SS, -842.9 FF before repair
+     - 0 after 100 rounds (58 min)
+     - not run
+     - not measured
+   * - R1 (both)
+     - ``make signoff THREADS=8`` from a clean checkout of ``8274aa2``
+     - partition synthesis to detailed route; stopped at landing (its
+       stages stay in a build folder outside the repository)
+     - not reached
+     - not reached
+     - not reached
+     - partition 0 (as P10); detailed route passes 0 to 2 gave 31,189,
+       8,172 and 7,000 violations, the same as P10
+     - not reached
+     - not measured

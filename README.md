@@ -96,11 +96,36 @@ route with M2 at 0.40, M3 at 0.35, M4 at 0.10 and M6, M7 at 0.05 reached
 zero overflow after 100 rounds of rip-up (794 at 0.20, see the record).
 Setup on global-route parasitics is -265.6 ps at SS after the stage's
 repair, on the enables of the output slice's clock gates from
-`res_tready`, so the detailed route was not started. Revision B0 (the
-ECO) is not started. Nothing is signed off.
+`res_tready`, so the detailed route was not started.
+
+Run T17 repeated T16's global-route stage to take it to the detailed
+route. Its global route and setup repair gave T16's figures again, but
+hold repair on global-route parasitics rerouted its nets over the whole
+grid for every buffer and had not ended after an hour (nor after 20
+minutes with 5 rip-up rounds), so hold is now repaired on placement
+parasitics with the clock on M5, as in the tree stage. Run T18 built the
+top again from synthesis with the one RTL change since freeze (the load
+broadcast's one-hot configuration select, below) and that flow. Its tree
+gave setup -38.8 ps and hold +9.9 ps, and its global route zero overflow,
+but on global-route parasitics setup read -5,677.9 ps and hold -887.4 ps
+at SS before repair, and `repair_design` ran into the stage's two-hour
+limit. The cause is not found; the stage now writes its worst paths
+before any repair. So the top has still not been routed in detail on the
+30 um band.
+
+Run R1 is the first `make signoff THREADS=8` from a clean checkout (of
+`8274aa2`). Its partition reproduced P10's global route and first three
+detailed-route passes exactly (0 overflow, 773,167 um; 31,189, 8,172 and
+7,000 violations). The session ended it in the partition's flow; its
+stages stay in a build folder outside the repository, so it has not yet
+routed both levels. Revision B0 (the ECO) is not started. Nothing is
+signed off.
 
 Figures come from the commits and runs named in the table. `runs/runs.rst`
-lists every run. Run T16 ran `make top-global-route THREADS=6` with
+lists every run. Run R1 ran `make signoff THREADS=8` in a clean checkout
+of `8274aa2`. Run T18 ran `make top-global-route THREADS=6` of `8274aa2`
+with `PART_DB` of run P10 and T16's views, from an empty top build. Run
+T17 ran the same target of `87a8f2a` and `6c4fc34` from T16's tree. Run T16 ran `make top-global-route THREADS=6` with
 `PART_DB` of run P10 and the flow of the commit that records it. Run T15 ran `make top-route` of `6fae9fc` (stopped in pass
 3) and `make top-gds` of `28a4070` with `TOP_ROUTE_ITERS=1`, both with
 `THREADS=6` from T14's global route and the partition of run P10, then
@@ -132,6 +157,14 @@ ECO stage shortens, and the top's misses after its tree
 (run T6) are physical (a late reset synchronizer leaf, gate enables behind
 an early branch) and are first taken to the top's tree.
 
+One RTL change followed the freeze, with its reason in its commit
+(`4cf0a2c`): run T15's sign-off put the top's worst setup path at
+-198.4 ps at SS from `u_load_broadcast.step[1]` to `cfg_data[17]`, with
+the decode and fanout of `step` in front of a 64-bit select of 21 words.
+A one-hot copy of the broadcast position now selects the word. `make
+bench-top` passed on it (bench, mutants and coverage); it has not yet been
+routed (run T18 stopped at global route).
+
 The outlines are fixed at freeze, from the frozen RTL's synthesized area
 (run P10, `build/lkf_part/floorplan_outline.rpt`):
 
@@ -155,6 +188,7 @@ The following table gives each target against what has been measured.
 | Top hold after the tree | 0 at sign-off | -18.1 ps at one endpoint (`u_reg_file.count_value[1]/SI`) after the stage's repair | T16 |
 | Spine balance (review row R11) | within 30 ps | in the stage -21.1..+4.2 ps (SS), -8.0..+23.0 ps (FF); `make check-clocks LEVEL=top ESTIMATE=1` fails at SS with -185.6..-136.2 ps on T10 (its partition session reads another arrival, see `signoff/pending`) | T13, T10 |
 | Top global route | no overflow | 0 overflow at M2 0.40, M3 0.35, M4 0.10, M5 0.20, M6 and M7 0.05 after 100 rounds; setup -265.6 ps at SS after the stage's setup repair (output slice clock-gate enables from `res_tready`) | T16 |
+| Top global route, one-hot broadcast select | no overflow, timing nearly met | 0 overflow after 100 rounds; setup -5,677.9 ps and hold -887.4 ps at SS on global-route parasitics before repair (-38.8 ps and +9.9 ps after the tree); `repair_design` stopped by the stage's limit; cause not found | T18 |
 | Top detailed route | 0 violations | 11,877 after pass 2 of 20, stopped; 12,271 in the one-pass database that was signed off | T15 |
 | Flat timing (eight partition netlists with the top) | no negative slack | SS: setup -198.4 ps (top internal), -129.3 ps top to partition; hold -105.6 ps top to partition (views -13.4 ps). FF: hold -66.1 ps top to partition (views -15.2 ps) | T15 |
 | Lane words per 1,000 cycles, partition bench | >= 1000 | 1000 | `make bench-part` on `14db41b` |
@@ -289,8 +323,10 @@ rules (run P13), the top's detailed route, which does not converge in the
 north band and the spine's north end (run T15), the top's sign-off misses
 and its boundary timing in flat analysis (run T15), the top's own IR drop
 (`ir_split`), the cell counts
-against the plan, `make signoff` from a clean checkout (not yet run end to
-end), and revision B0. The locked cell counts (56,000 and 32,000) are twice
+against the plan, the top's global-route timing on the 30 um band (run
+T18), `make signoff` from a clean checkout (run R1 reached the
+partition's detailed route and was ended with the session), and revision
+B0. The locked cell counts (56,000 and 32,000) are twice
 the specification's plan, which `signoff/pending` notes. The documents are
 in `doc/`: the design specification, the interface specification, the
 integration notes and the design review table.
