@@ -85,6 +85,14 @@ Not done: the cause of the -5,677.9 ps is not found, and the RTL change has
 not been judged at global route against T16, since the two global routes
 are not comparable until it is.
 
+A read of the clock nets in T18's and T16's tree databases (bounding box
+of each clock net's pins, an odb script outside the flow) found one net
+that T16 does not have: ``clknet_leaf_91_clk``, whose leaf buffer at
+(205.0, 209.0) um drives four of the spine's leaf delay buffers at y 67,
+74, 342 and 352 um, 285 um of spine for five pins. T16's longest clock net
+is a two-pin trunk net of 230 um. Whether that net explains the misses was
+not checked.
+
 4 Scratch session
 =================
 
