@@ -372,12 +372,14 @@ and fix for the runs that decided something.
      - not measured
    * - R1 (both)
      - ``make signoff THREADS=8`` from a clean checkout of ``8274aa2``
-     - partition synthesis to detailed route; stopped at landing (its
-       stages stay in a build folder outside the repository)
+     - partition synthesis to detailed route (0 violations after 8
+       passes, 9,304 s; ``global_route.odb`` and ``detail_route.odb``
+       byte-identical to P10's); ended in the ECO stage when the session
+       landed (its stages stay in a build folder outside the repository)
      - not reached
      - not reached
      - not reached
-     - partition 0 (as P10); detailed route passes 0 to 2 gave 31,189,
-       8,172 and 7,000 violations, the same as P10
-     - not reached
+     - partition 0 (as P10)
+     - partition router 0 violations (31,189, 8,172, 7,000, 312, 10, 5, 5,
+       0 after passes 0 to 7, as P10)
      - not measured

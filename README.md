@@ -114,11 +114,12 @@ before any repair. So the top has still not been routed in detail on the
 30 um band.
 
 Run R1 is the first `make signoff THREADS=8` from a clean checkout (of
-`8274aa2`). Its partition reproduced P10's global route and first three
-detailed-route passes exactly (0 overflow, 773,167 um; 31,189, 8,172 and
-7,000 violations). The session ended it in the partition's flow; its
-stages stay in a build folder outside the repository, so it has not yet
-routed both levels. Revision B0 (the ECO) is not started. Nothing is
+`8274aa2`). Its partition reproduced P10 exactly up to the detailed
+route: 0 overflow and 773,167 um at global route, 0 router violations
+after 8 passes (9,304 s on eight threads), and global-route and
+detailed-route databases byte-identical to P10's. It was ended in
+the partition's ECO stage when the session landed; its stages stay in a build folder outside the
+repository, so it has not yet routed both levels. Revision B0 (the ECO) is not started. Nothing is
 signed off.
 
 Figures come from the commits and runs named in the table. `runs/runs.rst`
@@ -324,8 +325,8 @@ north band and the spine's north end (run T15), the top's sign-off misses
 and its boundary timing in flat analysis (run T15), the top's own IR drop
 (`ir_split`), the cell counts
 against the plan, the top's global-route timing on the 30 um band (run
-T18), `make signoff` from a clean checkout (run R1 reached the
-partition's detailed route and was ended with the session), and revision
+T18), `make signoff` from a clean checkout (run R1 routed the partition
+and was ended in its ECO stage with the session), and revision
 B0. The locked cell counts (56,000 and 32,000) are twice
 the specification's plan, which `signoff/pending` notes. The documents are
 in `doc/`: the design specification, the interface specification, the
