@@ -18,9 +18,20 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-set signal_layers M2-M7
+# Signal nets may take M8, the kit's next horizontal layer, which the
+# top's grid leaves free and the partitions do not block. With M2 to M7,
+# the partitions leave the 30 um north band and their reserved M6 bands as
+# the only horizontal routes, and the router cleared the band's overflow by
+# sending 116 nets around through the channels between partition rows,
+# each 700 to 860 um longer than its half-perimeter (run T19): 1.4 and
+# 2.6 ns of wire on two nets of spare_valid's select tree gave setup
+# -5,677.9 ps at SS before repair (run T18). The platform gives M8 no
+# resistance or capacitance; it takes the extraction rules' resistance and
+# M7's capacitance, which the rules put above M8's at minimum spacing.
+set signal_layers M2-M8
 set clock_layers  M4-M7
 set_wire_parasitics
+set_layer_rc -layer M8 -resistance 8.44656E-03 -capacitance 1.47030E-01
 set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 
 proc report_slack {label} {
@@ -47,8 +58,9 @@ proc report_slack {label} {
 # With 0.20 on M4 to M6 and 0.15 on M7, the 30 um band still overflowed by
 # 354 between x 100 and 200 um, and 296 more spilled onto M7 over u_part0
 # (run T16). M4 and M6 run across the band and keep 0.10 and 0.05, and M7,
-# which carries only the top's straps over the partitions, keeps 0.05.
-foreach {layer adjustment} {M2 0.40 M3 0.35 M4 0.10 M5 0.20 M6 0.05 M7 0.05} {
+# which carries only the top's straps over the partitions, keeps 0.05, as
+# does M8.
+foreach {layer adjustment} {M2 0.40 M3 0.35 M4 0.10 M5 0.20 M6 0.05 M7 0.05 M8 0.05} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
