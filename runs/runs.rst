@@ -367,7 +367,7 @@ and fix for the runs that decided something.
        repair (cause not found)
      - -412.8 after the tree; -2,802,724 before repair
      - +9.9 after the tree; -887.4 SS, -842.9 FF before repair
-     - 0 after 100 rounds (58 min)
+     - 0 after 72 of 100 rounds (58 min)
      - not run
      - not measured
    * - R1 (both)
@@ -382,4 +382,15 @@ and fix for the runs that decided something.
      - partition 0 (as P10)
      - partition router 0 violations (31,189, 8,172, 7,000, 312, 10, 5, 5,
        0 after passes 0 to 7, as P10)
+     - not measured
+   * - T19 (top)
+     - ``4cf0a2c``; global-route stage of ``63e8894`` as a scratch script
+       on T18's tree, stopped before repair, per-net wire lengths written
+     - global route (diagnosis)
+     - -363.7 with 20 rounds; -5,677.9 with 72 (as T18)
+     - -21,215 with 20 rounds; -2,802,724 with 72
+     - -86.1 SS with 20 rounds; -887.4 SS with 72
+     - 146 with 20 rounds; 0 with 72; 116 nets routed 300 to 860 um over
+       their half-perimeter through the partition-row channels
+     - not run
      - not measured
