@@ -98,9 +98,6 @@ puts "clock nets in the north band without the non-default rule: $released"
 
 pin_access
 set congestion_file $build_dir/global_route_congestion.rpt
-file delete -force $congestion_file
-tee -variable route_messages [list global_route -allow_congestion -congestion_iterations 100 \
-  -congestion_report_file $congestion_file -verbose]
 
 # With 30 rounds of rip-up, 13 overflow were left, 10 of them on one clock
 # net routed up an M7 strap column over u_part0 (run T16). The stage takes
@@ -109,18 +106,26 @@ tee -variable route_messages [list global_route -allow_congestion -congestion_it
 # Congestion is allowed so that a route with overflow still leaves its
 # report, a database and a picture to read. Any overflow then stops the
 # stage.
-if {![regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_messages -> overflow]} {
-  error "the global router wrote no congestion table"
-}
-if {$overflow > 0} {
-  write_db $build_dir/global_route_congested.odb
-  set ::env(QT_QPA_PLATFORM) offscreen
-  catch {
-    save_image -resolution 0.5 -display_option {{Heat Maps/Routing Congestion} true} \
-      $build_dir/global_route_congestion.png
+proc route_globally {label} {
+  global build_dir congestion_file
+  file delete -force $congestion_file
+  tee -variable route_messages [list global_route -allow_congestion -congestion_iterations 100 \
+    -congestion_report_file $congestion_file -verbose]
+  if {![regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_messages -> overflow]} {
+    error "the global router wrote no congestion table ($label)"
   }
-  error "global route left an overflow of $overflow, see $congestion_file"
+  if {$overflow > 0} {
+    write_db $build_dir/global_route_congested.odb
+    set ::env(QT_QPA_PLATFORM) offscreen
+    catch {
+      save_image -resolution 0.5 -display_option {{Heat Maps/Routing Congestion} true} \
+        $build_dir/global_route_congestion.png
+    }
+    error "global route ($label) left an overflow of $overflow, see $congestion_file"
+  }
 }
+
+route_globally "first"
 
 estimate_parasitics -global_routing
 report_slack "global route"
@@ -160,7 +165,7 @@ set_dont_touch [get_nets $port_nets]
 # rounds again for every hold buffer: hold repair had not ended after an
 # hour (run T17, grt::Graph2D::updateCongestionHistory under
 # rsz::RepairHold::makeHoldDelay). The repairs' reroutes take 5 rounds, and
-# the incremental route after legalization takes the full 100 again. That
+# the global route after legalization takes the full 100 again. That
 # did not save the hold repair (see below).
 grt::set_congestion_iterations 5
 
@@ -178,7 +183,7 @@ repair_timing -setup -repair_tns 0 -max_passes 10
 # (run T17, grt::FastRouteCore::run under rsz::RepairHold::makeHoldDelay).
 # Hold is therefore repaired on placement parasitics, with the clock wires
 # on M5 as in the tree stage, and the slack on global-route parasitics is
-# reported again after the incremental route below.
+# reported again after the global route below.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
@@ -186,11 +191,17 @@ repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 
 grt::set_congestion_iterations 100
-global_route -start_incremental
+
+# The hold buffers came on placement parasitics, so the global router never
+# saw their nets, and an incremental route after legalization crashed on
+# the first of them (run T20: signal 11 in grt::GlobalRouter::addDirtyNet
+# under dpl::Opendp::updateDbInstLocations). With M8 a whole global route
+# takes under two minutes (run T20), so the cells are legalized and every
+# net is routed again.
 detailed_placement -max_displacement {200 200}
-global_route -end_incremental -congestion_report_file $congestion_file
 global_connect
 check_placement
+route_globally "after repair"
 
 estimate_parasitics -global_routing
 report_slack "after repair"
