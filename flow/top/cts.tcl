@@ -878,10 +878,14 @@ repair_timing -setup -repair_tns 10
 # partitions' view asks 160.4 ps of hold after their clock pin at SS, which
 # a minimum input delay of 0 at the top's mean arrival misses by 29.1 ps
 # (run T13), and the budget may not rise.
+#
+# The port nets themselves stay held: they run only from the port to its
+# fixed input buffer, and hold repair stopped on one of them when it was
+# free (RSZ-3009 on ch2_tuser[14], run R1), as the global-route stage's did
+# (run T16). The delay goes on the buffer's net into the partition.
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
-unset_dont_touch $channel_nets
 
 # Hold repair may use the kit's delay cells, which the platform's list bars
 # with every other *xp* cell. Each does the work of several buffers.
