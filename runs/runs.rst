@@ -372,16 +372,28 @@ and fix for the runs that decided something.
      - not measured
    * - R1 (both)
      - ``make signoff THREADS=8`` from a clean checkout of ``8274aa2``
-     - partition synthesis to detailed route (0 violations after 8
-       passes, 9,304 s; ``global_route.odb`` and ``detail_route.odb``
-       byte-identical to P10's); ended in the ECO stage when the session
-       landed (its stages stay in a build folder outside the repository)
-     - not reached
-     - not reached
-     - not reached
-     - partition 0 (as P10)
+       (partition synthesis to detailed route); ``make part-gds
+       part-views THREADS=8`` of ``2cc6132`` from its stamps (partition
+       ECO to views); ``signoff run signoff/lkf_part.toml -j 4``; ``make
+       top-gds PART_DB=build/lkf_part/final.odb THREADS=8`` of
+       ``4263390`` (top synthesis to placement), ``9587ccd`` (tree and
+       global route), stopped in the top's detailed route
+     - partition: GDS, views and sign-off (SIGNOFF OPEN: 24 checks pass;
+       open: routing, drc, slack, clocks, electrical, each with the
+       figures of P14); top: global route, detailed route stopped at
+       its start to free the cores for T21 (its stages stay in a build
+       folder outside the repository)
+     - partition -118.2 in sign-off (as P14); top -17.4 after the tree,
+       -63.6 SS on global-route parasitics after repair
+     - partition -3,661 in sign-off; top -101.1 after the tree, -869.9
+       after global-route repair
+     - partition -2.7 FF in sign-off (as P14); top +8.8 after the tree
+       (1,161 hold buffers), +34.3 SS and -30.9 FF after global-route
+       repair
+     - partition 0 (as P10); top 0
      - partition router 0 violations (31,189, 8,172, 7,000, 312, 10, 5, 5,
-       0 after passes 0 to 7, as P10)
+       0 after passes 0 to 7, as P10); ECO route 3,942 s; sign-off DRC
+       M2.S.6 93, M3.S.6 251 (as P14)
      - not measured
    * - T19 (top)
      - ``4cf0a2c``; global-route stage of ``63e8894`` as a scratch script
@@ -393,4 +405,29 @@ and fix for the runs that decided something.
      - 146 with 20 rounds; 0 with 72; 116 nets routed 300 to 860 um over
        their half-perimeter through the partition-row channels
      - not run
+     - not measured
+   * - T20 (top)
+     - ``4cf0a2c``; ``make top-global-route THREADS=6`` of ``4263390``
+       (crashed after hold repair) and ``6b72e0d`` on T18's tree, signal
+       nets on M2 to M8; ``make top-route THREADS=6``
+     - detailed route, stopped in pass 2
+     - -71.7 before repair, -69.5 after (global-route parasitics, SS)
+     - -2,187.9 before repair, -1,030.3 after
+     - -3.2 SS / -26.9 FF before repair; +11.9 SS / -19.0 FF after (1,774
+       hold buffers)
+     - 0 without a rip-up round (1 min 19 s), 799,422 um; 807,334 um
+       after repair
+     - 28,172 after pass 0, 17,208 after pass 1 (T15: 28,513, 12,271)
+     - not measured
+   * - T21 (top)
+     - ``make top-gds THREADS=6 TOP_ROUTE_ITERS=1 TOP_ROUTE_THREADS=8`` of
+       ``6b72e0d`` on a copy of T20's global route, ``PART_DB`` and
+       ``PART_GDS`` of run P10
+     - two-pass route, fill, GDS
+     - as T20 (global route)
+     - as T20
+     - as T20
+     - 0
+     - 17,208 router violations, 94% in the north band between x 75 and
+       250 um, 6% in the spine's north end; 0 antenna violations
      - not measured

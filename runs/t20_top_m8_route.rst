@@ -1,0 +1,163 @@
+.. ----------------------------------------------------------------------------
+.. t20_top_m8_route.rst -- the top on M2 to M8, run T20
+.. ----------------------------------------------------------------------------
+
+=================================
+The Top on M2 to M8, Run T20
+=================================
+
+Run T20 took T18's tree (RTL ``4cf0a2c``, partition views and ``PART_DB``
+of run P10) through the global-route stage with signal nets on M2 to M8
+(commit ``4263390``, the fix of run T19), then through the detailed
+route. ``make top-global-route THREADS=6`` of ``4263390`` crashed at the
+end of the stage; ``make top-global-route THREADS=6`` of ``6b72e0d`` ran
+it again, and ``make top-route THREADS=6`` of the same commit routed it.
+
+1 Global route
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T20 (M2 to M8)
+     - T18 (M2 to M7)
+   * - overflow, rounds, time
+     - 0, no rip-up round needed, 1 min 19 s
+     - 0 after 72 rounds, 58 min 24 s
+   * - wire before repair
+     - 799,422 um (M8 36,245 of 4,667,540 resource, 0.78%)
+     - 899,449 um
+   * - slack before repair, SS
+     - setup -71.7 ps, hold -3.2 ps
+     - setup -5,677.9 ps, hold -887.4 ps
+   * - slack before repair, FF
+     - setup +195.0 ps, hold -26.9 ps
+     - setup -5,066.4 ps, hold -842.9 ps
+   * - setup TNS before repair
+     - -2,187.9 ps
+     - -2,802,724 ps
+   * - repair
+     - ``repair_design`` 34 buffers on 19 nets; setup repair -71.7 to
+       -56.7 ps (64 cells resized); 1,774 hold buffers on placement
+       parasitics
+     - ``repair_design`` stopped by the stage's limit
+   * - after repair, on global-route parasitics
+     - setup -69.5 ps SS (TNS -1,030.3 ps), hold +11.9 ps SS and
+       -19.0 ps FF; 0 overflow, 807,334 um
+     - not reached
+
+The first run of the stage (``4263390``) crashed after the hold repair,
+in the incremental route's legalization:
+
+.. code-block:: text
+
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+    4# odb::dbInst::setOrient(odb::dbOrientType)
+    5# dpl::Opendp::updateDbInstLocations()
+
+The hold buffers had been inserted on placement parasitics (commit
+``8274aa2``), so the global router had no route for their nets. Since a
+whole global route now takes little more than a minute, the stage
+legalizes and routes every net again after the repairs (commit
+``6b72e0d``), and the second run ended.
+
+After repair, the worst setup path at SS is the channel input budget
+``ch0_tvalid`` into ``u_part0/value_tvalid`` (375 ps input delay, the input
+buffer, and 100.2 ps of setup in the partition's view against the
+partition's clock pin at 343.4 ps). The worst hold path at FF is
+``u_part4/bitmap_data[35]`` into ``u_spine4.send_data[35]``, whose clock
+arrives 501.5 ps after the source against the partition's 212.4 ps at its
+pin and 285.3 ps of clock-to-output in the view. Hold was repaired on
+placement parasitics with 20 ps to spare, so this path lost 39 ps from
+those estimates to the global route's; which of its clock and data wires
+took it was not read.
+
+2 Detailed route
+================
+
+``make top-route THREADS=6`` (20 passes at most) gave, per pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - T20 violations
+     - time
+     - T15 (M2 to M7, 20 um band)
+   * - 0
+     - 28,172
+     - 48 min
+     - 28,513
+   * - 1
+     - 17,208
+     - 63 min
+     - 12,271
+   * - 2
+     - stopped at 10% (17,183)
+     -
+     - 11,877
+
+The table of pass 1 (``DRT-0199``), by layer:
+
+.. code-block:: text
+
+   Viol/Layer     M1    M2   V2    M3   V3    M4   V4   M5  V5   M6  V6  M7  V7   M8
+   CutSpcTbl       0     0    0     0  676     0  530    0  58    0  22   0   0    0
+   EOL             0   472    0   472    0   543    0  187   0   18   0  21   0    0
+   Metal Spacing   3   395    0  1081    0   362    0  154   0   24   0  20   0  152
+   Min Step        0     0    0     0    0     0    0    0   0    0   0   0   0  332
+   Short           0  1005   69   842   25   944   32  250   3   83   4  34   0  320
+   eolKeepOut      0  2133    0  1563    0  2857    0  920   0  131   0  81   0    0
+
+At that rate the route would not converge within its 20 passes, and it
+was stopped in pass 2 to give its cores to the two-pass route of run T21,
+which repeats T20's passes 0 and 1 on eight threads and leaves a database
+with its violations written out. M8 brings violations of its own (min
+step 332, shorts 320 after pass 1, against 88 and 86 after pass 0).
+
+3 Two-pass route, run T21
+=========================
+
+Run T21 routed a copy of T20's global route with ``TOP_ROUTE_ITERS=1``
+(passes 0 and 1) on eight threads. It gave T20's counts again (28,172
+after pass 0, 17,208 after pass 1, 5,236 s in all), 0 antenna
+violations, and a database that the final stage filled and the GDS stage
+streamed with run P10's partition layout (``runs/lkf_top_route.png``).
+
+Its violation report (``route_drc.rpt``), binned by the centre of each
+marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Violations
+   * - north band (y above 581.9 um)
+     - 16,113 (94%)
+   * - spine
+     - 1,095, of them 1,012 between y 400 and 600 um
+   * - elsewhere
+     - 0
+
+In the band, x 75 to 250 um holds 15,453 of them (x 100 to 175 um alone
+9,492), and x 275 to 405 um 282. The largest kinds there are end-of-line
+keep-out on M4 (2,760), M2 (1,929), M3 (1,484) and M5 (899), shorts on M2
+(922), M4 (921) and M3 (776), and M3 spacing (884); M8 has 323 min-step
+markers and 320 shorts, all in the band.
+
+4 Reading
+=========
+
+The global route is now free of overflow with 9% of the resources used,
+yet the detailed router fails in one stretch of the band, x 75 to
+250 um, around and west of the spine's north end (x 188 to 218 um), while
+the band's east third is nearly clean. The cells' distribution along the
+band was not measured here; at a target density of 0.60 the placer had
+packed the band's logic into its middle 220 um (run T10), and at 0.50 this
+was not measured again. The next change belongs to the placement of
+the band (its logic spread over the band's whole width), judged by the
+detailed router's first passes, since global route no longer sees the
+crowding. Not run yet.

@@ -17,9 +17,10 @@ of run P8 is in `runs/lkf_part_place.png`.
 
 ![lkf_top routed](runs/lkf_top_route.png)
 
-The top after the one-pass detailed route of run T15 (12,271 router
-violations left) and fill: eight partitions in two columns of four, the
-spine between them and the north band, under the top's supply straps.
+The top after the two-pass detailed route of run T21 (17,208 router
+violations left, nearly all in the north band) and fill: eight partitions
+in two columns of four, the spine between them and the 30 um north band,
+with the top's nets on M2 to M8, under the top's supply straps.
 
 ## Status
 
@@ -101,30 +102,60 @@ repair, on the enables of the output slice's clock gates from
 Run T17 repeated T16's global-route stage to take it to the detailed
 route. Its global route and setup repair gave T16's figures again, but
 hold repair on global-route parasitics rerouted its nets over the whole
-grid for every buffer and had not ended after an hour (nor after 20
-minutes with 5 rip-up rounds), so hold is now repaired on placement
-parasitics with the clock on M5, as in the tree stage. Run T18 built the
-top again from synthesis with the one RTL change since freeze (the load
-broadcast's one-hot configuration select, below) and that flow. Its tree
-gave setup -38.8 ps and hold +9.9 ps, and its global route zero overflow,
-but on global-route parasitics setup read -5,677.9 ps and hold -887.4 ps
-at SS before repair, and `repair_design` ran into the stage's two-hour
-limit. The cause is not found; the stage now writes its worst paths
-before any repair. So the top has still not been routed in detail on the
-30 um band.
+grid for every buffer and had not ended after an hour, so hold is now
+repaired on placement parasitics with the clock on M5, as in the tree
+stage. Run T18 built the top again from synthesis with the one RTL change
+since freeze (the load broadcast's one-hot configuration select, below).
+Its tree gave setup -38.8 ps and hold +9.9 ps, but on global-route
+parasitics setup read -5,677.9 ps and hold -887.4 ps at SS before repair.
+Run T19 found the cause: with the partitions blocking M1 to M6, the
+router cleared the north band's last overflow by sending 116 nets, among
+them the output slice's `spare_valid` select tree and three clock nets,
+700 to 860 um around through the channels between partition rows. The
+top's signal nets now also take M8, which the top's grid leaves free and
+the partitions do not block. Run T20 then reached zero overflow without
+a rip-up round in 1 min 19 s (799,422 um), with setup -71.7 ps and hold
+-3.2 ps (SS) and -26.9 ps (FF) before repair, and -69.5 ps setup, +11.9 ps
+(SS) and -19.0 ps (FF) hold after the stage's repair. The incremental
+route after the hold buffers crashed (signal 11 in the global router), so
+the stage now routes every net again after the repairs. T20's detailed
+route did not converge: 28,172 and 17,208 violations after passes 0 and 1
+(T15: 28,513 and 12,271), mostly end-of-line keep-out and spacing on M2
+to M5, and new ones on M8 (min step 332, shorts 320); it was stopped in
+pass 2. Run T21 repeated its passes 0 and 1 to a database (17,208
+violations), filled it and streamed it to GDS with P10's partition
+layout: 94% of the violations lie in the north band between x 75 and
+250 um, around and west of the spine's north end, and the rest in the
+spine's north end, while global route sees no crowding there. The band's
+placement is the next change; it is not made yet.
 
-Run R1 is the first `make signoff THREADS=8` from a clean checkout (of
-`8274aa2`). Its partition reproduced P10 exactly up to the detailed
-route: 0 overflow and 773,167 um at global route, 0 router violations
-after 8 passes (9,304 s on eight threads), and global-route and
-detailed-route databases byte-identical to P10's. It was ended in
-the partition's ECO stage when the session landed; its stages stay in a build folder outside the
-repository, so it has not yet routed both levels. Revision B0 (the ECO) is not started. Nothing is
-signed off.
+Run R1 is the first `make signoff THREADS=8` from a clean checkout. Its
+partition reproduced P10 exactly up to the detailed route (global-route
+and detailed-route databases byte-identical to P10's), then ran the ECO,
+final, GDS and view stages from its stamps, and its partition sign-off
+gave SIGNOFF OPEN with P14's figures (24 checks pass; open: routing, DRC,
+slack, clocks, electrical). Its top stopped twice on the way, and each
+stop is now fixed in the flow: the tree stage's hold repair stopped on a
+channel port net (RSZ-3009), and the global-route stage crashed as in
+T20. With both fixes it reached the global route with zero overflow and
+-63.6 ps setup, +34.3 ps (SS) and -30.9 ps (FF) hold after repair, and its
+detailed route was stopped at its start to give the cores to T21. So
+`make signoff` has not yet routed the top. Revision B0 (the ECO) is not
+started. Nothing is signed off.
 
 Figures come from the commits and runs named in the table. `runs/runs.rst`
 lists every run. Run R1 ran `make signoff THREADS=8` in a clean checkout
-of `8274aa2`. Run T18 ran `make top-global-route THREADS=6` of `8274aa2`
+of `8274aa2` up to the partition's detailed route, then `make part-gds
+part-views THREADS=8` of `2cc6132`, `signoff run
+signoff/lkf_part.toml -j 4`, and `make top-gds
+PART_DB=build/lkf_part/final.odb THREADS=8` of `4263390` to the top's
+placement and of `9587ccd` from its tree, all in the same build folder.
+Run T21 ran `make top-gds THREADS=6 TOP_ROUTE_ITERS=1
+TOP_ROUTE_THREADS=8` of `6b72e0d` on a copy of T20's global route, with
+`PART_DB` of run P10. Run T20 ran `make top-global-route THREADS=6` of
+`4263390` and of `6b72e0d` on T18's tree, then `make top-route
+THREADS=6` of `6b72e0d`. Run T19 ran the global-route stage of `63e8894`
+as a scratch script on T18's tree. Run T18 ran `make top-global-route THREADS=6` of `8274aa2`
 with `PART_DB` of run P10 and T16's views, from an empty top build. Run
 T17 ran the same target of `87a8f2a` and `6c4fc34` from T16's tree. Run T16 ran `make top-global-route THREADS=6` with
 `PART_DB` of run P10 and the flow of the commit that records it. Run T15 ran `make top-route` of `6fae9fc` (stopped in pass
@@ -189,8 +220,8 @@ The following table gives each target against what has been measured.
 | Top hold after the tree | 0 at sign-off | -18.1 ps at one endpoint (`u_reg_file.count_value[1]/SI`) after the stage's repair | T16 |
 | Spine balance (review row R11) | within 30 ps | in the stage -21.1..+4.2 ps (SS), -8.0..+23.0 ps (FF); `make check-clocks LEVEL=top ESTIMATE=1` fails at SS with -185.6..-136.2 ps on T10 (its partition session reads another arrival, see `signoff/pending`) | T13, T10 |
 | Top global route | no overflow | 0 overflow at M2 0.40, M3 0.35, M4 0.10, M5 0.20, M6 and M7 0.05 after 100 rounds; setup -265.6 ps at SS after the stage's setup repair (output slice clock-gate enables from `res_tready`) | T16 |
-| Top global route, one-hot broadcast select | no overflow, timing nearly met | 0 overflow after 100 rounds; setup -5,677.9 ps and hold -887.4 ps at SS on global-route parasitics before repair (-38.8 ps and +9.9 ps after the tree); `repair_design` stopped by the stage's limit; cause not found | T18 |
-| Top detailed route | 0 violations | 11,877 after pass 2 of 20, stopped; 12,271 in the one-pass database that was signed off | T15 |
+| Top global route, one-hot broadcast select | no overflow, timing nearly met | M2 to M7: 0 overflow after 72 rounds, but 116 nets detoured 300 to 860 um through the partition-row channels, setup -5,677.9 ps and hold -887.4 ps at SS before repair (T18, T19). M2 to M8: 0 overflow without a rip-up round; after the stage's repair setup -69.5 ps at SS (TNS -1,030.3 ps), hold +11.9 ps SS and -19.0 ps FF on global-route parasitics (T20); from a clean checkout -63.6 ps, +34.3 ps SS, -30.9 ps FF (R1) | T18, T19, T20, R1 |
+| Top detailed route | 0 violations | M2 to M8: 28,172 and 17,208 after passes 0 and 1, stopped in pass 2; 94% in the north band between x 75 and 250 um (T20, T21). M2 to M7 on the 20 um band: 11,877 after pass 2, 12,271 in the one-pass database that was signed off (T15) | T20, T21, T15 |
 | Flat timing (eight partition netlists with the top) | no negative slack | SS: setup -198.4 ps (top internal), -129.3 ps top to partition; hold -105.6 ps top to partition (views -13.4 ps). FF: hold -66.1 ps top to partition (views -15.2 ps) | T15 |
 | Lane words per 1,000 cycles, partition bench | >= 1000 | 1000 | `make bench-part` on `14db41b` |
 | Lane words per 1,000 cycles, top bench (lowest channel) | >= 1000 | 1000 | `make bench-top` on `ec3a473` |
@@ -204,7 +235,7 @@ The following table gives each target against what has been measured.
 | Top cells | plan 16,000 | 24,302 standard cells from synthesis (T1: 22,379 by the same count) | T4 |
 | Mutants and coverage (partition) | mutants 85%, control 70%, coverage 90% | 30 of 30, 20 of 20; coverage 100% of lines and branches | `make bench-part` on `bc9c5dd` (B3) |
 | Mutants and coverage (top) | mutants 85%, control 70%, coverage 90% | 27 of 30, 20 of 20, the three survivors not observable at a specified port (B2); 100% of lines, 99.6% of branches | mutants on `bc9c5dd` (B2); coverage `make bench-top` on `ec3a473` |
-| Partition sign-off (`signoff run signoff/lkf_part.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run P14, after the ECO: SIGNOFF FAIL only on the LVS pending row, which no longer matches a miss and is now removed (so OPEN); 22 checks pass, LVS among them; open with rows in `signoff/pending`: slack (setup -118.2 ps, hold -2.7 ps at FF), clocks (port skew 73.4 ps at SS, clock slew 63.6 ps at TT), electrical (86 slew pins at SS), DRC (M2.S.6 93, M3.S.6 251), routing rules (corner spacing). Run P13: SIGNOFF OPEN, 22 checks pass, LVS 1 short. Run P10, SIGNOFF FAIL on the database without the ECO: 25 checks pass (DRC, LVS, equivalence, gatesim, IR, power, crossings, routing, bench, coverage, mutants among them); slack fails in setup/func/SS (-152.6 ps, 266 endpoints), electrical in slew (103 pins at SS), clocks in port skew (73.1 ps at SS against 46.9) and clock slew at TT (85.4 ps against 60); hold passes (+2.5 ps). Figures in `runs/signoff.csv`. | P14, P13, P10 |
+| Partition sign-off (`signoff run signoff/lkf_part.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run R1, from a clean checkout by make: SIGNOFF OPEN with P14's figures (24 checks pass; open: routing, DRC, slack, clocks, electrical). Run P14, after the ECO: SIGNOFF FAIL only on the LVS pending row, which no longer matches a miss and is now removed (so OPEN); 22 checks pass, LVS among them; open with rows in `signoff/pending`: slack (setup -118.2 ps, hold -2.7 ps at FF), clocks (port skew 73.4 ps at SS, clock slew 63.6 ps at TT), electrical (86 slew pins at SS), DRC (M2.S.6 93, M3.S.6 251), routing rules (corner spacing). Run P13: SIGNOFF OPEN, 22 checks pass, LVS 1 short. Run P10, SIGNOFF FAIL on the database without the ECO: 25 checks pass (DRC, LVS, equivalence, gatesim, IR, power, crossings, routing, bench, coverage, mutants among them); slack fails in setup/func/SS (-152.6 ps, 266 endpoints), electrical in slew (103 pins at SS), clocks in port skew (73.1 ps at SS against 46.9) and clock slew at TT (85.4 ps against 60); hold passes (+2.5 ps). Figures in `runs/signoff.csv`. | R1, P14, P13, P10 |
 | Top sign-off (`signoff run signoff/lkf_top.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run T15 on the one-pass route: SIGNOFF FAIL, 18 checks pass (IR drop, power, grid, gatesim, bench, mutants and coverage among them). Fail: slack (setup -198.4 ps at SS, 950 endpoints; output setup -84.1 ps; hold -15.8 ps at TT), electrical (963 slew pins at SS, 770 ports without a buffer), LVS (452 shorts), routing rules (34 of 38), clock slew (82.7 ps at TT, 1 pin); DRC had not finished when the figures were taken; equivalence and rtl fail on the 56 partition scan inputs that the top's stitch relinks, which `[[inserted]]` cannot name (a `tool:` row); crossings failed for want of entries, which now stand in the toml and pass | T15 |
 
 ## END_SLOTS
@@ -324,10 +355,10 @@ rules (run P13), the top's detailed route, which does not converge in the
 north band and the spine's north end (run T15), the top's sign-off misses
 and its boundary timing in flat analysis (run T15), the top's own IR drop
 (`ir_split`), the cell counts
-against the plan, the top's global-route timing on the 30 um band (run
-T18), `make signoff` from a clean checkout (run R1 routed the partition
-and was ended in its ECO stage with the session), and revision
-B0. The locked cell counts (56,000 and 32,000) are twice
+against the plan, the top's detailed route on the 30 um band, which
+fails in the band between x 75 and 250 um (runs T20 and T21), `make
+signoff` from a clean checkout (run R1 took the partition through
+sign-off and the top through global route), and revision B0. The locked cell counts (56,000 and 32,000) are twice
 the specification's plan, which `signoff/pending` notes. The documents are
 in `doc/`: the design specification, the interface specification, the
 integration notes and the design review table.
