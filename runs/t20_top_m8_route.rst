@@ -155,9 +155,32 @@ The global route is now free of overflow with 9% of the resources used,
 yet the detailed router fails in one stretch of the band, x 75 to
 250 um, around and west of the spine's north end (x 188 to 218 um), while
 the band's east third is nearly clean. The cells' distribution along the
-band was not measured here; at a target density of 0.60 the placer had
-packed the band's logic into its middle 220 um (run T10), and at 0.50 this
-was not measured again. The next change belongs to the placement of
+band, measured afterwards on T21's global-route database by
+``scripts/layout/band_density.tcl`` (standard-cell
+area and pins of the cells whose centre lies in the band, per 25 um of
+its width, against 25 x 29.892 um):
+
+.. code-block:: text
+
+   x (um)     cell area     pins
+     0- 75     3.5-5.8%     676-1,253 per bin
+    75-100    35.7%         9,247
+   100-125    51.1%        12,769
+   125-150    54.6%        14,073
+   150-175    45.3%        11,362
+   175-200    47.9%        11,941
+   200-225    48.8%        13,291
+   225-250    39.6%        11,128
+   250-275    46.7%        11,327
+   275-325    23.9-25.6%    5,417-6,011
+   325-400     3.1-16.9%      554-3,740
+
+So the placer (target density 0.50, stopped at an overflow of 0.30, one
+free site either side of each cell) left the band's west 75 um and its
+east quarter nearly empty and filled x 75 to 275 um to 36 to 55% of
+cell area, up to 14,073 pins in 750 um2. The violations follow that
+stretch, though not bin for bin: x 175 to 200 and 250 to 275 um carry as
+many pins as their neighbours with far fewer violations. The next change belongs to the placement of
 the band (its logic spread over the band's whole width), judged by the
 detailed router's first passes, since global route no longer sees the
 crowding. Not run yet.
