@@ -184,3 +184,37 @@ many pins as their neighbours with far fewer violations. The next change belongs
 the band (its logic spread over the band's whole width), judged by the
 detailed router's first passes, since global route no longer sees the
 crowding. Not run yet.
+
+5 Placement trials for the band
+===============================
+
+Two scratch runs of the top's placement stage of ``6b72e0d`` on T21's
+``pdn.odb`` (2 threads each), judged at global placement by
+``scripts/layout/band_density.tcl`` on ``place.odb`` against T21's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, cell area per 25 um
+     - T21 (density 0.50, overflow 0.30, 1 site padding)
+     - overflow 0.10
+     - 2 sites padding
+   * - x 0 to 75 um
+     - 2.6 to 4.5%
+     - 1.1 to 2.7%
+     - 2.2 to 10.6%
+   * - x 75 to 275 um
+     - 29.4 to 39.6% (peak 11,240 pins)
+     - 3.9 to 28.7%; the placer diverged and went back to round 240 at
+       overflow 0.25 (``GPL-0999``), and a third of the band's cell area
+       left the band
+     - 30.7 to 35.3% (peak 9,952 pins)
+   * - x 275 to 400 um
+     - 2.4 to 19.0%
+     - 1.1 to 1.7%
+     - 3.4 to 26.1%
+
+Two sites of padding flatten the band (its peak 11% lower) and fill its
+east end, but leave the west 50 um nearly empty; a lower overflow target
+is no way. Neither was taken further, and no flow change follows from them
+yet.
