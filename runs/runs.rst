@@ -429,5 +429,7 @@ and fix for the runs that decided something.
      - as T20
      - 0
      - 17,208 router violations, 94% in the north band between x 75 and
-       250 um, 6% in the spine's north end; 0 antenna violations
+       250 um, 6% in the spine's north end; 0 antenna violations; sign-off
+       (not ended at landing): setup -142.4 ps SS, hold -31.5 ps FF, LVS
+       528 shorts; flat timing hold -31.5 ps FF
      - not measured

@@ -218,3 +218,43 @@ Two sites of padding flatten the band (its peak 11% lower) and fill its
 east end, but leave the west 50 um nearly empty; a lower overflow target
 is no way. Neither was taken further, and no flow change follows from them
 yet.
+
+6 Sign-off and flat timing of T21
+=================================
+
+``signoff run signoff/lkf_top.toml -j 10`` on T21's database and GDS (with
+run P10's partition layout and views) had not ended when the session
+landed: routing and DRC were still running, so it gave no verdict. Its
+finished checks: 19 pass (lock, size, structure, design, crossings,
+placement, bench, coverage, gatesim, parasitics, grid, corners, macros,
+power, mutants, constrained, exceptions, sdc, IR drop); open with rows in
+``signoff/pending``: slack (setup -142.4 ps at SS, 328 of 16,233
+endpoints, worst ``u_reg_file.read_field[0]`` to ``count_value[12]``;
+output setup -23.8 ps; hold -13.9 ps SS, -25.3 ps TT, -31.5 ps FF at 16
+endpoints), clocks (clock slew 182.9 ps at TT, 17 pins), LVS (528 shorts
+from the route's violations), equivalence and rtl (the ``tool:`` rows on
+the partitions' relinked scan inputs, tried again with the same result);
+electrical fails, because the pending row on port buffers no longer
+matched a miss (the row is removed), besides the data slew (728 pins at
+SS, worst ``u_result_out.u_spare_gate.u_icg/SE``).
+
+``make check-flat-timing`` (P10's final partition, T21's top):
+
+.. code-block:: text
+
+   corner SS, mode func
+   class                    flat_setup view_setup  flat_hold  view_hold
+   top_internal                 -142.4     -142.4      -13.9      -13.9
+   top_to_partition              -54.5      -51.6       34.3       63.4
+   partition_to_top              276.8      298.4       31.7       55.4
+   partition_internal           -152.6          -       27.9          -
+
+   corner FF, mode func
+   top_internal                  182.2      204.4      -31.5      -31.5
+   top_to_partition              139.8      185.8       -2.8       23.0
+   partition_to_top              399.9      418.9      -10.2        1.4
+   partition_internal             69.5          -        2.5          -
+
+Against T15 (-198.4 ps setup; boundary hold -105.6 ps at SS), the
+setup miss is smaller and the boundary holds at SS pass; at FF the views
+still read the boundary hold 26 and 12 ps better than the flat netlist.
