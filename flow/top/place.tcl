@@ -65,17 +65,21 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
-# Each cell is placed with one free site on either side, because most of
+# Each cell is placed with two free sites on either side, because most of
 # the top's first detailed-route violations were end-of-line keep-outs
-# between neighbouring cells' pins (run T15). The legalizer takes no
-# padding here: with the spine fences it crashed in its padding check
-# (signal 11 in dpl::PlacementDRC::checkPadding, run T16).
+# between neighbouring cells' pins (run T15), and the route of run T21 still
+# failed where the north band held 36 to 55% of cell area. With one site
+# the placer put up to 11,240 pins in a 25 um stretch of the band, with two
+# 9,952, and spread the band further east (placement trial of the T20
+# record). The legalizer takes no padding here: with the spine fences it
+# crashed in its padding check (signal 11 in
+# dpl::PlacementDRC::checkPadding, run T16).
 global_placement \
   -timing_driven \
   -density  0.50 \
   -overflow 0.30 \
-  -pad_left 1 \
-  -pad_right 1
+  -pad_left 2 \
+  -pad_right 2
 
 foreach box $held_channels {
   odb::dbBlockage_create $block {*}$box

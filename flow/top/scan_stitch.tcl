@@ -103,8 +103,16 @@ proc clock_source {inst} {
 }
 
 # Orders flops by a greedy walk from a start point to the nearest flop left.
+# The walk finishes the flops of one clock net (one clock gate, before the
+# tree) before it steps to another. A link between two flops of one gate
+# needed a hold buffer 6 times in 799 in the north band of run T21, a link
+# between two gates 2,203 times in 3,756, because the gates' branches of
+# the tree differ in delay and the scan input is a direct wire.
+set gate_penalty 1000000000
 proc nearest_walk {entries start} {
+  global gate_penalty
   lassign $start x y
+  set gate ""
   set order {}
   while {[llength $entries]} {
     set best     0
@@ -112,6 +120,9 @@ proc nearest_walk {entries start} {
     set position 0
     foreach entry $entries {
       set step [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if {$gate ne "" && [lindex $entry 3] ne $gate} {
+        incr step $gate_penalty
+      }
       if {$distance < 0 || $step < $distance} {
         set distance $step
         set best     $position
@@ -121,7 +132,7 @@ proc nearest_walk {entries start} {
     set entry [lindex $entries $best]
     set entries [lreplace $entries $best $best]
     lappend order [lindex $entry 0]
-    lassign [lrange $entry 1 2] x y
+    lassign [lrange $entry 1 3] x y gate
   }
   return $order
 }
@@ -173,7 +184,7 @@ foreach inst [$block getInsts] {
     error "[$inst getName] is clocked from '$source'"
   }
   dict incr domain_count $source
-  set entry [concat [list $inst] [centre $inst]]
+  set entry [concat [list $inst] [centre $inst] [list [[[$inst findITerm CLK] getNet] getName]]]
   if {$source eq "reg_clk"} {
     dict lappend groups reg_clk $entry
     continue
