@@ -57,10 +57,14 @@ proc report_slack {label} {
 # every track, and the detailed router could not realize it (run T15).
 # With 0.20 on M4 to M6 and 0.15 on M7, the 30 um band still overflowed by
 # 354 between x 100 and 200 um, and 296 more spilled onto M7 over u_part0
-# (run T16). M4 and M6 run across the band and keep 0.10 and 0.05, and M7,
-# which carries only the top's straps over the partitions, keeps 0.05, as
-# does M8.
-foreach {layer adjustment} {M2 0.40 M3 0.35 M4 0.10 M5 0.20 M6 0.05 M7 0.05 M8 0.05} {
+# (run T16). With M8 free for the top's nets, the band reached zero
+# overflow without a rip-up round at 0.10 on M4 and 0.05 on M6 (run T20),
+# but the detailed router then failed in the band, and most of all on M4
+# (4,706 of 17,208 violations after two passes, run T21). M4 and M6 now
+# keep 0.25 and 0.20, which sends more of the band's horizontal wiring to
+# M6 and M8 (M8 carried 0.78% of its resource in T20). M7, which carries
+# only the top's straps over the partitions, keeps 0.10, and M8 0.05.
+foreach {layer adjustment} {M2 0.40 M3 0.35 M4 0.25 M5 0.20 M6 0.20 M7 0.10 M8 0.05} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
