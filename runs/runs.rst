@@ -433,3 +433,21 @@ and fix for the runs that decided something.
        (not ended at landing): setup -142.4 ps SS, hold -31.5 ps FF, LVS
        528 shorts; flat timing hold -31.5 ps FF
      - not measured
+   * - T22 (top)
+     - ``4cf0a2c``; ``make top-global-route THREADS=8
+       PART_DB=build/lkf_part/final.odb`` of ``928a440`` (scan walk by
+       clock gate, two sites of padding) in a copy of R1's build folder,
+       from the top's floorplan; variant B from the same tree with the
+       layer adjustments of ``248e42b``; ``make top-route`` of each (A
+       stopped in pass 0); T22R: ``make top-gds TOP_ROUTE_ITERS=1`` from
+       B's global route
+     - B: detailed route, pass 9 of 20 running at landing; T22R: two-pass
+       route, fill, GDS
+     - A -64.6, B -51.1 after global-route repair (SS)
+     - A -1,229.9, B -1,566.4
+     - A +12.8 SS / -27.0 FF, B +18.8 SS / -15.6 FF after repair (1,200
+       hold buffers at the tree, 377 at global route)
+     - 0 without a rip-up round (A 788,133 um, B 789,904 um)
+     - B: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709 after
+       passes 0 to 8; T22R 8,468
+     - not measured

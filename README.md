@@ -17,8 +17,8 @@ of run P8 is in `runs/lkf_part_place.png`.
 
 ![lkf_top routed](runs/lkf_top_route.png)
 
-The top after the two-pass detailed route of run T21 (17,208 router
-violations left, nearly all in the north band) and fill: eight partitions
+The top after the two-pass detailed route of run T22R (8,468 router
+violations left, in the north band and the spine's north end) and fill: eight partitions
 in two columns of four, the spine between them and the 30 um north band,
 with the top's nets on M2 to M8, under the top's supply straps.
 
@@ -126,8 +126,29 @@ pass 2. Run T21 repeated its passes 0 and 1 to a database (17,208
 violations), filled it and streamed it to GDS with P10's partition
 layout: 94% of the violations lie in the north band between x 75 and
 250 um, around and west of the spine's north end, and the rest in the
-spine's north end, while global route sees no crowding there. The band's
-placement is the next change; it is not made yet.
+spine's north end, while global route sees no crowding there.
+
+Run T22 found what filled that stretch: the register file's flops and,
+among T21's 3,527 hold buffers, about 2,700 on scan inputs, because the
+stitch's nearest-neighbour walk crossed from one clock gate's flops to
+another's in 82% of the band's links, and such a link needed a hold
+buffer 2,203 times in 3,756 (one inside a gate 6 times in 799,
+`scripts/layout/scan_link_hold.tcl`). The stitch now finishes one
+gate's flops before the next (links between gates 4,534 to 490), the
+placer pads two sites a side, and global route keeps 0.25 of M4 and 0.20
+of M6, so that the band's horizontal wiring moves up to M6 and M8 (guide
+length on M4 at the band's peak 88% of its tracks in T21, 74% in T22,
+`scripts/layout/band_guides.tcl`). The global-route stage then left 377
+hold buffers (T20: 1,774), zero overflow, setup -51.1 ps and hold +18.8
+ps (SS) and -15.6 ps (FF) after repair, and for the first time the top's
+detailed route converges: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219,
+952, 793 and 709 violations after passes 0 to 8. That run was still
+routing when the session landed, so no converged top route has reached
+GDS or sign-off yet. Run T22R took the same global route through two
+passes (8,468 violations), fill and GDS for the own checks on the new
+chains. A band-only layer adjustment (`set_global_routing_region_adjustment`)
+was tried and left out: the router's resource table read M6 at -2,566%
+and it went into rip-up rounds (see the T22 record).
 
 Run R1 is the first `make signoff THREADS=8` from a clean checkout. Its
 partition reproduced P10 exactly up to the detailed route (global-route
@@ -144,7 +165,14 @@ detailed route was stopped at its start to give the cores to T21. So
 started. Nothing is signed off.
 
 Figures come from the commits and runs named in the table. `runs/runs.rst`
-lists every run. Run R1 ran `make signoff THREADS=8` in a clean checkout
+lists every run. Run T22 ran `make top-global-route THREADS=8
+PART_DB=build/lkf_part/final.odb` of `928a440` in a copy of R1's build
+folder (its top from the floorplan), its variant B the global-route stage
+of `248e42b` on the same tree and then `make top-route THREADS=8
+TOP_ROUTE_THREADS=8 PART_DB=build/lkf_part/final.odb`; run T22R ran `make
+top-gds THREADS=8 TOP_ROUTE_ITERS=1 TOP_ROUTE_THREADS=7
+PART_DB=build/lkf_part/final.odb` of `248e42b` on B's global route, then
+the own checks named in the table. Run R1 ran `make signoff THREADS=8` in a clean checkout
 of `8274aa2` up to the partition's detailed route, then `make part-gds
 part-views THREADS=8` of `2cc6132`, `signoff run
 signoff/lkf_part.toml -j 4`, and `make top-gds
@@ -222,8 +250,8 @@ The following table gives each target against what has been measured.
 | Top hold after the tree | 0 at sign-off | -18.1 ps at one endpoint (`u_reg_file.count_value[1]/SI`) after the stage's repair | T16 |
 | Spine balance (review row R11) | within 30 ps | in the stage -21.1..+4.2 ps (SS), -8.0..+23.0 ps (FF); `make check-clocks LEVEL=top ESTIMATE=1` fails at SS with -185.6..-136.2 ps on T10 (its partition session reads another arrival, see `signoff/pending`) | T13, T10 |
 | Top global route | no overflow | 0 overflow at M2 0.40, M3 0.35, M4 0.10, M5 0.20, M6 and M7 0.05 after 100 rounds; setup -265.6 ps at SS after the stage's setup repair (output slice clock-gate enables from `res_tready`) | T16 |
-| Top global route, one-hot broadcast select | no overflow, timing nearly met | M2 to M7: 0 overflow after 72 rounds, but 116 nets detoured 300 to 860 um through the partition-row channels, setup -5,677.9 ps and hold -887.4 ps at SS before repair (T18, T19). M2 to M8: 0 overflow without a rip-up round; after the stage's repair setup -69.5 ps at SS (TNS -1,030.3 ps), hold +11.9 ps SS and -19.0 ps FF on global-route parasitics (T20); from a clean checkout -63.6 ps, +34.3 ps SS, -30.9 ps FF (R1) | T18, T19, T20, R1 |
-| Top detailed route | 0 violations | M2 to M8: 28,172 and 17,208 after passes 0 and 1, stopped in pass 2; 94% in the north band between x 75 and 250 um (T20, T21). M2 to M7 on the 20 um band: 11,877 after pass 2, 12,271 in the one-pass database that was signed off (T15) | T20, T21, T15 |
+| Top global route, one-hot broadcast select | no overflow, timing nearly met | M2 to M7: 0 overflow after 72 rounds, but 116 nets detoured 300 to 860 um through the partition-row channels, setup -5,677.9 ps and hold -887.4 ps at SS before repair (T18, T19). M2 to M8: 0 overflow without a rip-up round; after the stage's repair setup -69.5 ps at SS (TNS -1,030.3 ps), hold +11.9 ps SS and -19.0 ps FF on global-route parasitics (T20); from a clean checkout -63.6 ps, +34.3 ps SS, -30.9 ps FF (R1). M4 0.25, M6 0.20 and scan walk by clock gate: 0 overflow without a rip-up round, setup -51.1 ps (TNS -1,566.4 ps), hold +18.8 ps SS and -15.6 ps FF after repair, 377 hold buffers in the stage (T22) | T18, T19, T20, R1, T22 |
+| Top detailed route | 0 violations | Scan walk by clock gate, M4 0.25 and M6 0.20: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709 after passes 0 to 8, still routing at landing (T22); 8,468 in the two-pass database of T22R. M2 to M8: 28,172 and 17,208 after passes 0 and 1, stopped in pass 2; 94% in the north band between x 75 and 250 um (T20, T21). M2 to M7 on the 20 um band: 11,877 after pass 2, 12,271 in the one-pass database that was signed off (T15) | T22, T22R, T20, T21, T15 |
 | Flat timing (eight partition netlists with the top) | no negative slack | T21 at SS: setup -142.4 ps top internal (as the views), -54.5 ps top to partition (views -51.6 ps), -152.6 ps inside the partitions (P10 without its ECO); hold -13.9 ps top internal, top to partition +34.3 ps (views +63.4 ps), partition to top +31.7 ps. FF: hold -31.5 ps top internal, -2.8 ps top to partition (views +23.0 ps), -10.2 ps partition to top (views +1.4 ps); setup +69.5 ps. T15 at SS: setup -198.4 ps (top internal), -129.3 ps top to partition; hold -105.6 ps top to partition (views -13.4 ps). FF: hold -66.1 ps top to partition (views -15.2 ps) | T21, T15 |
 | Lane words per 1,000 cycles, partition bench | >= 1000 | 1000 | `make bench-part` on `14db41b` |
 | Lane words per 1,000 cycles, top bench (lowest channel) | >= 1000 | 1000 | `make bench-top` on `ec3a473` |
@@ -358,9 +386,11 @@ north band and the spine's north end (run T15), the top's sign-off misses
 and its boundary timing in flat analysis (run T15), the top's own IR drop
 (`ir_split`), the cell counts
 against the plan, the top's detailed route on the 30 um band, which
-fails in the band between x 75 and 250 um (runs T20 and T21), `make
+now converges (709 violations after pass 8 of run T22) but has not been
+run to its end, to GDS or to sign-off, `make
 signoff` from a clean checkout (run R1 took the partition through
-sign-off and the top through global route), and revision B0. The locked cell counts (56,000 and 32,000) are twice
+sign-off and the top through global route; run T22 continued its top
+from the floorplan with the flow of `248e42b`), and revision B0. The locked cell counts (56,000 and 32,000) are twice
 the specification's plan, which `signoff/pending` notes. The documents are
 in `doc/`: the design specification, the interface specification, the
 integration notes and the design review table.
