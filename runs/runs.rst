@@ -441,13 +441,13 @@ and fix for the runs that decided something.
        layer adjustments of ``248e42b``; ``make top-route`` of each (A
        stopped in pass 0); T22R: ``make top-gds TOP_ROUTE_ITERS=1`` from
        B's global route
-     - B: detailed route, pass 9 of 20 running at landing; T22R: two-pass
+     - B: detailed route, pass 13 of 20 running at landing; T22R: two-pass
        route, fill, GDS
      - A -64.6, B -51.1 after global-route repair (SS)
      - A -1,229.9, B -1,566.4
      - A +12.8 SS / -27.0 FF, B +18.8 SS / -15.6 FF after repair (1,200
        hold buffers at the tree, 377 at global route)
      - 0 without a rip-up round (A 788,133 um, B 789,904 um)
-     - B: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709 after
+     - B: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709, 616, 431, 209, 139 after
        passes 0 to 8; T22R 8,468
      - not measured

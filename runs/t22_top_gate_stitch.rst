@@ -176,6 +176,22 @@ converges, which no top route did before (``DRT-0199`` after each pass):
      - 709
      - 10 min
      -
+   * - 9
+     - 616
+     - 10 min
+     -
+   * - 10
+     - 431
+     - 9 min
+     -
+   * - 11
+     - 209
+     - 15 min
+     -
+   * - 12
+     - 139
+     - 13 min
+     -
 
 The table of pass 1, by layer:
 
@@ -191,8 +207,9 @@ The table of pass 1, by layer:
 
 Against T21's pass 1, end-of-line keep-out on M4 fell from 2,857 to 1,238
 and on M2 from 2,133 to 1,257, and M8's min-step and short markers from
-332 and 320 to 106 and 90. The run was still in its passes when the
-session landed, which ends it; its later passes are not recorded here.
+332 and 320 to 106 and 90. From pass 3 on the count falls every pass.
+The run was in pass 13 of at most 20 when the session landed, which ends
+it; no database of it was written.
 
 Run T22R, in a third copy of the same build folder, ran ``make top-gds
 THREADS=8 TOP_ROUTE_ITERS=1 TOP_ROUTE_THREADS=7
@@ -200,3 +217,49 @@ PART_DB=build/lkf_part/final.odb`` from B's global route (the flow of
 ``248e42b``): passes 0 and 1 (5,568 s, 8,468 violations as B), fill, and
 the GDS with R1's partition layout (``runs/lkf_top_route.png``). It is a
 database for the own checks on the new chains, not a route to sign off.
+
+6 Own checks on T22R
+====================
+
+``make check-scan-top`` (T22R's ``final.odb`` and R1's partition
+``final.odb``): ``PASS scan shift lkf_top: 9 chains, 72736 flops, at
+least 301 bits a chain, each chain shifted by its own clock (clk,
+reg_clk)``. The chains walked one clock gate at a time shift as the
+stitch's chain list says.
+
+``make check-flat-timing CORNER=SS``:
+
+.. code-block:: text
+
+   corner SS, mode func
+   class                    flat_setup view_setup  flat_hold  view_hold
+   top_internal                 -146.8     -146.8       18.1       18.1
+   top_to_partition              -68.2      -34.8       37.4       46.8
+   partition_to_top              264.1      257.7       44.3       64.4
+   partition_internal           -118.2          -       19.7          -
+   partition_to_partition            ?          -          ?          -
+   all                          -146.8     -146.8       18.1       18.1
+
+The worst top path is the register file's read select again
+(``u_reg_file.read_offset[1]`` to ``pattern_value[7]``), the worst
+boundary path ``ch7_tvalid`` into ``u_part7``'s value_in entry, and
+inside the partitions P14's -118.2 ps. Hold at SS passes in every class.
+
+``make check-flat-timing CORNER=FF``:
+
+.. code-block:: text
+
+   corner FF, mode func
+   class                    flat_setup view_setup  flat_hold  view_hold
+   top_internal                  139.9      142.3      -27.5      -27.5
+   top_to_partition              154.7      219.1       -5.9        2.7
+   partition_to_top              404.0      398.3       -9.7        1.6
+   partition_internal            243.7          -       -2.7          -
+   partition_to_partition            ?          -          ?          -
+   all                           139.9      142.3      -27.5      -27.5
+
+Hold at FF misses inside the top (``u_bitmap_merge.g_buffer[0].data[26]``
+to ``u_result_out.spare_data[26]``) and across both boundaries by 5.9 and
+9.7 ps, where the views read +2.7 and +1.6 ps: the flat netlist still
+reads the boundaries 8 to 11 ps worse than the views, as in T21 (26 and
+12 ps). The top has no ECO stage that would take these after the route.

@@ -142,7 +142,7 @@ length on M4 at the band's peak 88% of its tracks in T21, 74% in T22,
 hold buffers (T20: 1,774), zero overflow, setup -51.1 ps and hold +18.8
 ps (SS) and -15.6 ps (FF) after repair, and for the first time the top's
 detailed route converges: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219,
-952, 793 and 709 violations after passes 0 to 8. That run was still
+952, 793, 709, 616, 431, 209 and 139 violations after passes 0 to 12. That run was still
 routing when the session landed, so no converged top route has reached
 GDS or sign-off yet. Run T22R took the same global route through two
 passes (8,468 violations), fill and GDS for the own checks on the new
@@ -251,13 +251,13 @@ The following table gives each target against what has been measured.
 | Spine balance (review row R11) | within 30 ps | in the stage -21.1..+4.2 ps (SS), -8.0..+23.0 ps (FF); `make check-clocks LEVEL=top ESTIMATE=1` fails at SS with -185.6..-136.2 ps on T10 (its partition session reads another arrival, see `signoff/pending`) | T13, T10 |
 | Top global route | no overflow | 0 overflow at M2 0.40, M3 0.35, M4 0.10, M5 0.20, M6 and M7 0.05 after 100 rounds; setup -265.6 ps at SS after the stage's setup repair (output slice clock-gate enables from `res_tready`) | T16 |
 | Top global route, one-hot broadcast select | no overflow, timing nearly met | M2 to M7: 0 overflow after 72 rounds, but 116 nets detoured 300 to 860 um through the partition-row channels, setup -5,677.9 ps and hold -887.4 ps at SS before repair (T18, T19). M2 to M8: 0 overflow without a rip-up round; after the stage's repair setup -69.5 ps at SS (TNS -1,030.3 ps), hold +11.9 ps SS and -19.0 ps FF on global-route parasitics (T20); from a clean checkout -63.6 ps, +34.3 ps SS, -30.9 ps FF (R1). M4 0.25, M6 0.20 and scan walk by clock gate: 0 overflow without a rip-up round, setup -51.1 ps (TNS -1,566.4 ps), hold +18.8 ps SS and -15.6 ps FF after repair, 377 hold buffers in the stage (T22) | T18, T19, T20, R1, T22 |
-| Top detailed route | 0 violations | Scan walk by clock gate, M4 0.25 and M6 0.20: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709 after passes 0 to 8, still routing at landing (T22); 8,468 in the two-pass database of T22R. M2 to M8: 28,172 and 17,208 after passes 0 and 1, stopped in pass 2; 94% in the north band between x 75 and 250 um (T20, T21). M2 to M7 on the 20 um band: 11,877 after pass 2, 12,271 in the one-pass database that was signed off (T15) | T22, T22R, T20, T21, T15 |
-| Flat timing (eight partition netlists with the top) | no negative slack | T21 at SS: setup -142.4 ps top internal (as the views), -54.5 ps top to partition (views -51.6 ps), -152.6 ps inside the partitions (P10 without its ECO); hold -13.9 ps top internal, top to partition +34.3 ps (views +63.4 ps), partition to top +31.7 ps. FF: hold -31.5 ps top internal, -2.8 ps top to partition (views +23.0 ps), -10.2 ps partition to top (views +1.4 ps); setup +69.5 ps. T15 at SS: setup -198.4 ps (top internal), -129.3 ps top to partition; hold -105.6 ps top to partition (views -13.4 ps). FF: hold -66.1 ps top to partition (views -15.2 ps) | T21, T15 |
+| Top detailed route | 0 violations | Scan walk by clock gate, M4 0.25 and M6 0.20: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709, 616, 431, 209, 139 after passes 0 to 12, still routing at landing (T22); 8,468 in the two-pass database of T22R. M2 to M8: 28,172 and 17,208 after passes 0 and 1, stopped in pass 2; 94% in the north band between x 75 and 250 um (T20, T21). M2 to M7 on the 20 um band: 11,877 after pass 2, 12,271 in the one-pass database that was signed off (T15) | T22, T22R, T20, T21, T15 |
+| Flat timing (eight partition netlists with the top) | no negative slack | T22R (two-pass route, R1's partition after its ECO) at SS: setup -146.8 ps top internal (the register file's read select, as the views), -68.2 ps top to partition (views -34.8 ps, `ch7_tvalid` into `u_part7`'s value_in entry), -118.2 ps inside the partitions; hold +18.1 ps top internal, +37.4 ps top to partition (views +46.8 ps), +44.3 ps partition to top (views +64.4 ps); at FF hold -27.5 ps top internal, -5.9 ps top to partition (views +2.7 ps), -9.7 ps partition to top (views +1.6 ps), -2.7 ps inside the partitions. T21 at SS: setup -142.4 ps top internal (as the views), -54.5 ps top to partition (views -51.6 ps), -152.6 ps inside the partitions (P10 without its ECO); hold -13.9 ps top internal, top to partition +34.3 ps (views +63.4 ps), partition to top +31.7 ps. FF: hold -31.5 ps top internal, -2.8 ps top to partition (views +23.0 ps), -10.2 ps partition to top (views +1.4 ps); setup +69.5 ps. T15 at SS: setup -198.4 ps (top internal), -129.3 ps top to partition; hold -105.6 ps top to partition (views -13.4 ps). FF: hold -66.1 ps top to partition (views -15.2 ps) | T22R, T21, T15 |
 | Lane words per 1,000 cycles, partition bench | >= 1000 | 1000 | `make bench-part` on `14db41b` |
 | Lane words per 1,000 cycles, top bench (lowest channel) | >= 1000 | 1000 | `make bench-top` on `ec3a473` |
 | Lookup latency, input slice to folded text | <= 10 cycles | 10 cycles (no spare cycle) | `make check-latency` on `14db41b` |
 | SLVT share | <= 28% of cells | 0 of 61,466 cells after the partition's tree; 0 of 30,188 after the top's tree | P10, T6 |
-| Scan shift through every chain | every chain, both levels | partition routed: 8 chains, 8,224 flops, every bit right, each chain on its own clock (`make check-scan LEVEL=part` on P10's and on P13's `final.odb`); top routed: 9 chains, 72,715 flops, every bit right, each chain on its own clock (`make check-scan-top` on T15's one-pass route and P10's partition) | P10, P13, T15 |
+| Scan shift through every chain | every chain, both levels | partition routed: 8 chains, 8,224 flops, every bit right, each chain on its own clock (`make check-scan LEVEL=part` on P10's and on P13's `final.odb`); top routed: 9 chains, 72,715 flops, every bit right, each chain on its own clock (`make check-scan-top` on T15's one-pass route and P10's partition); with the chains walked one clock gate at a time: 9 chains, 72,736 flops, every bit right (`make check-scan-top` on T22R's two-pass route and R1's partition) | P10, P13, T15, T22R |
 | No unknown control output after reset (Icarus) | none | none at either level | `make check-fourstate` on `ec3a473` |
 | Partition outline | 1.3:1 at 52% | 183.708 x 141.480 um die (25,991 um2), core 181.548 x 139.320 um, 52.00%; fixed at RTL freeze | P10 |
 | Top outline | two columns of four, channels <= 12 um | 405.432 x 611.820 um die (248,051 um2), north band raised from 20 to 30 um after run T15 | T16 |
@@ -386,7 +386,7 @@ north band and the spine's north end (run T15), the top's sign-off misses
 and its boundary timing in flat analysis (run T15), the top's own IR drop
 (`ir_split`), the cell counts
 against the plan, the top's detailed route on the 30 um band, which
-now converges (709 violations after pass 8 of run T22) but has not been
+now converges (139 violations after pass 12 of run T22) but has not been
 run to its end, to GDS or to sign-off, `make
 signoff` from a clean checkout (run R1 took the partition through
 sign-off and the top through global route; run T22 continued its top
