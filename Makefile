@@ -181,18 +181,26 @@ ci: model-test check-vectors check-latency check-mcp-part bench-part bench-top p
 # ============================================================================
 
 # Every step runs even after one has failed, and the target fails if any did.
-# The top and the own checks take the routed partition.
+# The top and the own checks take the routed partition. The partition's
+# sign-off runs beside the top's build (SIGNOFF_PART_JOBS jobs, so that it
+# and the top's router, TOP_ROUTE_THREADS, share the cores), and the top's
+# sign-off beside the own checks; each writes its own log, printed when it ends.
 FINAL_PART_DB := build/lkf_part/final.odb
 FINAL_TOP_DB  := build/lkf_top/final.odb
+SIGNOFF_PART_JOBS ?= $(THREADS)
 
 signoff:
-	@status=0; \
+	@mkdir -p build/signoff; status=0; \
 	$(MAKE) part-gds part-views THREADS=$(THREADS) || status=1; \
+	signoff run signoff/lkf_part.toml -j $(SIGNOFF_PART_JOBS) --out build/signoff/lkf_part \
+	  > build/signoff/lkf_part.log 2>&1 & part=$$!; \
 	$(MAKE) top-gds PART_DB=$(FINAL_PART_DB) THREADS=$(THREADS) || status=1; \
-	signoff run signoff/lkf_part.toml -j $(THREADS) --out build/signoff/lkf_part || status=1; \
-	signoff run signoff/lkf_top.toml -j $(THREADS) --out build/signoff/lkf_top || status=1; \
+	wait $$part || status=1; cat build/signoff/lkf_part.log; \
+	signoff run signoff/lkf_top.toml -j $(THREADS) --out build/signoff/lkf_top \
+	  > build/signoff/lkf_top.log 2>&1 & top=$$!; \
 	$(MAKE) checks PART_DB=$(FINAL_PART_DB) TOP_DB=$(FINAL_TOP_DB) THREADS=$(THREADS) || status=1; \
 	$(MAKE) check-latency check-fourstate check-mcp THREADS=$(THREADS) || status=1; \
+	wait $$top || status=1; cat build/signoff/lkf_top.log; \
 	exit $$status
 
 clean:
