@@ -22,6 +22,7 @@ CHAIN_LIST     ?= build/lkf_part/scan_chains.txt
 TOP_CHAIN_LIST ?= build/lkf_top/scan_chains.txt
 PART_SIGNOFF   ?= build/signoff/lkf_part
 TOP_SIGNOFF    ?= build/signoff/lkf_top
+SIGNOFF_WAIT   ?= 10800
 
 .PHONY: checks checks-bad check-scan check-scan-part check-scan-top check-scan-bad check-scan-top-bad \
         check-cells check-cells-part check-cells-top check-cells-bad \
@@ -35,9 +36,12 @@ TOP_SIGNOFF    ?= build/signoff/lkf_top
 
 # Every check runs, even after one has failed, and its verdict lines go to
 # the summary. A check that prints no verdict has failed to run.
+# The timing checks come last: they take sign-off's parasitics, and wait for a
+# sign-off run that is still writing them (make signoff runs the top's beside
+# these checks).
 CHECK_RUNS := check-scan-part:SS check-scan-top:SS check-cells-part:SS check-cells-top:SS \
-              check-clocks-top:SS check-clocks-top:FF check-flat-timing:SS check-flat-timing:FF \
-              check-utilization-part:SS check-utilization-top:SS check-ir-part:TT check-ir-top:TT
+              check-utilization-part:SS check-utilization-top:SS check-ir-part:TT check-ir-top:TT \
+              check-clocks-top:SS check-clocks-top:FF check-flat-timing:SS check-flat-timing:FF
 BAD_RUNS   := check-scan-bad check-scan-top-bad check-cells-bad check-clocks-bad check-flat-timing-bad check-mcp-bad \
               check-utilization-bad check-ir-bad
 
@@ -275,10 +279,18 @@ LEVEL_DIR := $(CHECK_DIR)/levels
 
 # $(1) design, $(2) database, $(3) sign-off folder, $(4) partition view for
 # estimates at the top. Without sign-off's parasitics the database must be
-# routed, because extraction refuses one without wires.
+# routed, because extraction refuses one without wires. A sign-off folder
+# without its report.json is a run still writing (or one that stopped): the
+# check waits up to SIGNOFF_WAIT seconds for it to end, and fails after that
+# instead of taking half-written files or extracting on its own.
 define level_inputs
 	@test -f $(2) || { echo "FAIL: no database $(2)"; exit 1; }
 	@mkdir -p $(LEVEL_DIR)
+	@if [ "$(ESTIMATE)" != 1 ] && [ -d $(3) ] && [ ! -f $(3)/report.json ]; then \
+	  echo "$(1): waiting up to $(SIGNOFF_WAIT) s for the sign-off run in $(3) to end"; waited=0; \
+	  while [ ! -f $(3)/report.json ] && [ $$waited -lt $(SIGNOFF_WAIT) ]; do sleep 30; waited=$$((waited + 30)); done; \
+	  test -f $(3)/report.json || { echo "FAIL: the sign-off run in $(3) has not ended (no report.json after $(SIGNOFF_WAIT) s)"; exit 1; }; \
+	fi
 	@if [ "$(ESTIMATE)" != 1 ] && [ -f $(3)/parasitics/$(CORNER).spef ]; then \
 	  echo "$(1): netlist and $(CORNER) parasitics of sign-off run $(3)"; \
 	  cp $(3)/layout/final.v $(LEVEL_DIR)/$(1).v && \
@@ -408,4 +420,14 @@ check-flat-timing-bad:
 	  grep 'FAIL' $(FLAT_BAD)/unrouted.log; echo "flat timing refused the unrouted database, as it must"; \
 	else \
 	  cat $(FLAT_BAD)/unrouted.log; echo "flat timing failed for another reason"; exit 1; \
+	fi
+	@rm -rf $(FLAT_BAD)/unended && mkdir -p $(FLAT_BAD)/unended/parasitics
+	@if $(MAKE) --no-print-directory check-flat-timing ESTIMATE=0 PART_DB=$(PART_DIR)/placed.odb \
+	    TOP_DB=$(TOP_DIR)/place.odb PART_SIGNOFF=$(FLAT_BAD)/unended TOP_SIGNOFF=$(FLAT_BAD)/unended \
+	    SIGNOFF_WAIT=0 LEVEL_DIR=$(FLAT_BAD)/levels > $(FLAT_BAD)/unended.log 2>&1; then \
+	  cat $(FLAT_BAD)/unended.log; echo "flat timing ran on a sign-off run that had not ended"; exit 1; \
+	elif grep -q 'FAIL: the sign-off run in .* has not ended' $(FLAT_BAD)/unended.log; then \
+	  grep 'FAIL' $(FLAT_BAD)/unended.log; echo "flat timing refused the sign-off run that had not ended, as it must"; \
+	else \
+	  cat $(FLAT_BAD)/unended.log; echo "flat timing failed for another reason"; exit 1; \
 	fi

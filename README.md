@@ -340,7 +340,7 @@ refuse.
 | Scan shift | `check-scan LEVEL=part` or `top` | every chain traced from `scan_in` to `scan_out` in the order of the stitch's chain list, with one driver on each of its nets, shifts its length and polarity in Verilator with only its own clock running, every bit compared; every flop is a scan flop | `scan_enable_tied_low.tcl`: the second flop of chain 3 without scan enable; `scan_output_tied.tcl`: a tie on the partition's `scan_out[5]`; `scan_top_clock_moved.tcl`: the top's last flop of chain 1 on `reg_clk` |
 | Utilization and SLVT share | `check-cells` | at most 28% SLVT cells at each level and over the whole design; standard-cell utilization of the core outside the macros is reported | `cells_slvt_over.rpt`: 30.9% SLVT |
 | Insertion delay and spine balance | `check-clocks LEVEL=top CORNER=SS` or `FF` | every spine register within 30 ps of its partition's mean register arrival (Design Specification, section 9.3); the partition's port registers reported against the planned 250 ps | `clocks_top_spine_early.rpt`: spine registers of `u_part3` 190 ps early (review row R11) |
-| Flat timing | `check-flat-timing CORNER=SS` or `FF` | no negative setup (SS) or hold (SS, FF) slack in any path class of the eight partitions' netlists with the top, compared with the top's view-based timing | `flat_timing_hold_miss/`: a hold miss from the top into a partition; placed databases without parasitics; `flat_session_no_multicycle.txt`: `u_part5` without the range multicycle paths |
+| Flat timing | `check-flat-timing CORNER=SS` or `FF` | no negative setup (SS) or hold (SS, FF) slack in any path class of the eight partitions' netlists with the top, compared with the top's view-based timing | `flat_timing_hold_miss/`: a hold miss from the top into a partition; placed databases without parasitics; `flat_session_no_multicycle.txt`: `u_part5` without the range multicycle paths; a sign-off folder without its `report.json` and no time to wait |
 | Lookup latency | `check-latency` | 10 cycles from the input slice to the folded text | a limit of 9 |
 | IR-drop split | `check-ir LEVEL=part` or `top` | 1.5% in the partition, 1.0% in the top, 2.5% for both, on VDD and VSS | `ir_part_over.rpt`: 1.9% on VDD |
 | Utilization | `check-utilization` | starting utilization 52 +/- 0.5% and a 1.3:1 core; the database's utilization reported | `utilization_start_low.rpt`: 49.2% starting utilization |
@@ -350,7 +350,11 @@ The clock and flat timing checks take the netlist and
 `parasitics/CORNER.spef` of the level's sign-off run (`PART_SIGNOFF`,
 `TOP_SIGNOFF`) where it exists. Otherwise they extract parasitics from the
 database, which must then be routed. This extraction has no via resistance,
-so sign-off's files are preferred. `ESTIMATE=1` estimates parasitics from
+so sign-off's files are preferred. A sign-off folder without its
+`report.json` belongs to a run that has not ended (`make signoff` runs the
+top's sign-off beside the own checks, which take the timing checks last):
+the check waits up to `SIGNOFF_WAIT` seconds (3 h) for it and then fails,
+rather than read half-written files or extract on its own. `ESTIMATE=1` estimates parasitics from
 placement, only to try the scripts on placed databases, and the verdict
 says so.
 
