@@ -449,5 +449,5 @@ and fix for the runs that decided something.
        hold buffers at the tree, 377 at global route)
      - 0 without a rip-up round (A 788,133 um, B 789,904 um)
      - B: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709, 616, 431, 209, 139 after
-       passes 0 to 8; T22R 8,468
+       passes 0 to 12; T22R 8,468
      - not measured
