@@ -41,6 +41,25 @@ bench-top:
 	signoff run signoff/lkf_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/bench_top
 
 # ============================================================================
+# Revision B0
+# ============================================================================
+
+.PHONY: b0-rtl bench-part-b0
+
+B0_DIR := build/b0
+
+# A fresh copy each time, and no fuzz, so that a patch that no longer fits
+# the frozen RTL stops here
+b0-rtl:
+	rm -rf $(B0_DIR)
+	mkdir -p $(B0_DIR)
+	cp -r rtl $(B0_DIR)/rtl
+	patch -d $(B0_DIR) -p1 --fuzz=0 --batch --no-backup-if-mismatch < eco/lkf_part_b0.patch
+
+bench-part-b0: b0-rtl
+	signoff run signoff/lkf_part_b0.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench_part_b0
+
+# ============================================================================
 # Own checks
 # ============================================================================
 
