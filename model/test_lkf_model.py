@@ -400,6 +400,18 @@ def test_b0_shares_equal_adjacent_addresses():
         word_cost(0, [0] * 9)
 
 
+def test_b0_share_passes_over_code_points_without_lookup():
+    partition = Partition()
+    partition.table.write(0x68, 0xE8)
+    partition.write(0, 0, range_word(0x80, 0x24F, 0x1FFF & -0x80))
+    partition.write(0, 1, range_word(0x3040, 0x30FF, (6144 - 0x3040) % 8192))
+    text = "\u00e8\u3042\u00e8\u4e00\u00e8\u0561\u00e8".encode()
+    cost = partition.word(int.from_bytes(text, "little"), 1 << (len(text) - 1), True)
+    assert cost.lookups == [0x68] * 4
+    assert cost.conflict["A0"] == 3
+    assert cost.conflict["B0"] == 0
+
+
 def test_padding_lookups_are_counted():
     partition = Partition()
     partition.table.write(0, 0)
