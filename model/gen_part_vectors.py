@@ -907,6 +907,40 @@ def build_conflicts(directory):
         data, tuser = lookup_word(indices, ends=ends)
         vectors.words([(data, tuser, last)])
     vectors.words([(0, 1, True)])
+
+    # equal lookups with other code points between them
+    # The kana range maps to indices of 6144 or more and no range holds CJK,
+    # emoji or Armenian, so these are valid non-ASCII code points without a
+    # lookup. Each row is one word, or two with a carried character.
+    lookup      = chr(cp_of_index(index_of(5, 21, 0))).encode()
+    other_entry = chr(cp_of_index(index_of(5, 21, 2))).encode()
+    other_word  = chr(cp_of_index(index_of(5, 22, 0))).encode()
+    kana        = chr(KANA[0] + 2).encode()
+    cjk         = chr(0x4E00).encode()
+    emoji       = chr(0x1F600).encode()
+    armenian    = chr(0x0561).encode()
+    separated = [([lookup, kana, lookup],                                1, 0),
+                 ([lookup, cjk, lookup],                                 1, 0),
+                 ([lookup, emoji, lookup],                               1, 0),
+                 ([lookup, armenian, lookup],                            1, 0),
+                 ([lookup, kana, lookup, cjk, lookup, armenian, lookup], 3, 0),
+                 ([lookup, lookup, kana, lookup, lookup],                3, 0),
+                 ([armenian, lookup] * 4,                                3, 0),
+                 ([lookup, kana, other_entry],                           1, 0),
+                 ([lookup, kana, other_word],                            1, 1),
+                 ([lookup, b".", lookup],                                1, 0),
+                 ([lookup, b"\xff", lookup],                             1, 0),
+                 ([b"." * 15, lookup, kana, lookup],                     1, 0),
+                 ([b"." * 14, kana, lookup, cjk, lookup],                1, 0)]
+
+    for pieces, conflict_a0, conflict_b0 in separated:
+        data = b"".join(pieces)
+        data += b"." * (-len(data) % LANES)
+        costs = vectors.words(pack_words(data, [False] * (len(data) - 1) + [True], last=False))
+        found = tuple(sum(cost.conflict[revision] for cost in costs) for revision in ("A0", "B0"))
+        if found != (conflict_a0, conflict_b0):
+            raise ValueError(f"{data.hex()} costs {found} conflict cycles, expected {(conflict_a0, conflict_b0)}")
+    vectors.words([(0, 1, True)])
     vectors.measure_end()
 
     table_row_sweep(vectors)
