@@ -8,7 +8,11 @@
  
    output logic                        stall,
    output logic [SLOTS-1:0]            grant,
-@@ -28,17 +29,24 @@
+@@ -25,20 +26,37 @@
+ 
+   logic [SLOTS-1:0]            served;
+   logic [SLOTS-1:0][SLOTS-1:0] lower_waiting;
++  logic [SLOTS-1:1]            partner_grant;
  
    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
  
@@ -26,14 +30,23 @@
 -    // Each bank grants its lowest waiting slot
 -    assign grant[slot] = m5_beat.word & m5_requests[slot].request & ~served[slot] & ~(|lower_waiting[slot]);
 +    // Each bank grants its lowest waiting slot, and a sharing slot goes with
-+    // the slot below it. A run of equal addresses ripples through up to seven
-+    // grants into the gather, which is off the stall loop.
++    // the nearest lower slot that makes a request. A run of equal addresses
++    // ripples through up to seven grants into the gather, which is off the
++    // stall loop.
 +    if (slot == 0) begin : g_first
 +      assign grant[slot] = m5_beat.word & m5_requests[slot].request & ~served[slot] & ~(|lower_waiting[slot]);
 +    end else begin : g_next
 +      assign grant[slot] = m5_beat.word & m5_requests[slot].request & ~served[slot] & ~(|lower_waiting[slot])
-+                           & (~m5_share[slot] | grant[slot-1]);
++                           & (~m5_share[slot] | partner_grant[slot]);
 +    end
++  end
++
++  // Grant of the nearest lower slot with a request, passed over slots
++  // without one
++  assign partner_grant[1] = grant[0];
++
++  for (genvar slot = 2; slot < SLOTS; slot++) begin : g_partner
++    assign partner_grant[slot] = grant[slot-1] | (~m5_requests[slot-1].request & partner_grant[slot-1]);
    end
  
    // The stall closes a one-cycle loop through the V0 to M5 clock gates, so it
@@ -77,23 +90,46 @@
  );
  
    // The stage flags sit behind the stage gates, so reset opens them
-@@ -162,6 +163,15 @@
+@@ -162,6 +163,38 @@
      end
    end
  
-+  // A slot shares the read of the slot below it when both request the same
-+  // bank and row, whatever their entries. A slot without a request between
-+  // two equal lookups stops the share.
-+  logic [SLOTS-1:1] share;
++  // A slot shares the read of the nearest lower slot that makes a request,
++  // when both have the same bank and row, whatever their entries. Slots
++  // without a request in between are passed over.
++  logic [SLOTS-1:1]            share;
++  logic [SLOTS-1:0]            request_bits;
++  logic [SLOTS-1:1][SLOTS-1:0] nearest_equal;
 +
-+  for (genvar slot = 1; slot < SLOTS; slot++) begin : g_share
-+    assign share[slot] = conflict[slot-1][slot] && requests[slot].row == requests[slot-1].row;
++  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_request_bits
++    assign request_bits[slot] = requests[slot].request;
++  end
++
++  // Every pair has its own row compare, so that the request bits, which
++  // settle last, only gate finished compares. Carrying the nearest request's
++  // address up through the slots instead puts a chain of muxes and a compare
++  // behind the request bits.
++  for (genvar upper = 1; upper < SLOTS; upper++) begin : g_share
++    for (genvar lower = 0; lower < SLOTS; lower++) begin : g_lower
++      if (lower + 1 == upper) begin : g_next
++        assign nearest_equal[upper][lower] = conflict[lower][upper]
++                                             && requests[lower].row == requests[upper].row;
++      end else if (lower < upper) begin : g_gap
++        assign nearest_equal[upper][lower] = conflict[lower][upper]
++                                             && requests[lower].row == requests[upper].row
++                                             && request_bits[upper-1:lower+1] == '0;
++      end else begin : g_none
++        assign nearest_equal[upper][lower] = 1'b0;
++      end
++    end
++
++    assign share[upper] = nearest_equal[upper] != '0;
 +  end
 +
    // ==========================================================================
    // M5 register
    // ==========================================================================
-@@ -188,6 +198,7 @@
+@@ -188,6 +221,7 @@
      m5_lanes    <= m4_lanes;
      m5_requests <= requests;
      m5_conflict <= conflict;
