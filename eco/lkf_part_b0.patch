@@ -8,11 +8,12 @@
  
    output logic                        stall,
    output logic [SLOTS-1:0]            grant,
-@@ -25,20 +26,37 @@
+@@ -25,20 +26,41 @@
  
    logic [SLOTS-1:0]            served;
    logic [SLOTS-1:0][SLOTS-1:0] lower_waiting;
-+  logic [SLOTS-1:1]            partner_grant;
++  logic [SLOTS-1:0]            bank_grant;
++  logic [SLOTS-1:1]            reader_grant;
  
    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
  
@@ -30,23 +31,26 @@
 -    // Each bank grants its lowest waiting slot
 -    assign grant[slot] = m5_beat.word & m5_requests[slot].request & ~served[slot] & ~(|lower_waiting[slot]);
 +    // Each bank grants its lowest waiting slot, and a sharing slot goes with
-+    // the nearest lower slot that makes a request. A run of equal addresses
-+    // ripples through up to seven grants into the gather, which is off the
-+    // stall loop.
++    // the slot whose read it shares
++    assign bank_grant[slot] = m5_beat.word & m5_requests[slot].request & ~served[slot] & ~(|lower_waiting[slot]);
++
 +    if (slot == 0) begin : g_first
-+      assign grant[slot] = m5_beat.word & m5_requests[slot].request & ~served[slot] & ~(|lower_waiting[slot]);
++      assign grant[slot] = bank_grant[slot];
 +    end else begin : g_next
-+      assign grant[slot] = m5_beat.word & m5_requests[slot].request & ~served[slot] & ~(|lower_waiting[slot])
-+                           & (~m5_share[slot] | partner_grant[slot]);
++      assign grant[slot] = bank_grant[slot] & (~m5_share[slot] | reader_grant[slot]);
 +    end
 +  end
 +
-+  // Grant of the nearest lower slot with a request, passed over slots
-+  // without one
-+  assign partner_grant[1] = grant[0];
++  // Grant of the nearest lower slot that reads for itself. Slots without a
++  // request and sharing slots are passed over, so every slot of a run of
++  // equal addresses goes with the run's first slot. The ripple feeds the
++  // gather, the return path and the served flags, none of them on the stall
++  // loop.
++  assign reader_grant[1] = bank_grant[0];
 +
-+  for (genvar slot = 2; slot < SLOTS; slot++) begin : g_partner
-+    assign partner_grant[slot] = grant[slot-1] | (~m5_requests[slot-1].request & partner_grant[slot-1]);
++  for (genvar slot = 2; slot < SLOTS; slot++) begin : g_reader
++    assign reader_grant[slot] = (bank_grant[slot-1] & ~m5_share[slot-1])
++                                | ((~m5_requests[slot-1].request | m5_share[slot-1]) & reader_grant[slot-1]);
    end
  
    // The stall closes a one-cycle loop through the V0 to M5 clock gates, so it
