@@ -538,13 +538,21 @@ SRAM counts with 3 mW on top of its Liberty power.
 ==============
 
 In B0 a lookup whose table address equals that of the preceding request slot
-shares that slot's read, so doubled letters no longer stall. M5 compares each
-slot's address with the preceding slot's (seven 11-bit compares) and
-registers a share flag for each slot. In A6 a sharing slot does not count
-against its bank, is served in the same cycle as the slot before it, and
-takes the same bank word in R8. The change is about 120 gates and up to 8
-flops on the stall loop, beside the macros. A0 is built without it, and both
-revisions are delivered.
+shares that slot's read, so doubled letters no longer stall. The request
+slots also carry code points that make no request (index 6144 or more, or no
+range), and such a slot between two equal lookups does not stop the share
+(Halibut-LKF Interface Specification, section 3.4). M5 therefore compares
+each slot's bank and row with those of every lower slot, takes the nearest
+lower slot that makes a request, and registers a share flag for each of
+slots 1 to 7. The pair terms already hold the bank compare, so each of the
+28 pairs adds an 8-bit row compare, gated by the request bits of the slots
+between, which arrive late and so only select among finished compares. In
+A6 a sharing slot does not count against its bank, is granted in the same
+cycle as the slot that reads for it, and takes the same bank word in R8.
+The change is 7 flops and about 320 cells in unit synthesis, against the
+seven compares and about 120 gates first planned, which would stop a share
+at a slot without a request. A0 is built without it, and both revisions are
+delivered.
 
 The B0 RTL is a patch in ``eco/`` that make applies to a copy of the RTL, so
 A0's RTL and scripts stay as they are and make still rebuilds A0. The ECO is
