@@ -161,8 +161,18 @@ channel port net (RSZ-3009), and the global-route stage crashed as in
 T20. With both fixes it reached the global route with zero overflow and
 -63.6 ps setup, +34.3 ps (SS) and -30.9 ps (FF) hold after repair, and its
 detailed route was stopped at its start to give the cores to T21. So
-`make signoff` has not yet routed the top. Revision B0 (the ECO) is not
-started. Nothing is signed off.
+`make signoff` has not yet routed the top. Nothing is signed off.
+
+Revision B0's RTL is the patch `eco/lkf_part_b0.patch`, which `make
+b0-rtl` applies to a copy of the frozen RTL, and `make bench-part-b0`
+passes all 12 partition bench runs with `+rev=B0` on the patch of
+`015901b` (run B5). The share passes over request slots that make no
+request, as the interface specification gives it, so M5 compares 28 slot
+pairs (about 320 cells and 7 flops in unit synthesis) instead of the
+seven compares first planned, which failed the conflicts run once words
+with such a slot between equal lookups were added. B0's ECO stage on the
+routed A0 partition, its equivalence proof and its sign-off are not
+done (`signoff/pending`, rows `b0_share_size` and `b0_eco`).
 
 Figures come from the commits and runs named in the table. `runs/runs.rst`
 lists every run. Run T22 ran `make top-global-route THREADS=8
@@ -254,6 +264,7 @@ The following table gives each target against what has been measured.
 | Top detailed route | 0 violations | Scan walk by clock gate, M4 0.25 and M6 0.20: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709, 616, 431, 209, 139 after passes 0 to 12, still routing at landing (T22); 8,468 in the two-pass database of T22R. M2 to M8: 28,172 and 17,208 after passes 0 and 1, stopped in pass 2; 94% in the north band between x 75 and 250 um (T20, T21). M2 to M7 on the 20 um band: 11,877 after pass 2, 12,271 in the one-pass database that was signed off (T15) | T22, T22R, T20, T21, T15 |
 | Flat timing (eight partition netlists with the top) | no negative slack | T22R (two-pass route, R1's partition after its ECO) at SS: setup -146.8 ps top internal (the register file's read select, as the views), -68.2 ps top to partition (views -34.8 ps, `ch7_tvalid` into `u_part7`'s value_in entry), -118.2 ps inside the partitions; hold +18.1 ps top internal, +37.4 ps top to partition (views +46.8 ps), +44.3 ps partition to top (views +64.4 ps); at FF hold -27.5 ps top internal, -5.9 ps top to partition (views +2.7 ps), -9.7 ps partition to top (views +1.6 ps), -2.7 ps inside the partitions. T21 at SS: setup -142.4 ps top internal (as the views), -54.5 ps top to partition (views -51.6 ps), -152.6 ps inside the partitions (P10 without its ECO); hold -13.9 ps top internal, top to partition +34.3 ps (views +63.4 ps), partition to top +31.7 ps. FF: hold -31.5 ps top internal, -2.8 ps top to partition (views +23.0 ps), -10.2 ps partition to top (views +1.4 ps); setup +69.5 ps. T15 at SS: setup -198.4 ps (top internal), -129.3 ps top to partition; hold -105.6 ps top to partition (views -13.4 ps). FF: hold -66.1 ps top to partition (views -15.2 ps) | T22R, T21, T15 |
 | Lane words per 1,000 cycles, partition bench | >= 1000 | 1000 | `make bench-part` on `14db41b` |
+| Lane words per 1,000 cycles, partition bench, B0 | >= 1000 | 1000; all 12 runs pass with `+rev=B0`, conflicts timed section 699 of 700 cycles | B5 (`make bench-part-b0` on `015901b`) |
 | Lane words per 1,000 cycles, top bench (lowest channel) | >= 1000 | 1000 | `make bench-top` on `ec3a473` |
 | Lookup latency, input slice to folded text | <= 10 cycles | 10 cycles (no spare cycle) | `make check-latency` on `14db41b` |
 | SLVT share | <= 28% of cells | 0 of 61,466 cells after the partition's tree; 0 of 30,188 after the top's tree | P10, T6 |
