@@ -215,3 +215,27 @@ top-timing: $(TIMING_REPORTS)
 
 check-top-floorplan: top-place
 	$(PYTHON) scripts/check_top_floorplan.py $(TOP_DIR)/floorplan_check.rpt
+
+# ============================================================================
+# ECO placement
+# ============================================================================
+
+# Timing repair on the routed top, with only the changed cells legalized.
+# The final stage still reads route.odb, so nothing that the GDS takes is
+# built from this database, and its changed nets are left without wires.
+# The stage has its own thread count, so that it can run beside a route
+# without changing the stamps of the stages before it.
+TOP_ECO_THREADS ?= $(THREADS)
+
+.PHONY: top-eco-place
+
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb $(TOP_SDC) $(VIEW_LIBS) flow/top/eco.tcl $(TOP_COMMON) FORCE
+	@mkdir -p $(TOP_DIR)/logs
+	@{ sha256sum $(filter-out FORCE,$^); echo "THREADS=$(TOP_ECO_THREADS)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_DIR)/eco_placed.odb: TOP_LIMIT = 7200
+$(TOP_DIR)/eco_placed.odb: $(TOP_DIR)/eco.stamp
+	$(call top_stage,eco,env THREADS=$(TOP_ECO_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_ECO_THREADS) flow/top/eco.tcl)
+
+top-eco-place: $(TOP_DIR)/eco_placed.odb
