@@ -451,3 +451,19 @@ and fix for the runs that decided something.
      - B: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709, 616, 431, 209, 139 after
        passes 0 to 12; T22R 8,468
      - not measured
+   * - T23 (top)
+     - ``4cf0a2c``; ``make top-eco-place TOP_ECO_THREADS=3`` of the commit
+       that records it on T22R's ``route.odb`` (make told to leave the
+       route and the views), after scratch sessions of the same repair
+     - ECO placement (repair and legalization on extracted parasitics),
+       changed nets not routed
+     - -146.8 before repair, +0.2 after (extracted, changed nets on Steiner
+       estimates, SS); -57.1 before, -68.3 after on global-route
+       parasitics
+     - -12,680.9 before, 0 after (extracted)
+     - FF -27.5 before, -24.4 after (12 endpoints, channel inputs and
+       ``res_tready``); SS +14.7
+     - not run
+     - T22R's 8,468; 946 changed nets left without wires
+     - not measured (421 cells changed: 313 added, 108 resized, 12
+       removed)

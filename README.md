@@ -150,6 +150,21 @@ chains. A band-only layer adjustment (`set_global_routing_region_adjustment`)
 was tried and left out: the router's resource table read M6 at -2,566%
 and it went into rip-up rounds (see the T22 record).
 
+Run T23 took T22R's two-pass route through a first top ECO stage (`make
+top-eco-place`, `flow/top/eco.tcl`). On extracted parasitics it reads
+T22R's figures (setup -146.8 ps at SS, hold -27.5 ps at FF). The register
+file's read select `read_offset[1]` reaches 557 pins through a chain of
+seven buffers with 622 ps from the flop to the first mux gate, 270 ps of
+it wire in the north band. Setup repair without SLVT and hold repair on
+the extracted wiring, with the changed nets on Steiner estimates, gave
++0.2 ps setup at SS and -24.4 ps hold at FF, the hold misses left on the
+channel inputs of channels 0, 1, 4 and 5 and on `res_tready`. The stage
+changed 421 cells, 189 of them in the north band, and left 946 nets
+unrouted. On global-route parasitics for every net the same repair reads
+-68.3 ps against -57.1 ps before it, so the gain is not shown until the
+changed nets are routed and extracted. The final stage still reads
+`route.odb`.
+
 Run R1 is the first `make signoff THREADS=8` from a clean checkout. Its
 partition reproduced P10 exactly up to the detailed route (global-route
 and detailed-route databases byte-identical to P10's), then ran the ECO,
@@ -172,7 +187,10 @@ of `248e42b` on the same tree and then `make top-route THREADS=8
 TOP_ROUTE_THREADS=8 PART_DB=build/lkf_part/final.odb`; run T22R ran `make
 top-gds THREADS=8 TOP_ROUTE_ITERS=1 TOP_ROUTE_THREADS=7
 PART_DB=build/lkf_part/final.odb` of `248e42b` on B's global route, then
-the own checks named in the table. Run R1 ran `make signoff THREADS=8` in a clean checkout
+the own checks named in the table. Run T23 ran `make -o build/lkf_top/route.odb -o
+build/lkf_part/views/views.stamp top-eco-place TOP_ECO_THREADS=3
+PART_DB=build/lkf_part/final.odb` of the commit that records it in T22R's
+build folder, after scratch sessions of the same repair. Run R1 ran `make signoff THREADS=8` in a clean checkout
 of `8274aa2` up to the partition's detailed route, then `make part-gds
 part-views THREADS=8` of `2cc6132`, `signoff run
 signoff/lkf_part.toml -j 4`, and `make top-gds
@@ -321,6 +339,7 @@ the floorplan and scan check (and its failing case), and `signoff run --early`.
 | `make check-floorplan` | floorplan, pin, macro, layer and scan-chain targets of the placed partition |
 | `make top-synth`, `part-abstract`, `top-floorplan`, `top-scan`, `top-place` | top flow stages through placement, checkpoints in `build/lkf_top/` |
 | `make top-cts`, `top-global-route`, `top-route`, `top-timing`, `top-gds` | top clock tree with repair at SS and FF, global and detailed routing to `final.odb`, extracted timing one corner per session, and the GDS with the partitions' layout merged in |
+| `make top-eco-place` | timing repair on the routed top's extracted parasitics and legalization of the changed cells, to `eco_placed.odb` with the changed nets unrouted; the final stage does not read it |
 | `make early` | `signoff run --early` on the placed partition and the top's netlist |
 | `make signoff` | both levels to GDS, `signoff run` on each, the own checks; fails if any step fails |
 | `make checks` | the project's own checks below, at both levels and both corners |
