@@ -180,3 +180,89 @@ check-floorplan-bad:
 	else \
 	  echo "check_floorplan.py refused the moved macro, as it must"; \
 	fi
+
+# ============================================================================
+# Revision B0 ECO
+# ============================================================================
+
+# B0 starts from A0's routed database and scan chains, and its netlist for
+# the equivalence check is the patched RTL synthesized by A0's script.
+B0_PART_DIR := build/lkf_part_b0
+B0_RTL       = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/lkf_part_b0.json"))["files"]))')
+B0_DELTA    := lkf_b0_share_compare lkf_b0_grant_follow
+B0_ENV       = A0_BUILD_DIR=$(PART_DIR) BUILD_DIR=$(B0_PART_DIR) THREADS=$(THREADS) SDC_FILE=$(PART_SDC) \
+               RTL_FILES="$(B0_RTL)" FINAL_FROM=eco
+B0_RUN       = $(B0_ENV) timeout $(STAGE_LIMIT) nice
+
+.PHONY: part-b0-synth part-b0-eco part-b0-route part-b0-final
+
+define b0_stamp
+	@mkdir -p $(B0_PART_DIR)/logs
+	@{ sha256sum $(filter-out FORCE,$^); echo "THREADS=$(THREADS)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define b0_stage
+	@echo "[b0 $(1)] $(2)"
+	@start=$$(date +%s); \
+	if $(B0_RUN) $(2) > $(B0_PART_DIR)/logs/$(1).log 2>&1; then \
+	  echo "[b0 $(1)] done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  status=$$?; tail -n 40 $(B0_PART_DIR)/logs/$(1).log; \
+	  echo "[b0 $(1)] failed ($$status), log $(B0_PART_DIR)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+$(B0_PART_DIR)/synth.stamp: $(PART_RTL) eco/lkf_part_b0.patch designs/lkf_part_b0.json flow/part/synth.tcl \
+                            flow/common/platform.tcl FORCE
+	$(b0_stamp)
+
+$(B0_PART_DIR)/delta.stamp: $(addprefix eco/,$(addsuffix .sv,$(B0_DELTA))) flow/part/b0_delta_synth.tcl \
+                            flow/common/platform.tcl FORCE
+	$(b0_stamp)
+
+$(B0_PART_DIR)/eco.stamp: $(PART_DIR)/eco.odb $(PART_DIR)/scan_chains.txt $(B0_PART_DIR)/delta.done \
+                          flow/part/b0_eco.tcl $(FLOW_COMMON) FORCE
+	$(b0_stamp)
+
+$(B0_PART_DIR)/eco_route.stamp: $(B0_PART_DIR)/eco_placed.odb flow/part/eco_route.tcl flow/part/eco_route_scratch.tcl \
+                                $(FLOW_COMMON) FORCE
+	$(b0_stamp)
+
+$(B0_PART_DIR)/final.stamp: $(B0_PART_DIR)/eco.odb flow/part/final.tcl $(PART_SDC) constraints/lkf_part_func_config.sdc \
+                            $(FLOW_COMMON) FORCE
+	$(b0_stamp)
+
+$(B0_PART_DIR)/gds.stamp: $(B0_PART_DIR)/final.def flow/common/stream_gds.py FORCE
+	$(b0_stamp)
+
+$(B0_PART_DIR)/synth.v: $(B0_PART_DIR)/synth.stamp
+	$(MAKE) b0-rtl
+	$(call b0_stage,synth,yosys -c flow/part/synth.tcl)
+
+$(B0_PART_DIR)/delta.done: $(B0_PART_DIR)/delta.stamp
+	$(call b0_stage,delta_synth,yosys -c flow/part/b0_delta_synth.tcl)
+	@touch $@
+
+$(B0_PART_DIR)/eco_placed.odb: $(B0_PART_DIR)/eco.stamp
+	$(call b0_stage,eco,$(OPENROAD) flow/part/b0_eco.tcl)
+
+# A0's route of the changed nets serves B0 as it is, from B0's folder.
+$(B0_PART_DIR)/eco.odb: STAGE_LIMIT = 10800
+$(B0_PART_DIR)/eco.odb: $(B0_PART_DIR)/eco_route.stamp
+	$(call b0_stage,eco_route,$(OPENROAD) flow/part/eco_route.tcl)
+
+$(B0_PART_DIR)/final.odb $(B0_PART_DIR)/final.def &: $(B0_PART_DIR)/final.stamp
+	$(call b0_stage,final,$(OPENROAD) flow/part/final.tcl)
+
+$(B0_PART_DIR)/final.gds: $(B0_PART_DIR)/gds.stamp
+	$(call b0_stage,gds,env DEF_FILE=$(B0_PART_DIR)/final.def GDS_FILE=$@ TOP_CELL=lkf_part \
+	  BLACK_BOXES=fakeram_256x64 $(PYTHON_EXE) flow/common/stream_gds.py)
+
+part-b0-synth: $(B0_PART_DIR)/synth.v
+
+part-b0-eco: $(B0_PART_DIR)/eco_placed.odb
+
+part-b0-route: $(B0_PART_DIR)/eco.odb
+
+part-b0-final: $(B0_PART_DIR)/final.gds $(B0_PART_DIR)/synth.v

@@ -5,11 +5,23 @@
 include = "signoff/lkf_part.limits.toml"
 design  = "designs/lkf_part_b0.json"
 
-# The ECO writes these files, and the [frozen] table comes with its database
+# The ECO writes these files
 [files]
 synth = "build/lkf_part_b0/synth.v"
 odb   = "build/lkf_part_b0/final.odb"
 gds   = "build/lkf_part_b0/final.gds"
+
+# ============================================================================
+# ECO on the routed A0 partition
+# ============================================================================
+
+# The ECO adds cells only. The share flags are new sinks on the M5 gate's
+# leaves, which the tree otherwise keeps as A0 built it.
+[frozen]
+start  = "build/lkf_part/eco.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_range_map.m5_share*"]
+reason = "the seven B0 share flags join the M5 gate's leaves"
 
 # ============================================================================
 # Modes
