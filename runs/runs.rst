@@ -451,3 +451,16 @@ and fix for the runs that decided something.
      - B: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709, 616, 431, 209, 139 after
        passes 0 to 12; T22R 8,468
      - not measured
+   * - B6 (B0 ECO)
+     - B0 patch of ``015901b`` on A0's routed ``eco.odb``; the
+       commands of ``make part-b0-synth`` and ``part-b0-eco`` of this run's
+       commits
+     - ECO cells placed and legalized (541 added); route of the 696
+       changed nets stopped in its first pass
+     - -153.1 (share flags, placement parasitics; A0 -15.3 on the same
+       script)
+     - not measured
+     - -24.0 FF, as A0 (placement parasitics)
+     - not run
+     - not routed
+     - not measured

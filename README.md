@@ -161,8 +161,11 @@ channel port net (RSZ-3009), and the global-route stage crashed as in
 T20. With both fixes it reached the global route with zero overflow and
 -63.6 ps setup, +34.3 ps (SS) and -30.9 ps (FF) hold after repair, and its
 detailed route was stopped at its start to give the cores to T21. So
-`make signoff` has not yet routed the top. Revision B0 (the ECO) is not
-started. Nothing is signed off.
+`make signoff` has not yet routed the top. Revision B0's ECO (run B6)
+inserts its logic into A0's routed partition and proves it equal to the B0
+RTL, but its changed nets are not yet routed, and with placement
+parasitics its share flags miss setup by 153.1 ps at SS. Nothing is signed
+off.
 
 Figures come from the commits and runs named in the table. `runs/runs.rst`
 lists every run. Run T22 ran `make top-global-route THREADS=8
@@ -318,6 +321,7 @@ the floorplan and scan check (and its failing case), and `signoff run --early`.
 | `make check-mcp-bad` | the same check stopping a partition run on a copy that applies range writes while words are in flight |
 | `make part-synth`, `part-floorplan`, `part-place` | partition flow stages, checkpoints in `build/lkf_part/` |
 | `make part-cts`, `part-route`, `part-eco`, `part-gds`, `part-views` | partition clock tree, global and detailed route, ECO on the routed database, final database and GDS, hand-off views (LEF, Liberty per corner) |
+| `make part-b0-synth`, `part-b0-eco`, `part-b0-route`, `part-b0-final` | revision B0: the patched RTL synthesized for the equivalence check, the ECO on A0's routed partition, the route of its changed nets, final database and GDS, in `build/lkf_part_b0/` |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan-chain targets of the placed partition |
 | `make top-synth`, `part-abstract`, `top-floorplan`, `top-scan`, `top-place` | top flow stages through placement, checkpoints in `build/lkf_top/` |
 | `make top-cts`, `top-global-route`, `top-route`, `top-timing`, `top-gds` | top clock tree with repair at SS and FF, global and detailed routing to `final.odb`, extracted timing one corner per session, and the GDS with the partitions' layout merged in |
