@@ -47,7 +47,8 @@ the command of ``make part-b0-synth``. The ECO stage wrote
    lkf_b0_share_compare: 397 cells inserted
    lkf_b0_grant_follow: 153 cells inserted
    ECO cells: added 541, moved 0, resized 0, removed 0, total 541 of 1236 allowed (2% of 61825)
-   nets to route again: 696
+   nets changed by the ECO: 696
+   nets without a wire after the incremental global route: 1091
 
 ``make -o build/lkf_part/eco.odb part-b0-eco THREADS=1`` then ran both
 stages again from their stamps (8 s and 206 s) and wrote a database with
@@ -94,12 +95,17 @@ The first form was kept.
 4 Not done
 ==========
 
-The route of the changed nets was started three times with A0's
-``eco_route.tcl`` on B0's folder, by the command of ``make part-b0-route``.
-Its scratch session, which holds every routed net as a special net, grew
-past 7.7 GB in its first pass each time (8.1 GB at 30% on two threads,
-6.2 GB at 10% and rising on one) and was stopped.
+The route was started three times with A0's ``eco_route.tcl`` on B0's
+folder, by the command of ``make part-b0-route``. It routes every net
+without a wire, 1,091 of them: 696 that the ECO changed and 395 whose wires
+the incremental global route dropped. Its scratch session, which holds
+every routed net as a special net, grew past 7.7 GB in its first pass each
+time (8.1 GB at 30% on two threads, 6.2 GB at 10% and rising on one) and
+was stopped. A copy that kept only a window around the nets to route was
+tried and not kept: the window covered the whole partition, because the
+nets to route reach across it (``scan_tie_0``, 19 pins, has guides
+138.5 um wide).
 There is no routed B0 database yet, so there is no final stage, GDS or
 extracted timing, and the ``[frozen]`` table has not been run. Neither
-miss above is repaired. The share flags would need M4's index adder mapped
-faster, which the ECO's cell budget does not cover.
+miss above is repaired. The share flags need the request bits earlier at
+M5, which comes from M4's index adder, an A0 ripple of MAJ cells.

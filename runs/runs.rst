@@ -455,8 +455,8 @@ and fix for the runs that decided something.
      - B0 patch of ``015901b`` on A0's routed ``eco.odb``; the
        commands of ``make part-b0-synth`` and ``part-b0-eco`` of this run's
        commits
-     - ECO cells placed and legalized (541 added); route of the 696
-       changed nets stopped in its first pass
+     - ECO cells placed and legalized (541 added); route of the 1,091
+       nets without a wire (696 changed) stopped in its first pass
      - -153.1 (share flags, placement parasitics; A0 -15.3 on the same
        script)
      - not measured

@@ -9,7 +9,6 @@ read_db $a0_dir/eco.odb
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
 set slots 8
 
 proc escaped {name} {
@@ -374,15 +373,11 @@ puts "unused new cells removed: [llength $removed_new]"
 
 # The share flags go into the chain right after the pair term of slots 0
 # and 1, in slot order, and the chain file gets their lines.
-proc read_chains {file} {
-  set channel [open $file]
-  set lines [split [string trimright [read $channel]] "\n"]
-  close $channel
-  return $lines
-}
+set channel [open $a0_dir/scan_chains.txt]
+set chain_lines [split [string trimright [read $channel]] "\n"]
+close $channel
 
 set anchor_name [conflict_flop 0 1]
-set chain_lines [read_chains $a0_dir/scan_chains.txt]
 set anchor_line -1
 for {set index 0} {$index < [llength $chain_lines]} {incr index} {
   lassign [lindex $chain_lines $index] chain order name
@@ -545,7 +540,7 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
-puts "nets to route again: [dict size $changed]"
+puts "nets changed by the ECO: [dict size $changed]"
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -554,6 +549,18 @@ dict for {name net} $changed {
 }
 
 global_route -end_incremental -congestion_report_file $build_dir/b0_eco_congestion.rpt
+
+# The incremental global route also drops the wires of nets that it routes
+# again beside the changed ones, so the route stage gets more nets than the
+# ECO changed.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "nets without a wire after the incremental global route: $unrouted"
 global_connect
 write_db $build_dir/eco_placed.odb
 write_verilog $build_dir/eco_placed.v
