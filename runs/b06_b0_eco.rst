@@ -101,10 +101,14 @@ without a wire, 1,091 of them: 696 that the ECO changed and 395 whose wires
 the incremental global route dropped. Its scratch session, which holds
 every routed net as a special net, grew past 7.7 GB in its first pass each
 time (8.1 GB at 30% on two threads, 6.2 GB at 10% and rising on one) and
-was stopped. A copy that kept only a window around the nets to route was
-tried and not kept: the window covered the whole partition, because the
-nets to route reach across it (``scan_tie_0``, 19 pins, has guides
-138.5 um wide).
+was stopped. Two copies of the scratch session that kept only part of the
+partition were tried and not kept. One kept a window around the nets to
+route, which covered the whole partition, because those nets reach across
+it (``scan_tie_0``, 19 pins, has guides 138.5 um wide). The other kept the
+5 um bins within 3 um of their guides (417 of 1,073 bins, 32,222 held nets
+instead of 62,020) and still passed 7.7 GB at 10% of its first pass, so
+holding fewer nets did not bring the session under that.
+
 There is no routed B0 database yet, so there is no final stage, GDS or
 extracted timing, and the ``[frozen]`` table has not been run. Neither
 miss above is repaired. The share flags need the request bits earlier at
