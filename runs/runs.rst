@@ -467,3 +467,16 @@ and fix for the runs that decided something.
      - T22R's 8,468; 946 changed nets left without wires
      - not measured (421 cells changed: 313 added, 108 resized, 12
        removed)
+   * - B6 (B0 ECO)
+     - B0 patch of ``015901b`` on A0's routed ``eco.odb``; the
+       commands of ``make part-b0-synth`` and ``part-b0-eco`` of this run's
+       commits
+     - ECO cells placed and legalized (541 added); route of the 1,091
+       nets without a wire (696 changed) stopped in its first pass
+     - -153.1 (share flags, placement parasitics; A0 -15.3 on the same
+       script)
+     - not measured
+     - -24.0 FF, as A0 (placement parasitics)
+     - not run
+     - not routed
+     - not measured

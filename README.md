@@ -185,9 +185,14 @@ passes all 12 partition bench runs with `+rev=B0` on the patch of
 request, as the interface specification gives it, so M5 compares 28 slot
 pairs (about 320 cells and 7 flops in unit synthesis) instead of the
 seven compares first planned, which failed the conflicts run once words
-with such a slot between equal lookups were added. B0's ECO stage on the
-routed A0 partition, its equivalence proof and its sign-off are not
-done (`signoff/pending`, rows `b0_share_size` and `b0_eco`).
+with such a slot between equal lookups were added. B0's ECO (run B6)
+inserts its logic into A0's routed partition (541 cells, none of A0's
+moved or resized) and `signoff run --only equiv` proves it equal to the
+B0 RTL, but its changed nets are not yet routed (the scratch route grew
+past 7.7 GB in its first pass and was stopped), and with placement
+parasitics its share flags miss setup by 153.1 ps at SS, because M4's
+index adder leaves 40 ps at the M5 inputs (`signoff/pending`, rows
+`b0_share_size` and `b0_eco`).
 
 Figures come from the commits and runs named in the table. `runs/runs.rst`
 lists every run. Run T22 ran `make top-global-route THREADS=8
@@ -347,6 +352,7 @@ the floorplan and scan check (and its failing case), and `signoff run --early`.
 | `make check-mcp-bad` | the same check stopping a partition run on a copy that applies range writes while words are in flight |
 | `make part-synth`, `part-floorplan`, `part-place` | partition flow stages, checkpoints in `build/lkf_part/` |
 | `make part-cts`, `part-route`, `part-eco`, `part-gds`, `part-views` | partition clock tree, global and detailed route, ECO on the routed database, final database and GDS, hand-off views (LEF, Liberty per corner) |
+| `make part-b0-synth`, `part-b0-eco`, `part-b0-route`, `part-b0-final` | revision B0: the patched RTL synthesized for the equivalence check, the ECO on A0's routed partition, the route of its changed nets, final database and GDS, in `build/lkf_part_b0/` |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan-chain targets of the placed partition |
 | `make top-synth`, `part-abstract`, `top-floorplan`, `top-scan`, `top-place` | top flow stages through placement, checkpoints in `build/lkf_top/` |
 | `make top-cts`, `top-global-route`, `top-route`, `top-timing`, `top-gds` | top clock tree with repair at SS and FF, global and detailed routing to `final.odb`, extracted timing one corner per session, and the GDS with the partitions' layout merged in |
