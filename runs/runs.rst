@@ -480,3 +480,17 @@ and fix for the runs that decided something.
      - not run
      - not routed
      - not measured
+   * - R2 (both)
+     - ``make signoff THREADS=8 TOP_ROUTE_THREADS=11
+       SIGNOFF_PART_JOBS=3`` of ``7422b2d`` (own checks of ``7a6b3c4``)
+       in a copy of T22's build folder (R1's partition, T22's variant B
+       top through global route, taken as built by make)
+     - partition sign-off (as R1); top: 20-pass detailed route, fill,
+       GDS, sign-off and own checks started
+     - top: as T22 B before the route (-51.1 SS at global route)
+     - as T22 B
+     - as T22 B
+     - 0 (T22 B)
+     - 13 router violations after pass 19 (T22's counts through pass 12,
+       then 133, 116, 88, 55, 69, 14, 13); 4 h 56 min on 11 threads
+     - not measured

@@ -17,8 +17,8 @@ of run P8 is in `runs/lkf_part_place.png`.
 
 ![lkf_top routed](runs/lkf_top_route.png)
 
-The top after the two-pass detailed route of run T22R (8,468 router
-violations left, in the north band and the spine's north end) and fill: eight partitions
+The top after the full detailed route of run R2 (20 passes, 13 router
+violations left, all in the north band's top two microns) and fill: eight partitions
 in two columns of four, the spine between them and the 30 um north band,
 with the top's nets on M2 to M8, under the top's supply straps.
 
@@ -165,6 +165,16 @@ unrouted. On global-route parasitics for every net the same repair reads
 changed nets are routed and extracted. The final stage still reads
 `route.odb`.
 
+Run R2 (`make signoff`) took T22's variant B global route through the
+full detailed route for the first time. The router's counts were T22's
+pass for pass with 11 threads in place of 8, and after pass 12 (139) they
+fell to 133, 116, 88, 55, 69, 14 and 13 after pass 19. The 13 left are
+end-of-line, spacing and three shorts (one of them to `VDD`) on M2 to M4
+in the band's top two microns between x 91 and 157 um, under the straps.
+The stage took 4 h 56 min. The final stage and GDS followed, and the
+partition's sign-off, run beside the route, gave R1's result again
+(SIGNOFF OPEN, 24 checks pass). @R2_TOP@
+
 Run R1 is the first `make signoff THREADS=8` from a clean checkout. Its
 partition reproduced P10 exactly up to the detailed route (global-route
 and detailed-route databases byte-identical to P10's), then ran the ECO,
@@ -176,7 +186,7 @@ channel port net (RSZ-3009), and the global-route stage crashed as in
 T20. With both fixes it reached the global route with zero overflow and
 -63.6 ps setup, +34.3 ps (SS) and -30.9 ps (FF) hold after repair, and its
 detailed route was stopped at its start to give the cores to T21. So
-`make signoff` has not yet routed the top. Nothing is signed off.
+`make signoff` did not route the top until run R2. Nothing is signed off.
 
 Revision B0's RTL is the patch `eco/lkf_part_b0.patch`, which `make
 b0-rtl` applies to a copy of the frozen RTL, and `make bench-part-b0`
@@ -202,7 +212,12 @@ of `248e42b` on the same tree and then `make top-route THREADS=8
 TOP_ROUTE_THREADS=8 PART_DB=build/lkf_part/final.odb`; run T22R ran `make
 top-gds THREADS=8 TOP_ROUTE_ITERS=1 TOP_ROUTE_THREADS=7
 PART_DB=build/lkf_part/final.odb` of `248e42b` on B's global route, then
-the own checks named in the table. Run T23 ran `make -o build/lkf_top/route.odb -o
+the own checks named in the table. Run R2 ran `make signoff THREADS=8
+TOP_ROUTE_THREADS=11 SIGNOFF_PART_JOBS=3` of `7422b2d` (own checks of
+`7a6b3c4`) in a copy of T22's build folder, in which make took every stage
+through the top's global route as built, and `make check-flat-timing` at
+SS and FF with `TOP_SIGNOFF=none` (the top's parasitics extracted from its
+database) beside it. Run T23 ran `make -o build/lkf_top/route.odb -o
 build/lkf_part/views/views.stamp top-eco-place TOP_ECO_THREADS=3
 PART_DB=build/lkf_part/final.odb` of the commit that records it in T22R's
 build folder, after scratch sessions of the same repair. Run R1 ran `make signoff THREADS=8` in a clean checkout
@@ -284,7 +299,7 @@ The following table gives each target against what has been measured.
 | Spine balance (review row R11) | within 30 ps | in the stage -21.1..+4.2 ps (SS), -8.0..+23.0 ps (FF); `make check-clocks LEVEL=top ESTIMATE=1` fails at SS with -185.6..-136.2 ps on T10 (its partition session reads another arrival, see `signoff/pending`) | T13, T10 |
 | Top global route | no overflow | 0 overflow at M2 0.40, M3 0.35, M4 0.10, M5 0.20, M6 and M7 0.05 after 100 rounds; setup -265.6 ps at SS after the stage's setup repair (output slice clock-gate enables from `res_tready`) | T16 |
 | Top global route, one-hot broadcast select | no overflow, timing nearly met | M2 to M7: 0 overflow after 72 rounds, but 116 nets detoured 300 to 860 um through the partition-row channels, setup -5,677.9 ps and hold -887.4 ps at SS before repair (T18, T19). M2 to M8: 0 overflow without a rip-up round; after the stage's repair setup -69.5 ps at SS (TNS -1,030.3 ps), hold +11.9 ps SS and -19.0 ps FF on global-route parasitics (T20); from a clean checkout -63.6 ps, +34.3 ps SS, -30.9 ps FF (R1). M4 0.25, M6 0.20 and scan walk by clock gate: 0 overflow without a rip-up round, setup -51.1 ps (TNS -1,566.4 ps), hold +18.8 ps SS and -15.6 ps FF after repair, 377 hold buffers in the stage (T22) | T18, T19, T20, R1, T22 |
-| Top detailed route | 0 violations | Scan walk by clock gate, M4 0.25 and M6 0.20: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709, 616, 431, 209, 139 after passes 0 to 12, still routing at landing (T22); 8,468 in the two-pass database of T22R. M2 to M8: 28,172 and 17,208 after passes 0 and 1, stopped in pass 2; 94% in the north band between x 75 and 250 um (T20, T21). M2 to M7 on the 20 um band: 11,877 after pass 2, 12,271 in the one-pass database that was signed off (T15) | T22, T22R, T20, T21, T15 |
+| Top detailed route | 0 violations | `make signoff` (20 passes): 13 after pass 19 (end-of-line, spacing and 3 shorts on M2 to M4 in the band's top two microns), 4 h 56 min; the counts of passes 0 to 12 as T22 (R2). Scan walk by clock gate, M4 0.25 and M6 0.20: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709, 616, 431, 209, 139 after passes 0 to 12 (T22); 8,468 in the two-pass database of T22R. M2 to M8: 28,172 and 17,208 after passes 0 and 1, stopped in pass 2; 94% in the north band between x 75 and 250 um (T20, T21). M2 to M7 on the 20 um band: 11,877 after pass 2, 12,271 in the one-pass database that was signed off (T15) | R2, T22, T22R, T20, T21, T15 |
 | Flat timing (eight partition netlists with the top) | no negative slack | T22R (two-pass route, R1's partition after its ECO) at SS: setup -146.8 ps top internal (the register file's read select, as the views), -68.2 ps top to partition (views -34.8 ps, `ch7_tvalid` into `u_part7`'s value_in entry), -118.2 ps inside the partitions; hold +18.1 ps top internal, +37.4 ps top to partition (views +46.8 ps), +44.3 ps partition to top (views +64.4 ps); at FF hold -27.5 ps top internal, -5.9 ps top to partition (views +2.7 ps), -9.7 ps partition to top (views +1.6 ps), -2.7 ps inside the partitions. T21 at SS: setup -142.4 ps top internal (as the views), -54.5 ps top to partition (views -51.6 ps), -152.6 ps inside the partitions (P10 without its ECO); hold -13.9 ps top internal, top to partition +34.3 ps (views +63.4 ps), partition to top +31.7 ps. FF: hold -31.5 ps top internal, -2.8 ps top to partition (views +23.0 ps), -10.2 ps partition to top (views +1.4 ps); setup +69.5 ps. T15 at SS: setup -198.4 ps (top internal), -129.3 ps top to partition; hold -105.6 ps top to partition (views -13.4 ps). FF: hold -66.1 ps top to partition (views -15.2 ps) | T22R, T21, T15 |
 | Lane words per 1,000 cycles, partition bench | >= 1000 | 1000 | `make bench-part` on `14db41b` |
 | Lane words per 1,000 cycles, partition bench, B0 | >= 1000 | 1000; all 12 runs pass with `+rev=B0`, conflicts timed section 699 of 700 cycles | B5 (`make bench-part-b0` on `015901b`) |
@@ -299,7 +314,7 @@ The following table gives each target against what has been measured.
 | Top cells | plan 16,000 | 24,302 standard cells from synthesis (T1: 22,379 by the same count) | T4 |
 | Mutants and coverage (partition) | mutants 85%, control 70%, coverage 90% | 30 of 30, 20 of 20; coverage 100% of lines and branches | `make bench-part` on `bc9c5dd` (B3) |
 | Mutants and coverage (top) | mutants 85%, control 70%, coverage 90% | 27 of 30, 20 of 20, the three survivors not observable at a specified port (B2); 100% of lines, 99.6% of branches | mutants on `bc9c5dd` (B2); coverage `make bench-top` on `ec3a473` |
-| Partition sign-off (`signoff run signoff/lkf_part.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run R1, from a clean checkout by make: SIGNOFF OPEN with P14's figures (24 checks pass; open: routing, DRC, slack, clocks, electrical). Run P14, after the ECO: SIGNOFF FAIL only on the LVS pending row, which no longer matches a miss and is now removed (so OPEN); 22 checks pass, LVS among them; open with rows in `signoff/pending`: slack (setup -118.2 ps, hold -2.7 ps at FF), clocks (port skew 73.4 ps at SS, clock slew 63.6 ps at TT), electrical (86 slew pins at SS), DRC (M2.S.6 93, M3.S.6 251), routing rules (corner spacing). Run P13: SIGNOFF OPEN, 22 checks pass, LVS 1 short. Run P10, SIGNOFF FAIL on the database without the ECO: 25 checks pass (DRC, LVS, equivalence, gatesim, IR, power, crossings, routing, bench, coverage, mutants among them); slack fails in setup/func/SS (-152.6 ps, 266 endpoints), electrical in slew (103 pins at SS), clocks in port skew (73.1 ps at SS against 46.9) and clock slew at TT (85.4 ps against 60); hold passes (+2.5 ps). Figures in `runs/signoff.csv`. | R1, P14, P13, P10 |
+| Partition sign-off (`signoff run signoff/lkf_part.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run R2 (`make signoff`, beside the top's route): SIGNOFF OPEN, item for item as R1. Run R1, from a clean checkout by make: SIGNOFF OPEN with P14's figures (24 checks pass; open: routing, DRC, slack, clocks, electrical). Run P14, after the ECO: SIGNOFF FAIL only on the LVS pending row, which no longer matches a miss and is now removed (so OPEN); 22 checks pass, LVS among them; open with rows in `signoff/pending`: slack (setup -118.2 ps, hold -2.7 ps at FF), clocks (port skew 73.4 ps at SS, clock slew 63.6 ps at TT), electrical (86 slew pins at SS), DRC (M2.S.6 93, M3.S.6 251), routing rules (corner spacing). Run P13: SIGNOFF OPEN, 22 checks pass, LVS 1 short. Run P10, SIGNOFF FAIL on the database without the ECO: 25 checks pass (DRC, LVS, equivalence, gatesim, IR, power, crossings, routing, bench, coverage, mutants among them); slack fails in setup/func/SS (-152.6 ps, 266 endpoints), electrical in slew (103 pins at SS), clocks in port skew (73.1 ps at SS against 46.9) and clock slew at TT (85.4 ps against 60); hold passes (+2.5 ps). Figures in `runs/signoff.csv`. | R2, R1, P14, P13, P10 |
 | Top sign-off (`signoff run signoff/lkf_top.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run T21 on the two-pass route on M2 to M8 (17,208 router violations left): `signoff run -j 10` had not ended when the session landed (routing and DRC still running), so it gave no verdict. Of its finished checks, 19 pass (lock, size, structure, design, crossings, placement, bench, coverage, gatesim, parasitics, grid, corners, macros, power, mutants, constrained, exceptions, sdc, IR drop); slack is open (setup -142.4 ps at SS, 328 endpoints, the register file's read select; output setup -23.8 ps; hold -13.9 ps SS, -31.5 ps FF, 16 endpoints), clocks open (clock slew 182.9 ps at TT, 17 pins), LVS open (528 shorts from the route's violations), equivalence and rtl open on their `tool:` rows, and electrical fails (data slew, 728 pins at SS) because a pending row for port buffers no longer matched a miss; that row is removed. Run T15 on the one-pass route: SIGNOFF FAIL, 18 checks pass (IR drop, power, grid, gatesim, bench, mutants and coverage among them). Fail: slack (setup -198.4 ps at SS, 950 endpoints; output setup -84.1 ps; hold -15.8 ps at TT), electrical (963 slew pins at SS, 770 ports without a buffer), LVS (452 shorts), routing rules (34 of 38), clock slew (82.7 ps at TT, 1 pin); DRC had not finished when the figures were taken; equivalence and rtl fail on the 56 partition scan inputs that the top's stitch relinks, which `[[inserted]]` cannot name (a `tool:` row); crossings failed for want of entries, which now stand in the toml and pass | T21, T15 |
 
 ## END_SLOTS
@@ -418,19 +433,18 @@ their inputs changes.
 ## Open items
 
 Open items stand in `signoff/pending`, each with its figure. The main ones
-are the partition's ECO stage (changed nets timed without parasitics, held
-nets' patches unseen by the scratch router, run P13), the partition's
-sign-off misses in setup, hold, slew, clock skew, DRC, LVS and routing
-rules (run P13), the top's detailed route, which does not converge in the
-north band and the spine's north end (run T15), the top's sign-off misses
-and its boundary timing in flat analysis (run T15), the top's own IR drop
-(`ir_split`), the cell counts
-against the plan, the top's detailed route on the 30 um band, which
-now converges (139 violations after pass 12 of run T22) but has not been
-run to its end, to GDS or to sign-off, `make
-signoff` from a clean checkout (run R1 took the partition through
-sign-off and the top through global route; run T22 continued its top
-from the floorplan with the flow of `248e42b`), and revision B0. The locked cell counts (56,000 and 32,000) are twice
+are the partition's sign-off misses in setup (-118.2 ps at SS), hold
+(-2.7 ps at FF), slew, port-register skew, clock slew, DRC corner spacing
+and routing rules (run P14, again in R2), the 13 router violations left by
+the top's full route in the north band (run R2), the top's sign-off misses
+and its boundary timing in flat analysis, the top's ECO stage (placement
+only, changed nets not routed, run T23), the top's own IR drop
+(`ir_split`), the cell counts against the plan, a `make signoff` that
+starts from a clean checkout and runs to its end (R1 took the partition
+through sign-off, R2 the top from T22's global route through its route
+and GDS), and revision B0: its share logic is larger than planned
+(`b0_share_size`) and its ECO is placed and proved equal to the B0 RTL
+but not routed, and misses setup on the share flags (`b0_eco`, run B6). The locked cell counts (56,000 and 32,000) are twice
 the specification's plan, which `signoff/pending` notes. The documents are
 in `doc/`: the design specification, the interface specification, the
 integration notes and the design review table.
