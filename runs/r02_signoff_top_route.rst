@@ -72,9 +72,69 @@ One short is between ``VDD`` and ``net6131``. The final stage (fill) took
 3 Top final, GDS and sign-off
 =============================
 
-@TOP_RESULT@
+``signoff run signoff/lkf_top.toml -j 8`` started on the final database
+beside the own checks. Its first checks, as printed:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, crossings, bench, placement,
+         coverage, grid, gatesim, parasitics, corners, power, macros
+   OPEN  equiv   5 of 6   56 partition scan_in pins (tool: row)
+   OPEN  rtl     5 of 6   the same 56 pins (tool: row)
+   OPEN  slack   26 of 30 setup/func/SS -140.7 ps, 327 of 16,286 endpoints,
+                          11.92 ns; u_load_broadcast.position[19] to
+                          cfg_data[8]; output setup -59.5 ps (12 of 564);
+                          hold FF -28.2 ps in func and shift (82 endpoints),
+                          g_buffer[0].data[26] to spare_data[26]; hold at
+                          SS (+26.6 ps) and TT passes
+   OPEN  electrical 7 of 13  data slew over 0.32 ns at 758 pins (SS), 253
+                          (TT), 239 (FF); worst 0.958 ns on the scan
+                          enable of u_result_out's spare clock gate
+
+Later in the same run, mutants passed and IR drop failed, new against
+T21:
+
+.. code-block:: text
+
+   FAIL  ir   0 of 2   drop/VDD 2.1259 % (at most 1), 14.9 mV at u_part3
+                       drop/VSS 2.2861 % (at most 1), 16 mV at u_part7
+
+T21's analysis of the top read 8.28 mW in all on ``VDD``, this one
+546 mW, with each of the eight partitions counted at the 66.58 mW of its
+own sign-off run. So the top's grid had not yet been judged with the
+partitions' current, and with it the drop at the south partitions is
+twice the top's 1.0% share. The cause in the grid is not traced.
+
+Flat timing (``make check-flat-timing`` with ``TOP_SIGNOFF=none``, so the
+top's parasitics come from its own extraction, and the partition's from
+its sign-off run), against the views in the same session:
+
+================= ========== ========== ========== ==========
+Class             SS setup   views      FF hold    views
+================= ========== ========== ========== ==========
+top internal      -140.7     -140.7     -28.2      -28.2
+top to partition  -67.0      -33.6      -5.4       +3.2
+partition to top  +264.7     +258.3     -7.9       +3.3
+inside partitions -118.2     none       -2.7       none
+================= ========== ========== ========== ==========
+
+Hold at SS passes in every class (+19.7 ps inside the partitions, +26.6 ps
+in the top). The worst paths: ``ch7_tvalid`` into ``u_part7``'s
+``value_in`` (setup, as T22R), ``u_spine3.bitmap_ready`` into ``u_part3``
+(FF hold) and ``u_part2``'s ``p11_equal[229]`` into the scan input of
+``u_spine2.send_data[36]`` (FF hold). The register file's read select of
+T22R (-146.8 ps) no longer leads; the load broadcast's ``cfg_data`` select
+does, at -140.7 ps.
+
 
 4 Not done
 ==========
 
-@NOT_DONE@
+The run was still in the top's sign-off (routing, DRC and LVS checks)
+and the own checks when the session landed, so it gives no top verdict,
+and ``make signoff`` has not yet run to its end. The 13 router
+violations have no ECO route. The flat timing above uses the project's
+own extraction for the top, which has no via resistance, because the
+top's sign-off parasitics were still being written. Run R2 did not start
+from a clean checkout: its partition and the top up to global route are
+R1's and T22's, whose inputs match these commits' content.
