@@ -91,11 +91,13 @@ beside the own checks. Its first checks, as printed:
                           (TT), 239 (FF); worst 0.958 ns on the scan
                           enable of u_result_out's spare clock gate
 
-Later in the same run, mutants passed and IR drop failed, new against
-T21:
+Later in the same run, mutants passed, LVS found exactly the router's
+three shorts and nothing else, and IR drop failed, new against T21:
 
 .. code-block:: text
 
+   OPEN  lvs  6 of 7   shorts: 3 shorts: VDD to net6131, net3582 to
+                       net6512, net7159 to u_reg_file._1312_
    FAIL  ir   0 of 2   drop/VDD 2.1259 % (at most 1), 14.9 mV at u_part3
                        drop/VSS 2.2861 % (at most 1), 16 mV at u_part7
 
@@ -130,7 +132,7 @@ does, at -140.7 ps.
 4 Not done
 ==========
 
-The run was still in the top's sign-off (routing, DRC and LVS checks)
+The run was still in the top's sign-off (routing and DRC checks)
 and the own checks when the session landed, so it gives no top verdict,
 and ``make signoff`` has not yet run to its end. The 13 router
 violations have no ECO route. The flat timing above uses the project's

@@ -175,11 +175,11 @@ The stage took 4 h 56 min. The final stage and GDS followed, and the
 partition's sign-off, run beside the route, gave R1's result again
 (SIGNOFF OPEN, 24 checks pass). The top's sign-off on
 that route had not ended at landing; of its checks that had ended,
-15 pass and four are open: setup -140.7 ps at SS (327 endpoints, the load
+15 pass and five are open: setup -140.7 ps at SS (327 endpoints, the load
 broadcast's `cfg_data` select), output setup -59.5 ps, hold -28.2 ps at
 FF (82 endpoints, merge buffers into the output slice; SS and TT pass),
-data slew at 758 pins (SS), and equivalence and rtl on their `tool:` rows,
-and IR drop fails at 2.13% (VDD) and 2.29% (VSS) against the top's 1.0%,
+data slew at 758 pins (SS), LVS on exactly the router's three shorts,
+equivalence and rtl on their `tool:` rows, and IR drop fails at 2.13% (VDD) and 2.29% (VSS) against the top's 1.0%,
 now that each partition counts with its own 66.58 mW (T21's analysis
 read 8.28 mW in all).
 Flat timing on the same route reads setup -140.7 ps (top), -67.0 ps (top
@@ -326,7 +326,7 @@ The following table gives each target against what has been measured.
 | Mutants and coverage (partition) | mutants 85%, control 70%, coverage 90% | 30 of 30, 20 of 20; coverage 100% of lines and branches | `make bench-part` on `bc9c5dd` (B3) |
 | Mutants and coverage (top) | mutants 85%, control 70%, coverage 90% | 27 of 30, 20 of 20, the three survivors not observable at a specified port (B2); 100% of lines, 99.6% of branches | mutants on `bc9c5dd` (B2); coverage `make bench-top` on `ec3a473` |
 | Partition sign-off (`signoff run signoff/lkf_part.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run R2 (`make signoff`, beside the top's route): SIGNOFF OPEN, item for item as R1. Run R1, from a clean checkout by make: SIGNOFF OPEN with P14's figures (24 checks pass; open: routing, DRC, slack, clocks, electrical). Run P14, after the ECO: SIGNOFF FAIL only on the LVS pending row, which no longer matches a miss and is now removed (so OPEN); 22 checks pass, LVS among them; open with rows in `signoff/pending`: slack (setup -118.2 ps, hold -2.7 ps at FF), clocks (port skew 73.4 ps at SS, clock slew 63.6 ps at TT), electrical (86 slew pins at SS), DRC (M2.S.6 93, M3.S.6 251), routing rules (corner spacing). Run P13: SIGNOFF OPEN, 22 checks pass, LVS 1 short. Run P10, SIGNOFF FAIL on the database without the ECO: 25 checks pass (DRC, LVS, equivalence, gatesim, IR, power, crossings, routing, bench, coverage, mutants among them); slack fails in setup/func/SS (-152.6 ps, 266 endpoints), electrical in slew (103 pins at SS), clocks in port skew (73.1 ps at SS against 46.9) and clock slew at TT (85.4 ps against 60); hold passes (+2.5 ps). Figures in `runs/signoff.csv`. | R2, R1, P14, P13, P10 |
-| Top sign-off (`signoff run signoff/lkf_top.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run R2 on the full route (13 router violations): not ended at landing, so no verdict; of its ended checks 15 pass (lock, size, structure, design, crossings, bench, placement, coverage, grid, gatesim, parasitics, corners, power, macros, mutants), IR drop fails (2.13% VDD, 2.29% VSS against 1.0%, each partition now counted at 66.58 mW), slack is open (setup -140.7 ps at SS, 327 endpoints; output setup -59.5 ps; hold -28.2 ps at FF, 82 endpoints), electrical open (758 slew pins at SS), equivalence and rtl open on their `tool:` rows. Run T21 on the two-pass route on M2 to M8 (17,208 router violations left): `signoff run -j 10` had not ended when the session landed (routing and DRC still running), so it gave no verdict. Of its finished checks, 19 pass (lock, size, structure, design, crossings, placement, bench, coverage, gatesim, parasitics, grid, corners, macros, power, mutants, constrained, exceptions, sdc, IR drop); slack is open (setup -142.4 ps at SS, 328 endpoints, the register file's read select; output setup -23.8 ps; hold -13.9 ps SS, -31.5 ps FF, 16 endpoints), clocks open (clock slew 182.9 ps at TT, 17 pins), LVS open (528 shorts from the route's violations), equivalence and rtl open on their `tool:` rows, and electrical fails (data slew, 728 pins at SS) because a pending row for port buffers no longer matched a miss; that row is removed. Run T15 on the one-pass route: SIGNOFF FAIL, 18 checks pass (IR drop, power, grid, gatesim, bench, mutants and coverage among them). Fail: slack (setup -198.4 ps at SS, 950 endpoints; output setup -84.1 ps; hold -15.8 ps at TT), electrical (963 slew pins at SS, 770 ports without a buffer), LVS (452 shorts), routing rules (34 of 38), clock slew (82.7 ps at TT, 1 pin); DRC had not finished when the figures were taken; equivalence and rtl fail on the 56 partition scan inputs that the top's stitch relinks, which `[[inserted]]` cannot name (a `tool:` row); crossings failed for want of entries, which now stand in the toml and pass | R2, T21, T15 |
+| Top sign-off (`signoff run signoff/lkf_top.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run R2 on the full route (13 router violations): not ended at landing, so no verdict; of its ended checks 15 pass (lock, size, structure, design, crossings, bench, placement, coverage, grid, gatesim, parasitics, corners, power, macros, mutants), IR drop fails (2.13% VDD, 2.29% VSS against 1.0%, each partition now counted at 66.58 mW), LVS is open on exactly the router's 3 shorts, slack is open (setup -140.7 ps at SS, 327 endpoints; output setup -59.5 ps; hold -28.2 ps at FF, 82 endpoints), electrical open (758 slew pins at SS), equivalence and rtl open on their `tool:` rows. Run T21 on the two-pass route on M2 to M8 (17,208 router violations left): `signoff run -j 10` had not ended when the session landed (routing and DRC still running), so it gave no verdict. Of its finished checks, 19 pass (lock, size, structure, design, crossings, placement, bench, coverage, gatesim, parasitics, grid, corners, macros, power, mutants, constrained, exceptions, sdc, IR drop); slack is open (setup -142.4 ps at SS, 328 endpoints, the register file's read select; output setup -23.8 ps; hold -13.9 ps SS, -31.5 ps FF, 16 endpoints), clocks open (clock slew 182.9 ps at TT, 17 pins), LVS open (528 shorts from the route's violations), equivalence and rtl open on their `tool:` rows, and electrical fails (data slew, 728 pins at SS) because a pending row for port buffers no longer matched a miss; that row is removed. Run T15 on the one-pass route: SIGNOFF FAIL, 18 checks pass (IR drop, power, grid, gatesim, bench, mutants and coverage among them). Fail: slack (setup -198.4 ps at SS, 950 endpoints; output setup -84.1 ps; hold -15.8 ps at TT), electrical (963 slew pins at SS, 770 ports without a buffer), LVS (452 shorts), routing rules (34 of 38), clock slew (82.7 ps at TT, 1 pin); DRC had not finished when the figures were taken; equivalence and rtl fail on the 56 partition scan inputs that the top's stitch relinks, which `[[inserted]]` cannot name (a `tool:` row); crossings failed for want of entries, which now stand in the toml and pass | R2, T21, T15 |
 
 ## END_SLOTS
 
@@ -378,6 +378,7 @@ the floorplan and scan check (and its failing case), and `signoff run --early`.
 | `make check-mcp-bad` | the same check stopping a partition run on a copy that applies range writes while words are in flight |
 | `make part-synth`, `part-floorplan`, `part-place` | partition flow stages, checkpoints in `build/lkf_part/` |
 | `make part-cts`, `part-route`, `part-eco`, `part-gds`, `part-views` | partition clock tree, global and detailed route, ECO on the routed database, final database and GDS, hand-off views (LEF, Liberty per corner) |
+| `make b0-rtl`, `bench-part-b0` | revision B0's RTL: the patch in `eco/` applied to a copy of `rtl/` in `build/b0`, and `signoff run --only lock,design,bench` of the partition on it with `+rev=B0` |
 | `make part-b0-synth`, `part-b0-eco`, `part-b0-route`, `part-b0-final` | revision B0: the patched RTL synthesized for the equivalence check, the ECO on A0's routed partition, the route of its changed nets, final database and GDS, in `build/lkf_part_b0/` |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan-chain targets of the placed partition |
 | `make top-synth`, `part-abstract`, `top-floorplan`, `top-scan`, `top-place` | top flow stages through placement, checkpoints in `build/lkf_top/` |
