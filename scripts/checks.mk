@@ -259,7 +259,8 @@ check-ir-top: check-ir-part
 	$(PYTHON) scripts/ir/check_ir.py $(IR_DIR)/lkf_top.rpt --partition $(IR_DIR)/lkf_part.rpt \
 	  --figures $(CHECK_DIR)/ir_top.rpt
 
-# A partition whose VDD drop is 1.9% of the supply must be refused for VDD.
+# A partition whose VDD drop is 1.9% of the supply must be refused for VDD,
+# and a top whose sinks carry one partition less than its eight.
 check-ir-bad:
 	@mkdir -p $(CHECK_DIR)
 	@if $(PYTHON) scripts/ir/check_ir.py tests/cases/ir_part_over.rpt \
@@ -269,6 +270,14 @@ check-ir-bad:
 	  cat $(CHECK_DIR)/ir_bad.log; echo "check_ir.py refused the partition drop of 1.9%, as it must"; \
 	else \
 	  cat $(CHECK_DIR)/ir_bad.log; echo "check_ir.py failed for another reason"; exit 1; \
+	fi
+	@if $(PYTHON) scripts/ir/check_ir.py tests/cases/ir_top_sinks_short.rpt --partition tests/cases/ir_part_over.rpt \
+	    --figures $(CHECK_DIR)/ir_bad_sinks.rpt > $(CHECK_DIR)/ir_bad_sinks.log 2>&1; then \
+	  cat $(CHECK_DIR)/ir_bad_sinks.log; echo "check_ir.py passed sinks that carry one partition short"; exit 1; \
+	elif grep -q "^FAIL ir: the partitions' VDD sinks carry 616.70 mW, not 704.80 mW" $(CHECK_DIR)/ir_bad_sinks.log; then \
+	  cat $(CHECK_DIR)/ir_bad_sinks.log; echo "check_ir.py refused sinks that carry one partition short, as it must"; \
+	else \
+	  cat $(CHECK_DIR)/ir_bad_sinks.log; echo "check_ir.py failed on the sinks for another reason"; exit 1; \
 	fi
 
 # ============================================================================

@@ -24,7 +24,7 @@ def parse(path):
         lines = open(path).read().splitlines()
     except OSError as error:
         fail(f"cannot read {path}: {error}")
-    report = {"drop": {}, "worst": {}, "partitions": {}}
+    report = {"drop": {}, "worst": {}, "partitions": {}, "sinks": {}}
     for number, line in enumerate(lines, 1):
         fields = line.split()
         if not fields:
@@ -36,6 +36,8 @@ def parse(path):
                 report["supply_v"] = float(fields[1])
             elif fields[0] == "srams" and len(fields) == 3:
                 report["srams"] = (int(fields[1]), float(fields[2]))
+            elif fields[0] == "sinks" and len(fields) == 4 and fields[1] in NETS:
+                report["sinks"][fields[1]] = (int(fields[2]), float(fields[3]))
             elif fields[0] == "partition" and len(fields) == 3:
                 report["partitions"][fields[1]] = float(fields[2])
             elif fields[0] == "drop" and len(fields) == 4 and fields[1] in NETS:
@@ -93,6 +95,12 @@ def main():
         for name, power in level["partitions"].items():
             if abs(power - partition["drop"]["VDD"][1]) > 0.05:
                 fail(f"{name} counts {power} mW, not the partition's {partition['drop']['VDD'][1]:.1f} mW")
+        expected = sum(level["partitions"].values())
+        for net in NETS:
+            count, power = level["sinks"].get(net, (0, 0.0))
+            if count == 0 or abs(power - expected) > 0.05:
+                fail(f"the partitions' {net} sinks carry {power:.2f} mW, not {expected:.2f} mW")
+            lines.append(f"{net}  {count} partition sinks carrying {power:.1f} mW")
         for net in NETS:
             total = percent(level, net) + percent(partition, net)
             lines.append(f"{net}  top and partition together {total:5.2f}%  limit {TOTAL:.1f}%")

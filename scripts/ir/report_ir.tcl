@@ -8,7 +8,24 @@ set work     $::env(WORK_DIR)
 set sram_mw  3.0
 set supply   0.70
 
-read_db $::env(DATABASE)
+# ============================================================================
+# Database
+# ============================================================================
+
+# analyze_power_grid puts a macro's whole current on the centre of each of its
+# pin shapes, so each partition M6 strap would carry its share sideways to the
+# nearest M7 strap (14.9 mV over 4 um at 95 mA a partition). The partition
+# draws its current down through its M5 straps, every 5.4 um along each M6
+# strap, so a copy of the top gets current sinks there. New masters reach the
+# timer only from a database read afresh, hence the session of its own.
+set database $::env(DATABASE)
+set sinks    [expr {$::env(PART_POWER_MW) ne ""}]
+if {$sinks} {
+  set database $work/partition_sinks.odb
+  exec env SINK_DB=$database SINK_LIST=$work/partition_sinks.txt \
+    openroad -no_init -no_splash -exit scripts/ir/partition_sinks.tcl >@ stdout 2>@ stderr
+}
+read_db $database
 set block [ord::get_db_block]
 
 # ============================================================================
@@ -39,11 +56,35 @@ foreach cell $srams {
   set liberty [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]
   set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $cell] getName] -power [expr {$liberty + $sram_mw * 1e-3}]
 }
-foreach cell [get_cells -quiet -filter "ref_name == lkf_part" *] {
-  set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $cell] getName] -power [expr {$::env(PART_POWER_MW) * 1e-3}]
-  puts $report "partition [get_full_name $cell] $::env(PART_POWER_MW)"
-}
 puts $report "srams [llength $srams] $sram_mw"
+
+# ============================================================================
+# Partition sinks
+# ============================================================================
+
+# Each partition's power goes to the sinks that partition_sinks.tcl placed on
+# its pin straps, in equal shares, and the partition cell itself draws none.
+if {$sinks} {
+  set sink_count [dict create VDD 0 VSS 0]
+  set sink_power [dict create VDD 0.0 VSS 0.0]
+  set channel [open $work/partition_sinks.txt]
+  while {[gets $channel line] >= 0} {
+    lassign $line kind name net count
+    if {$kind eq "partition"} {
+      set_pdnsim_inst_power -inst $name -power 0.0
+      puts $report "partition $name $::env(PART_POWER_MW)"
+      continue
+    }
+    set share [expr {$::env(PART_POWER_MW) * 1e-3 / $count}]
+    set_pdnsim_inst_power -inst $name -power $share
+    dict incr sink_count $net
+    dict set sink_power $net [expr {[dict get $sink_power $net] + $share * 1e3}]
+  }
+  close $channel
+  foreach net {VDD VSS} {
+    puts $report [format "sinks %s %d %.3f" $net [dict get $sink_count $net] [dict get $sink_power $net]]
+  }
+}
 
 # ============================================================================
 # Drop
