@@ -193,7 +193,8 @@ early: part-place top-synth
 # Continuous integration
 # ============================================================================
 
-ci: model-test check-vectors check-latency check-mcp-part bench-part bench-top part-place check-floorplan check-floorplan-bad early
+ci: model-test check-vectors check-latency check-mcp-part bench-part bench-top part-place check-floorplan check-floorplan-bad \
+    check-top-layers check-top-layers-bad early
 
 # ============================================================================
 # Sign-off: every level to GDS, the command and the own checks

@@ -37,7 +37,7 @@ TOP_RUN  = $(TOP_ENV) timeout $(TOP_LIMIT) nice
 TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: top-synth part-abstract top-floorplan top-pdn top-scan top-place top-cts top-global-route top-route top-gds \
-        top-timing check-top-floorplan FORCE
+        top-timing check-top-floorplan check-top-layers check-top-layers-bad FORCE
 
 # ============================================================================
 # Content stamps
@@ -215,6 +215,21 @@ top-timing: $(TIMING_REPORTS)
 
 check-top-floorplan: top-place
 	$(PYTHON) scripts/check_top_floorplan.py $(TOP_DIR)/floorplan_check.rpt
+
+# Every stage that sets routing layers, held to the top's M7
+TOP_LAYER_STAGES := $(wildcard flow/top/place.tcl flow/top/resize.tcl flow/top/cts.tcl flow/top/global_route.tcl \
+                      flow/top/route.tcl flow/top/eco.tcl flow/top/eco_route*.tcl)
+
+check-top-layers:
+	$(PYTHON) scripts/check_top_floorplan.py --settings $(TOP_LAYER_STAGES)
+
+# A route stage that takes M8 must be refused.
+check-top-layers-bad:
+	@if $(PYTHON) scripts/check_top_floorplan.py --settings tests/cases/top_route_m8.tcl; then \
+	  echo "check_top_floorplan.py passed a route on M8"; exit 1; \
+	else \
+	  echo "check_top_floorplan.py refused the route on M8, as it must"; \
+	fi
 
 # ============================================================================
 # ECO placement

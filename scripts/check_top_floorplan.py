@@ -155,9 +155,46 @@ def check(die, routing, partitions, fences, pins):
     return failures
 
 
+# ============================================================================
+# Flow settings
+# ============================================================================
+
+LAYER_VARIABLE = re.compile(r"^\s*set\s+(?:signal|clock)_layers\s+(M\d+)-(M\d+)")
+LAYER_OPTION = re.compile(r"-(?:signal|clock)\s+(M\d+)-(M\d+)")
+
+
+def check_settings(paths):
+    """Every routing-layer setting of the top's stages ends at or below M7."""
+    failures = []
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            sys.exit(f"cannot read {path}: {error}")
+        settings = []
+        for line in text.splitlines():
+            settings += LAYER_VARIABLE.findall(line)
+            if re.match(r"^\s*set_routing_layers\b", line):
+                settings += LAYER_OPTION.findall(line)
+        if not settings:
+            failures.append(f"{path} sets no routing layers")
+        for low, high in settings:
+            if int(high[1:]) > int(TOP_LAYER[1:]):
+                failures.append(f"{path} routes on {low}-{high}, above {TOP_LAYER}")
+    return failures
+
+
 def main():
+    if len(sys.argv) > 2 and sys.argv[1] == "--settings":
+        failures = check_settings(sys.argv[2:])
+        for failure in failures:
+            print(f"FAIL: {failure}")
+        if failures:
+            sys.exit(f"{len(failures)} routing-layer settings above {TOP_LAYER}")
+        print(f"top flow: {len(sys.argv) - 2} stages route at or below {TOP_LAYER}")
+        return
     if len(sys.argv) != 2:
-        sys.exit("usage: check_top_floorplan.py build/lkf_top/floorplan_check.rpt")
+        sys.exit("usage: check_top_floorplan.py build/lkf_top/floorplan_check.rpt | --settings FILE...")
     try:
         report = read_report(sys.argv[1])
     except OSError as error:

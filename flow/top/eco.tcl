@@ -18,11 +18,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Layers and M8 resistance as in the global-route stage
-set signal_layers M2-M8
+# Layers as in the global-route stage
+set signal_layers M2-M7
 set clock_layers  M4-M7
 set_wire_parasitics
-set_layer_rc -layer M8 -resistance 8.44656E-03 -capacitance 1.47030E-01
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

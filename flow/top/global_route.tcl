@@ -18,20 +18,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Signal nets may take M8, the kit's next horizontal layer, which the
-# top's grid leaves free and the partitions do not block. With M2 to M7,
-# the partitions leave the 30 um north band and their reserved M6 bands as
-# the only horizontal routes, and the router cleared the band's overflow by
-# sending 116 nets around through the channels between partition rows,
-# each 700 to 860 um longer than its half-perimeter (run T19): 1.4 and
-# 2.6 ns of wire on two nets of spare_valid's select tree gave setup
-# -5,677.9 ps at SS before repair (run T18). The platform gives M8 no
-# resistance or capacitance; it takes the extraction rules' resistance and
-# M7's capacitance, which the rules put above M8's at minimum spacing.
-set signal_layers M2-M8
+# Signal nets stay on M2 to M7, the specification's layers for the top.
+# Runs T20 to R2 gave them M8 as well, which cleared the north band's
+# overflow but put 1,583 nets on M8 (R2's sign-off). On M2 to M7 the
+# partitions leave the north band, their reserved M6 bands and the channels
+# as the only horizontal routes, and the router cleared the band's
+# overflow by sending 116 nets 700 to 860 um around through the channels
+# between partition rows (run T19).
+set signal_layers M2-M7
 set clock_layers  M4-M7
 set_wire_parasitics
-set_layer_rc -layer M8 -resistance 8.44656E-03 -capacitance 1.47030E-01
 set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 
 proc report_slack {label} {
@@ -62,9 +58,9 @@ proc report_slack {label} {
 # but the detailed router then failed in the band, and most of all on M4
 # (4,706 of 17,208 violations after two passes, run T21). M4 and M6 now
 # keep 0.25 and 0.20, which sends more of the band's horizontal wiring to
-# M6 and M8 (M8 carried 0.78% of its resource in T20). M7, which carries
-# only the top's straps over the partitions, keeps 0.10, and M8 0.05.
-foreach {layer adjustment} {M2 0.40 M3 0.35 M4 0.25 M5 0.20 M6 0.20 M7 0.10 M8 0.05} {
+# M6. M7, which carries only the top's straps over the partitions, keeps
+# 0.10.
+foreach {layer adjustment} {M2 0.40 M3 0.35 M4 0.25 M5 0.20 M6 0.20 M7 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -199,9 +195,8 @@ grt::set_congestion_iterations 100
 # The hold buffers came on placement parasitics, so the global router never
 # saw their nets, and an incremental route after legalization crashed on
 # the first of them (run T20: signal 11 in grt::GlobalRouter::addDirtyNet
-# under dpl::Opendp::updateDbInstLocations). With M8 a whole global route
-# takes under two minutes (run T20), so the cells are legalized and every
-# net is routed again.
+# under dpl::Opendp::updateDbInstLocations), so the cells are legalized
+# and every net is routed again.
 detailed_placement -max_displacement {200 200}
 global_connect
 check_placement

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route.tcl -- top detailed route on M2 to M8
+# route.tcl -- top detailed route on M2 to M7
 # ----------------------------------------------------------------------------
 
 source flow/common/openroad.tcl
@@ -7,7 +7,7 @@ source flow/common/openroad.tcl
 read_db $build_dir/global_route.odb
 
 # The router takes its layers from set_routing_layers, as global route did.
-set_routing_layers -signal M2-M8 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ============================================================================
 # Detailed route
