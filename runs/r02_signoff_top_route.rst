@@ -129,14 +129,111 @@ T22R (-146.8 ps) no longer leads; the load broadcast's ``cfg_data`` select
 does, at -140.7 ps.
 
 
-4 Not done
+4 Top verdict
+=============
+
+The first sign-off run was still in its routing and DRC checks when the
+session that started it ended. The same configuration was run again on the
+same final database (``signoff run signoff/lkf_top.toml -j 10``, 1 h 56 min,
+15.5 GB), with signoff 1.6d:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lkf_top (not signed off): 19 passed; failed: ir, drc, clocks,
+   record; open: equiv, rtl, routing, lvs, slack, electrical, levels
+
+Every figure of the first run came out the same. The checks that had not
+ended before:
+
+.. code-block:: text
+
+   FAIL  clocks   port_skew/func/TT 50.1 ps (at most 46.9), 16 of 521 port
+                  registers; FF 54.1 ps, 24; worst u_result_out.res_tdata[13]
+   OPEN  routing  the router's 13 violations, and top_layer: 1583 nets above M7
+   FAIL  drc      M2.S.6 293, M3.S.6 805, M4.S.1 2, M8.S.4 6, M8.S.5 545
+                  (509 of 2,542 windows)
+   ERROR record   runs/signoff.csv has no row for lkf_top
+
+Clock slew passes now, so its pending row went. All M2.S.6 and M3.S.6
+markers lie inside the eight partitions (21 to 147 in each copy), the
+partition's own corner-spacing markers. M4.S.1 is the router's end-of-line
+violation at (157.04, 598.60) um. The 551 M8 markers lie in the north band.
+
+The routing check's ``top_layer`` item is the important finding. The
+specification gives the top M1 to M7, and since run T20 the top's
+global-route, route and ECO stages have let signal nets take M8 (commit
+``4263390``), to clear the north band's overflow. No earlier run reached
+this item: T15 routed on M2 to M7, and T21's run did not reach its routing
+check. The floorplan check reads only the placement stage's layers. R2's
+top therefore breaks the layer limit, and its figures stand for a layout
+that cannot be kept. The flow is back on M2 to M7 from ``adbfb6c``, and CI
+holds every top stage's layer settings to M7 (``make check-top-layers``,
+seen to fail on the flow before that commit and on a route stage with M8).
+
+``ir`` is now a ``tool:`` row. The voltage file puts each partition at its
+centre on M1. The analysis ties a macro's supply pin to the centre of each
+of its pin shapes and draws the macro's whole current there, so each of a
+partition's M6 straps (181.5 um by 0.288 um) carries 2.5 mA each way from
+its middle through 4.1 um of M6 to the nearest M7 strap: 13.8 mV of the
+14.9 mV. The partition draws that current through its M5 straps every
+5.4 um. ``make check-ir-top`` now places sinks there with equal shares of
+each partition's power (``scripts/ir/partition_sinks.tcl``), and on the
+same database reads:
+
+======================== ========== ==========
+Analysis                 VDD        VSS
+======================== ========== ==========
+signoff, 66.58 mW a part 2.13%      2.29%
+own check, 66.58 mW      0.69%      0.64%
+own check, 88.2 mW       0.69%      0.64%
+======================== ========== ==========
+
+The own check's worst point is the north band's top row (x 133 um) in
+both, so the partitions' share no longer leads. With the partition's own
+drop (0.69% and 0.85%), the sum is 1.38% and 1.49% against 2.5%.
+
+``record`` asks for the top's figures in ``runs/signoff.csv``. They were
+written by ``signoff run --record`` with only the checks that give them
+(size, bench, placement, parasitics, power, slack, exceptions, routing,
+goals) on the same database.
+
+5 Own checks
+============
+
+``make checks`` on R2's final databases, with R2's sign-off folders
+(``THREADS=8 TOP_ROUTE_THREADS=11``; the route's thread count had to match
+its stamp, see section 6):
+
+.. code-block:: text
+
+   PASS scan shift lkf_part: 8 chains, 8224 flops
+   PASS scan shift lkf_top: 9 chains, 72736 flops (clk, reg_clk)
+   PASS cells lkf_part: SLVT 0.00%; lkf_top: SLVT 0.00%, whole design 0.00%
+   PASS utilization lkf_part: 52.00% at the start, 57.66% now
+   PASS ir lkf_part: VDD 0.69%, VSS 0.85%; lkf_top: VDD 0.69%, VSS 0.64%
+   PASS clocks lkf_part SS and FF
+   FAIL clocks lkf_top SS: 1241 spine registers beyond 30 ps, worst
+        u_spine3.send_valid -126.4 ps; FF: 537, worst -64.4 ps
+   FAIL flat timing SS: setup top_internal -140.7, top_to_partition -67.0,
+        partition_internal -118.2 ps
+
+The spine registers sit at 703 to 793 ps at SS, the partitions' clock
+pins at 457 to 491 ps, and the partition's mean register arrival in its
+sign-off run is 370.5 ps. The tree stage balanced them against the view's
+339.5 ps and pins at 451 to 452 ps, so part of the shift is the view and
+part the route.
+
+6 Not done
 ==========
 
-The run was still in the top's sign-off (routing and DRC checks)
-and the own checks when the session landed, so it gives no top verdict,
-and ``make signoff`` has not yet run to its end. The 13 router
-violations have no ECO route. The flat timing above uses the project's
-own extraction for the top, which has no via resistance, because the
-top's sign-off parasitics were still being written. Run R2 did not start
-from a clean checkout: its partition and the top up to global route are
-R1's and T22's, whose inputs match these commits' content.
+The 13 router violations have no ECO route on this database. Flat
+timing at FF, the latency, four-state and multicycle checks were run
+after the figures above were taken, and the README gives them. Run R2
+did not start from a clean checkout: its partition and the top up to
+global route are R1's and T22's, whose inputs matched these commits'
+content. The first ``make checks`` after the sign-off run ran with the
+default router thread count, so make found the route's stamp changed and
+started the 20-pass route again; it was stopped before it wrote anything,
+the stamp was written again with ``TOP_ROUTE_THREADS=11`` and the route
+database was touched, but the route's log in the build folder is now
+that of the stopped run.

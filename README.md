@@ -173,18 +173,47 @@ end-of-line, spacing and three shorts (one of them to `VDD`) on M2 to M4
 in the band's top two microns between x 91 and 157 um, under the straps.
 The stage took 4 h 56 min. The final stage and GDS followed, and the
 partition's sign-off, run beside the route, gave R1's result again
-(SIGNOFF OPEN, 24 checks pass). The top's sign-off on
-that route had not ended at landing; of its checks that had ended,
-15 pass and five are open: setup -140.7 ps at SS (327 endpoints, the load
-broadcast's `cfg_data` select), output setup -59.5 ps, hold -28.2 ps at
-FF (82 endpoints, merge buffers into the output slice; SS and TT pass),
-data slew at 758 pins (SS), LVS on exactly the router's three shorts,
-equivalence and rtl on their `tool:` rows, and IR drop fails at 2.13% (VDD) and 2.29% (VSS) against the top's 1.0%,
-now that each partition counts with its own 66.58 mW (T21's analysis
-read 8.28 mW in all).
-Flat timing on the same route reads setup -140.7 ps (top), -67.0 ps (top
-to partition, views -33.6 ps) at SS and hold -28.2 ps (top), -5.4 ps and
--7.9 ps across the boundaries at FF (views +3.2 and +3.3 ps).
+(SIGNOFF OPEN, 24 checks pass). The top's sign-off on that route, run
+again to its end on the same database, gives SIGNOFF FAIL with 19 checks
+passing. It fails on IR drop (2.13% on VDD and 2.29% on VSS against
+1.0%, now a `tool:` row, see below), DRC (the partition's own corner
+spacing in each copy, the router's end-of-line violation and 551 M8
+spacing markers in the north band), clocks (port-register skew 50.1 ps at
+TT and 54.1 ps at FF on the output slice's `res_tdata` registers) and
+record (no row for the top in `runs/signoff.csv`, written since). Slack
+(setup -140.7 ps at SS, 327 endpoints, the load broadcast's `cfg_data`
+select; output setup -59.5 ps; hold -28.2 ps at FF, 82 endpoints), data
+slew (758 pins at SS), LVS (exactly the router's three shorts), routing,
+equivalence and rtl (`tool:` rows) and the partition's level are open
+with their rows. The own checks on the same databases pass the scan shift
+of both levels (9 top chains, 72,736 flops), SLVT (0%), utilization and
+the IR-drop split, and fail the spine balance (spine registers up to
+126.4 ps early at SS against the partitions' mean register arrival) and
+flat timing (setup -140.7 ps top, -67.0 ps top to partition, -118.2 ps
+inside the partitions at SS).
+
+R2's routing check also found 1,583 nets on M8. The specification gives
+the top M1 to M7, and from run T20 on the top's global-route, route and
+ECO stages let signal nets take M8 to clear the north band's overflow.
+No run before R2 reached that check, so R2's top breaks the layer limit
+and cannot be kept. The flow is back on M2 to M7 (`adbfb6c`), and CI now
+holds every top stage's layer settings to M7. On M2 to M7, run T25
+global-routed R2's tree to zero overflow only after 60 rip-up rounds,
+with 853,125 um of wire (789,904 um with M8) and setup -3,608.4 ps and
+hold -1,206.8 ps at SS before repair, T19's detours again. The north band
+needs the capacity that M8 gave it, so runs T25B (a 40 um band) and T25C
+(the result pins in two blocks beside the spine instead of along the
+whole north edge) try the two ways of getting it.
+
+The sign-off IR analysis ties a macro's supply to the centre of each of
+its pin shapes and draws the macro's whole current there, so each
+partition M6 strap carries 2.5 mA each way from its middle through 4.1 um
+of M6 to the nearest M7 strap (13.8 mV of the 14.9 mV). The partition
+draws that current through its M5 straps every 5.4 um. `make
+check-ir-top` now places the partitions' power on sinks there and reads
+0.69% (VDD) and 0.64% (VSS) on R2's final top, 1.38% and 1.49% with the
+partition's own drop, so the top's grid meets its share; the sign-off row
+stays open as a `tool:` row with this check standing in.
 
 Run R1 is the first `make signoff THREADS=8` from a clean checkout. Its
 partition reproduced P10 exactly up to the detailed route (global-route
