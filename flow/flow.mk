@@ -189,7 +189,7 @@ check-floorplan-bad:
 # the equivalence check is the patched RTL synthesized by A0's script.
 B0_PART_DIR := build/lkf_part_b0
 B0_RTL       = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/lkf_part_b0.json"))["files"]))')
-B0_DELTA    := lkf_b0_share_compare lkf_b0_grant_follow
+B0_DELTA    := lkf_b0_share_compare
 B0_ENV       = A0_BUILD_DIR=$(PART_DIR) BUILD_DIR=$(B0_PART_DIR) THREADS=$(THREADS) SDC_FILE=$(PART_SDC) \
                RTL_FILES="$(B0_RTL)" FINAL_FROM=eco
 B0_RUN       = $(B0_ENV) timeout $(STAGE_LIMIT) nice
@@ -221,8 +221,8 @@ $(B0_PART_DIR)/delta.stamp: $(addprefix eco/,$(addsuffix .sv,$(B0_DELTA))) flow/
                             flow/common/platform.tcl FORCE
 	$(b0_stamp)
 
-$(B0_PART_DIR)/eco.stamp: $(PART_DIR)/eco.odb $(PART_DIR)/scan_chains.txt $(B0_PART_DIR)/delta.done \
-                          flow/part/b0_eco.tcl $(FLOW_COMMON) FORCE
+$(B0_PART_DIR)/eco.stamp: $(PART_DIR)/eco.odb $(PART_DIR)/scan_chains.txt $(B0_PART_DIR)/delta.done $(PART_SDC) \
+                          constraints/lkf_part_func_config.sdc flow/part/b0_eco.tcl $(FLOW_COMMON) FORCE
 	$(b0_stamp)
 
 $(B0_PART_DIR)/eco_route.stamp: $(B0_PART_DIR)/eco_placed.odb flow/part/eco_route.tcl flow/part/eco_route_scratch.tcl \

@@ -15,13 +15,10 @@ gds   = "build/lkf_part_b0/final.gds"
 # ECO on the routed A0 partition
 # ============================================================================
 
-# The ECO adds cells only. The share flags are new sinks on the M5 gate's
-# leaves, which the tree otherwise keeps as A0 built it.
+# The ECO adds cells only, and no flop, so the clock tree is A0's.
 [frozen]
 start  = "build/lkf_part/eco.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_range_map.m5_share*"]
-reason = "the seven B0 share flags join the M5 gate's leaves"
 
 # ============================================================================
 # Modes

@@ -33,14 +33,11 @@ proc conflict_flop {lower upper} {
   return "u_range_map.m5_conflict\[[expr {$lower * $slots + $upper}]\]"
 }
 
-proc request_flop {slot bit} {
-  return "u_range_map.m5_requests\[[expr {$slot * 14 + $bit}]\]"
+proc m4_flop {field bit} {
+  return "u_range_map.m4_${field}\[$bit\]"
 }
 
-# Request slot fields in the flattened m5_requests flops, from bit 0 up
-set entry_bits   2
-set row_bits     8
-set request_bit  13
+set index_bits 13
 
 # ============================================================================
 # A0 state
@@ -73,114 +70,6 @@ foreach inst [$block getInsts] {
 puts "A0 standard cells, taps left out: $standard_cells"
 
 global_route -start_incremental
-
-# ============================================================================
-# Loads to rewire
-# ============================================================================
-
-# The functional loads of a register output are found through its buffers
-# and inverters, with the polarity at which each load sees the register.
-# Scan inputs are left on the chain.
-proc repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-proc functional_loads {net polarity} {
-  set loads {}
-  if {$net eq "NULL"} {
-    return $loads
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SI SE}} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[repeater $inst]} {
-      set inverts [string match INV* [[$inst getMaster] getName]]
-      lappend loads {*}[functional_loads [output_net $inst] [expr {$polarity ^ $inverts}]]
-    } else {
-      lappend loads [list $iterm $polarity]
-    }
-  }
-  return $loads
-}
-
-# Registers reached from a load through logic
-proc register_cone {inst} {
-  set seen      [dict create]
-  set registers [dict create]
-  set frontier  [list $inst]
-  while {[llength $frontier]} {
-    set next {}
-    foreach cell $frontier {
-      if {[dict exists $seen [$cell getName]]} {
-        continue
-      }
-      dict set seen [$cell getName] 1
-      if {[regexp {^(SDF|DFF|ICG|fakeram)} [[$cell getMaster] getName]]} {
-        dict set registers [$cell getName] 1
-        continue
-      }
-      set net [output_net $cell]
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SI SE}} {
-          lappend next [$iterm getInst]
-        }
-      }
-    }
-    set frontier $next
-  }
-  return [dict keys $registers]
-}
-
-# A request bit reaches A6 twice: through the grant of its slot (gather,
-# return and served flags) and through the lookup flags of the lanes. Only
-# the grant's loads take the B0 request, so each load is sorted by the
-# registers that it reaches, and a load that reaches both stops the ECO.
-set grant_loads [dict create]
-for {set slot 1} {$slot < $slots} {incr slot} {
-  set net [pin_net [request_flop $slot $request_bit] QN]
-  foreach load [functional_loads $net 0] {
-    lassign $load iterm polarity
-    set lanes 0
-    set other 0
-    foreach register [register_cone [$iterm getInst]] {
-      if {[string match {u_arbiter.a6_lanes*} $register]} {
-        incr lanes
-      } else {
-        incr other
-      }
-    }
-    if {$lanes && $other} {
-      error "request load [[$iterm getInst] getName] of slot $slot reaches both the lanes and the grant"
-    }
-    if {$other} {
-      dict lappend grant_loads $slot $load
-    }
-  }
-  puts "slot $slot: [llength [dict get $grant_loads $slot]] grant loads of the request bit"
-}
-
-# Every functional load of a pair term is in the arbiter's hold and grants,
-# so all of them take the masked term.
-set conflict_loads [dict create]
-for {set upper 1} {$upper < $slots} {incr upper} {
-  for {set lower 0} {$lower < $upper} {incr lower} {
-    dict set conflict_loads [list $lower $upper] [functional_loads [pin_net [conflict_flop $lower $upper] QN] 0]
-  }
-}
 
 # ============================================================================
 # Mapped B0 logic
@@ -252,178 +141,146 @@ proc insert_module {module prefix} {
 }
 
 # ============================================================================
-# M5 share compare and registers
+# A0 index adder
 # ============================================================================
 
-# Inputs are the D nets of the A0 M5 registers
-for {set upper 1} {$upper < $slots} {incr upper} {
-  for {set lower 0} {$lower < $upper} {incr lower} {
-    bind lkf_b0_share_compare "conflict\[[expr {$lower * $slots + $upper}]\]" \
-      [pin_net [conflict_flop $lower $upper] D]
-  }
-}
-for {set slot 0} {$slot < $slots} {incr slot} {
-  for {set bit 0} {$bit < $row_bits} {incr bit} {
-    bind lkf_b0_share_compare "row\[[expr {$slot * $row_bits + $bit}]\]" \
-      [pin_net [request_flop $slot [expr {$entry_bits + $bit}]] D]
-  }
-  bind lkf_b0_share_compare "request\[$slot\]" [pin_net [request_flop $slot $request_bit] D]
+# The functional loads of a net are found through A0's buffers and
+# inverters, with the polarity at which each load sees the net. Scan inputs
+# are left out.
+proc repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
-# Each share flag is clocked like the pair term of its slot and the slot
-# below, on the same M5 gate leaf and scan enable.
-set share_flops {}
-for {set slot 1} {$slot < $slots} {incr slot} {
-  set neighbour [instance [conflict_flop [expr {$slot - 1}] $slot]]
-  set flop [odb::dbInst_create $block [$neighbour getMaster] [escaped "u_range_map.m5_share\[$slot\]"]]
-  set share   [odb::dbNet_create $block [escaped "u_range_map.share\[$slot\]"]]
-  set share_n [odb::dbNet_create $block [escaped "u_range_map.m5_share_n\[$slot\]"]]
-  [$flop findITerm D]   connect $share
-  [$flop findITerm QN]  connect $share_n
-  [$flop findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
-  [$flop findITerm SE]  connect [[$neighbour findITerm SE] getNet]
-  bind lkf_b0_share_compare "share\[$slot\]" $share
-  bind lkf_b0_grant_follow "share_n\[$slot\]" $share_n
-  lappend new_insts $flop
-  lappend share_flops $flop
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc functional_loads {net polarity} {
+  set loads {}
+  if {$net eq "NULL"} {
+    return $loads
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SI SE}} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[repeater $inst]} {
+      set inverts [string match INV* [[$inst getMaster] getName]]
+      lappend loads {*}[functional_loads [output_net $inst] [expr {$polarity ^ $inverts}]]
+    } else {
+      lappend loads [list $iterm $polarity]
+    }
+  }
+  return $loads
+}
+
+# A0's adder has an XOR or XNOR gate on most index bits that reads both
+# operands. Its output is the bit's propagate term, and the nets at its
+# inputs are the operands beside it, past A0's buffers. The module reads
+# those, so that the weak M4 registers see no new load of their own.
+proc propagate_gate {flat} {
+  set cp_loads    [functional_loads [pin_net [m4_flop cp $flat] QN] 0]
+  set delta_loads [functional_loads [pin_net [m4_flop delta $flat] QN] 0]
+  foreach cp_load $cp_loads {
+    lassign $cp_load cp_iterm cp_polarity
+    set gate [$cp_iterm getInst]
+    if {![regexp {^XN?OR2} [[$gate getMaster] getName]]} {
+      continue
+    }
+    foreach delta_load $delta_loads {
+      lassign $delta_load delta_iterm delta_polarity
+      if {[$delta_iterm getInst] eq $gate && $delta_iterm ne $cp_iterm} {
+        set inverted [expr {$cp_polarity ^ $delta_polarity ^ [string match XNOR* [[$gate getMaster] getName]]}]
+        return [list $gate $cp_load $delta_load $inverted]
+      }
+    }
+  }
+  return {}
+}
+
+# ============================================================================
+# M5 pair terms
+# ============================================================================
+
+# An operand seen inverted past A0's buffers is taken at the register.
+proc operand_net {load field flat} {
+  lassign $load iterm polarity
+  if {$polarity} {
+    return [pin_net [m4_flop $field $flat] QN]
+  }
+  return [$iterm getNet]
+}
+
+# Where no A0 gate forms the term (bit 11, which A0 splits between the
+# entry bit and the table-limit compare), an XOR gate of the two registers
+# does.
+set inverters 0
+set own_terms 0
+for {set slot 0} {$slot < $slots} {incr slot} {
+  for {set bit 0} {$bit < $index_bits} {incr bit} {
+    set flat [expr {$slot * $index_bits + $bit}]
+    set gate [propagate_gate $flat]
+    if {![llength $gate]} {
+      set cp_net    [pin_net [m4_flop cp $flat] QN]
+      set delta_net [pin_net [m4_flop delta $flat] QN]
+      set own       [odb::dbInst_create $block [$db findMaster XOR2x2_ASAP7_75t_R] "b0_share_xor_$flat"]
+      set term      [odb::dbNet_create $block "b0_share_propagate_$flat"]
+      [$own findITerm A] connect $cp_net
+      [$own findITerm B] connect $delta_net
+      [$own findITerm Y] connect $term
+      lappend new_insts $own
+      bind lkf_b0_share_compare "cp_n\[$flat\]"      $cp_net
+      bind lkf_b0_share_compare "delta_n\[$flat\]"   $delta_net
+      bind lkf_b0_share_compare "propagate\[$flat\]" $term
+      incr own_terms
+      continue
+    }
+
+    lassign $gate gate cp_load delta_load inverted
+    bind lkf_b0_share_compare "cp_n\[$flat\]"    [operand_net $cp_load cp $flat]
+    bind lkf_b0_share_compare "delta_n\[$flat\]" [operand_net $delta_load delta $flat]
+
+    # Where A0 keeps the term inverted, an inverter gives it back.
+    set term [output_net $gate]
+    if {$inverted} {
+      set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] "b0_share_invert_$flat"]
+      set restored [odb::dbNet_create $block "b0_share_propagate_$flat"]
+      [$inverter findITerm A] connect $term
+      [$inverter findITerm Y] connect $restored
+      lappend new_insts $inverter
+      set term $restored
+      incr inverters
+    }
+    bind lkf_b0_share_compare "propagate\[$flat\]" $term
+  }
+  bind lkf_b0_share_compare "hit_n\[$slot\]" [pin_net [m4_flop hit $slot] QN]
+}
+puts "propagate terms: $inverters restored by an inverter, $own_terms formed by an own XOR gate"
+
+# Each pair term's register takes its D pin from the module. A0's own
+# pair-term gates keep their places without a load, since no A0 cell may be
+# removed.
+for {set upper 1} {$upper < $slots} {incr upper} {
+  for {set lower 0} {$lower < $upper} {incr lower} {
+    set index [expr {$lower * $slots + $upper}]
+    set term  [odb::dbNet_create $block "b0_share_conflict_$index"]
+    set data  [[instance [conflict_flop $lower $upper]] findITerm D]
+    $data disconnect
+    $data connect $term
+    bind lkf_b0_share_compare "conflict\[$index\]" $term
+  }
 }
 
 insert_module lkf_b0_share_compare b0_share_
 
-# ============================================================================
-# A6 pair masks and grant requests
-# ============================================================================
-
-for {set slot 0} {$slot < $slots} {incr slot} {
-  bind lkf_b0_grant_follow "request_n\[$slot\]" [pin_net [request_flop $slot $request_bit] QN]
-  bind lkf_b0_grant_follow "served_n\[$slot\]" [pin_net "u_arbiter.served\[$slot\]" QN]
-}
-for {set upper 1} {$upper < $slots} {incr upper} {
-  for {set lower 0} {$lower < $upper} {incr lower} {
-    set index [expr {$lower * $slots + $upper}]
-    bind lkf_b0_grant_follow "conflict_n\[$index\]" [pin_net [conflict_flop $lower $upper] QN]
-    set masked   [odb::dbNet_create $block "b0_grant_masked_conflict_$index"]
-    set masked_n [odb::dbNet_create $block "b0_grant_masked_conflict_n_$index"]
-    bind lkf_b0_grant_follow "masked_conflict\[$index\]" $masked
-    bind lkf_b0_grant_follow "masked_conflict_n\[$index\]" $masked_n
-    foreach load [dict get $conflict_loads [list $lower $upper]] {
-      lassign $load iterm polarity
-      $iterm disconnect
-      $iterm connect [expr {$polarity ? $masked : $masked_n}]
-    }
-  }
-}
-for {set slot 1} {$slot < $slots} {incr slot} {
-  set request   [odb::dbNet_create $block "b0_grant_request_$slot"]
-  set request_n [odb::dbNet_create $block "b0_grant_request_n_$slot"]
-  bind lkf_b0_grant_follow "grant_request\[$slot\]" $request
-  bind lkf_b0_grant_follow "grant_request_n\[$slot\]" $request_n
-  foreach load [dict get $grant_loads $slot] {
-    lassign $load iterm polarity
-    $iterm disconnect
-    $iterm connect [expr {$polarity ? $request : $request_n}]
-  }
-}
-
-insert_module lkf_b0_grant_follow b0_grant_
-
-# ============================================================================
-# Unused cells
-# ============================================================================
-
-# Most loads read a request or pair term at one polarity, so the other
-# output's cells are removed. A0 repeaters whose loads all moved stay in
-# place without loads, since no A0 cell may be removed.
-set names {}
-foreach inst $new_insts {
-  lappend names [$inst getName]
-}
-set removed_new {}
-set changed 1
-while {$changed} {
-  set changed 0
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set net [output_net $inst]
-    if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
-      continue
-    }
-    lappend removed_new $name
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
-    }
-    set changed 1
-  }
-}
-set new_insts {}
-foreach name $names {
-  if {$name ni $removed_new} {
-    lappend new_insts [$block findInst $name]
-  }
-}
-puts "unused new cells removed: [llength $removed_new]"
-
-# ============================================================================
-# Scan stitch
-# ============================================================================
-
-# The share flags go into the chain right after the pair term of slots 0
-# and 1, in slot order, and the chain file gets their lines.
-set channel [open $a0_dir/scan_chains.txt]
-set chain_lines [split [string trimright [read $channel]] "\n"]
-close $channel
-
-set anchor_name [conflict_flop 0 1]
-set anchor_line -1
-for {set index 0} {$index < [llength $chain_lines]} {incr index} {
-  lassign [lindex $chain_lines $index] chain order name
-  if {$name eq $anchor_name} {
-    set anchor_line  $index
-    set anchor_chain $chain
-    set anchor_order $order
-  }
-}
-if {$anchor_line < 0} {
-  error "$anchor_name is in no scan chain"
-}
-lassign [lindex $chain_lines [expr {$anchor_line + 1}]] next_chain next_order next_name
-if {$next_chain ne $anchor_chain} {
-  error "$anchor_name ends its chain"
-}
-
-set next_si [[instance $next_name] findITerm SI]
-set link    [$next_si getNet]
-foreach flop $share_flops {
-  [$flop findITerm SI] connect $link
-  set link [[$flop findITerm QN] getNet]
-}
-$next_si disconnect
-$next_si connect $link
-
-set chains_out [open $build_dir/scan_chains.txt w]
-foreach line $chain_lines {
-  if {[string match "#*" $line]} {
-    puts $chains_out $line
-    continue
-  }
-  lassign $line chain order name
-  if {$chain == $anchor_chain && $order > $anchor_order} {
-    incr order [llength $share_flops]
-  }
-  puts $chains_out "$chain $order $name"
-  if {$name eq $anchor_name} {
-    set position $order
-    for {set slot 1} {$slot < $slots} {incr slot} {
-      puts $chains_out "$chain [incr position] u_range_map.m5_share\[$slot\]"
-    }
-  }
-}
-close $chains_out
-puts "share flags in chain $anchor_chain after $anchor_name (order $anchor_order)"
+# No flop is added, so the scan chains are A0's.
+file copy -force $a0_dir/scan_chains.txt $build_dir/scan_chains.txt
 
 # ============================================================================
 # Placement
@@ -435,16 +292,35 @@ proc centre {inst} {
 }
 
 # Each new cell goes to the mean place of the cells that it meets, A0 cells
-# first and new cells once they have a place.
+# first and new cells once they have a place. A cell that reads only A0 nets
+# is placed once, from its inputs alone, so that it stays beside the A0 gates
+# that read the same operands and their nets grow as little as possible.
+proc reads_a0_only {inst} {
+  global pins_before
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $pins_before [[$iterm getNet] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set placed [dict create]
 for {set round 0} {$round < 4} {incr round} {
   foreach inst $new_insts {
+    set inputs_only [reads_a0_only $inst]
+    if {$inputs_only && [dict exists $placed [$inst getName]]} {
+      continue
+    }
     set sum_x 0.0
     set sum_y 0.0
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      if {$inputs_only && ![$iterm isInputSignal]} {
         continue
       }
       foreach other [$net getITerms] {
@@ -484,6 +360,38 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+detailed_placement
+check_placement
+
+# ============================================================================
+# Sizing of the new cells
+# ============================================================================
+
+# The module is mapped without wires, so its cells are sized again on
+# placement parasitics at SS. Every A0 cell is dont_touch, and no cell is
+# added or removed, so the ECO count stays that of the module.
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat [corner_libs $corner $place_vts] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_flow_constraints
+read_sdc constraints/lkf_part_func_config.sdc
+set_wire_parasitics
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
+foreach inst $locked {
+  $inst setDoNotTouch 1
+}
+set_dont_use $dont_use_cells
+repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+foreach inst $locked {
+  $inst setDoNotTouch 0
+}
+
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

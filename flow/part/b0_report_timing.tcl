@@ -29,7 +29,8 @@ if {$checkpoint eq "final"} {
 # ============================================================================
 
 set m5_clocks    [get_pins -of_objects [get_cells u_range_map.m5_*] -filter "name == CLK"]
-set share_data   [get_pins -quiet -of_objects [get_cells -quiet u_range_map.m5_share*] -filter "name == D"]
+set pair_data    [get_pins -of_objects [get_cells u_range_map.m5_conflict*] -filter "name == D"]
+set request_data [get_pins -of_objects [get_cells u_range_map.m5_requests*] -filter "name == D"]
 set loop_cells   [get_cells {u_value_in.* u_decode.* u_fold.* u_range_map.* u_arbiter.*}]
 set loop_gates   [get_pins -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" $loop_cells] -filter "name == ENA"]
 set loop_flops   [get_pins -of_objects [get_cells -quiet -filter "ref_name !~ ICG*" $loop_cells] -filter "name == D"]
@@ -66,23 +67,8 @@ foreach corner {SS FF} {
     worst "M5 to the V0 to A6 registers"       $corner $delay $m5_clocks $loop_flops
     worst "M5 to the gather registers"         $corner $delay $m5_clocks $gather_data
     worst "M5 to the A6 grant registers"       $corner $delay $m5_clocks $return_data
-    worst "into the share flags"               $corner $delay "" $share_data
+    worst "into the M5 pair terms"             $corner $delay "" $pair_data
+    worst "into the M5 request registers"      $corner $delay "" $request_data
     worst "whole partition"                    $corner $delay "" [all_registers -data_pins]
   }
-}
-
-# ============================================================================
-# Scan links
-# ============================================================================
-
-# Shift paths into the share flags and the flop after them, with scan_en free
-unset_case_analysis [get_ports scan_en]
-set share_scan [get_pins -quiet -of_objects [get_cells -quiet u_range_map.m5_share*] -filter "name == SI"]
-set last_share [get_pins -quiet {u_range_map.m5_share[7]/QN}]
-if {[llength $last_share]} {
-  set chain_next [get_pins -quiet -of_objects [get_nets -of_objects $last_share] -filter "name == SI"]
-  set share_scan [concat $share_scan $chain_next]
-}
-foreach corner {SS FF} {
-  worst "scan links into and after the share flags" $corner min "" $share_scan
 }
