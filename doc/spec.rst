@@ -541,18 +541,30 @@ In B0 a lookup whose table address equals that of the preceding request slot
 shares that slot's read, so doubled letters no longer stall. The request
 slots also carry code points that make no request (index 6144 or more, or no
 range), and such a slot between two equal lookups does not stop the share
-(Halibut-LKF Interface Specification, section 3.4). M5 therefore compares
-each slot's bank and row with those of every lower slot, takes the nearest
-lower slot that makes a request, and registers a share flag for each of
-slots 1 to 7. The pair terms already hold the bank compare, so each of the
-28 pairs adds an 8-bit row compare, gated by the request bits of the slots
-between, which arrive late and so only select among finished compares. In
-A6 a sharing slot does not count against its bank, is granted in the same
-cycle as the slot that reads for it, and takes the same bank word in R8.
-The change is 7 flops and about 320 cells in unit synthesis, against the
-seven compares and about 120 gates first planned, which would stop a share
-at a slot without a request. A0 is built without it, and both revisions are
-delivered.
+(Halibut-LKF Interface Specification, section 3.4). A run of slots whose
+requests all have one bank and row therefore makes one read.
+
+B0 changes only the pair terms that M5 registers. The term of slots ``l`` and
+``u`` (``l < u``) is set when both make a request in the same bank, unless
+``u`` has the row of ``l`` and every slot between them that makes a request
+has it too. Each term is decided from the address compares of its own pairs
+(bank and row of all 28 pairs) and the request bits, so no term waits for
+the share decision of another slot. A6, the gather and R8 are A0's. A sharing
+slot then waits only for the lower slots of its bank outside its run, which
+are the slots that the run's first slot waits for, so A0's grant rule grants
+the whole run in one cycle, and R8 hands each slot its own entry of the
+shared word. B0 adds no flop, and the stall loop and the gather keep A0's
+paths.
+
+In the ECO the pair terms are formed again from the M4 registers by a
+module of their own (``eco/lkf_b0_share_compare.sv``), because A0's
+netlist adds the table index by a ripple of majority cells and leaves its
+pair terms about 27 ps of setup slack at SS. The module forms the carries by
+a parallel prefix from the propagate terms of A0's adder and an OR gate on
+each bit's operands, and drives the D pins of A0's ``m5_conflict``
+registers. A0's own pair-term gates stay in place without a load. The change
+is about 1,050 cells, against the seven compares and about 120 gates first
+planned.
 
 The B0 RTL is a patch in ``eco/`` that make applies to a copy of the RTL, so
 A0's RTL and scripts stay as they are and make still rebuilds A0. The ECO is
@@ -562,8 +574,8 @@ a scripted stage on the routed A0 partition database, under these rules:
 * at most 2% of the standard cells are added, moved or resized,
 * new flops join an existing clock-gate leaf and scan chain.
 
-B0 spends A0's free rows beside M5 and the arbiter and its reserve on the
-stall loop (section 9.4). Data-path hold repair is allowed while the clock
+B0's cells are placed in free rows between the M4 registers and M5, and the
+stall loop keeps A0's reserve (section 9.4). Data-path hold repair is allowed while the clock
 tree is frozen. B0 must meet every A0 target in all eight placements. It is
 proved equivalent to the B0 RTL, signed off with its own configuration
 holding the same limits and a ``[frozen]`` table, and signed off again with
