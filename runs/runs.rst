@@ -494,3 +494,18 @@ and fix for the runs that decided something.
      - 13 router violations after pass 19 (T22's counts through pass 12,
        then 133, 116, 88, 55, 69, 14, 13); 4 h 56 min on 11 threads
      - not measured
+   * - B7 (B0 ECO)
+     - B0 patch of ``cdfc918`` on A0's routed ``eco.odb``; ``make -o
+       build/lkf_part/eco.odb part-b0-synth part-b0-eco THREADS=3`` and
+       ``make -o build/lkf_part/eco.odb -o build/lkf_part_b0/eco_placed.odb
+       part-b0-route THREADS=3`` of ``d711899``
+     - ECO cells placed, legalized and sized (1,049 added, no flop); route
+       of the 2,990 nets without a wire (1,373 changed) stopped in its
+       first pass at 14.1 GB resident
+     - -15.3 (A0's ``taken_credits``, placement parasitics); pair terms
+       +41.2, gather +78.4, stall loop +205.6
+     - not measured
+     - -24.0 FF, as A0 (placement parasitics)
+     - not run
+     - 23,955 router violations at 80% of pass 0 when stopped
+     - not measured
