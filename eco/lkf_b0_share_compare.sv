@@ -2,9 +2,9 @@
 // lkf_b0_share_compare.sv -- B0 ECO pair terms from the M4 registers
 // ----------------------------------------------------------------------------
 
-// The inputs come from A0's index adder: the operands as the inverted
-// outputs of the M4 registers (m4_cp and m4_delta, flattened) and the
-// propagate term of each bit. The outputs drive the D pins of the A0
+// The operands of A0's index adder arrive as the inverted outputs of the M4
+// registers (m4_cp and m4_delta, flattened), and the propagate term of each
+// bit comes from A0's adder. The outputs drive the D pins of A0's
 // m5_conflict registers, indexed as their flattened bits.
 module lkf_b0_share_compare #(
   parameter int SLOTS       = 8,
