@@ -118,11 +118,16 @@ conflicts run at 741 of 746 cycles, so A0 is unchanged.
 
 ``signoff run --only equiv`` on ``eco_placed.odb`` (a copy of
 ``signoff/lkf_part_b0.toml`` in the build folder with ``files.odb`` pointed
-at it) proved the ECO netlist equal to the B0 RTL synthesized by
-``make part-b0-synth``: 8,224 of 8,224 registers' next states, clocks and
-resets, 81 of 81 outputs and 600 of 600 macro inputs. The register count is
-A0's, since B0 adds no flop. The patch adds no register stage, so the lookup
-latency stays at 10 cycles.
+at it) proved the ECO netlist equal to the B0 RTL synthesized by ``make
+part-b0-synth``: 8,224 of 8,224 registers' next states, clocks and resets,
+81 of 81 outputs and 600 of 600 macro inputs. The register count is A0's,
+since B0 adds no flop. ``--only structure,rtl`` on the same database passed
+too: no latch, loop, constant output, unread input or undriven net, although
+A0's own pair-term gates now drive nothing, and 8,701 of 8,721 register next
+states proved equal to the B0 RTL, while the other 20 (A0's
+``u_prefix.p10_tail`` bits) rest on 64 random runs of 20,000 cycles, which
+found no difference. The patch adds no register stage. The lookup latency
+check (``make check-latency``) runs on A0's RTL only and was not run on B0.
 
 5 Route
 =======
