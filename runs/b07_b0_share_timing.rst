@@ -126,8 +126,9 @@ too: no latch, loop, constant output, unread input or undriven net, although
 A0's own pair-term gates now drive nothing, and 8,701 of 8,721 register next
 states proved equal to the B0 RTL, while the other 20 (A0's
 ``u_prefix.p10_tail`` bits) rest on 64 random runs of 20,000 cycles, which
-found no difference. The patch adds no register stage. The lookup latency
-check (``make check-latency``) runs on A0's RTL only and was not run on B0.
+found no difference. The testbench of ``make check-latency``, built by its
+command with the files of ``designs/lkf_part_b0.json`` in a scratch folder,
+gave ``LATENCY 10 cycles (limit 10)`` on the B0 RTL, as on A0.
 
 5 Route
 =======
