@@ -128,7 +128,8 @@ states proved equal to the B0 RTL, while the other 20 (A0's
 ``u_prefix.p10_tail`` bits) rest on 64 random runs of 20,000 cycles, which
 found no difference. The testbench of ``make check-latency``, built by its
 command with the files of ``designs/lkf_part_b0.json`` in a scratch folder,
-gave ``LATENCY 10 cycles (limit 10)`` on the B0 RTL, as on A0.
+gave ``LATENCY 10 cycles (limit 10)`` on the B0 RTL, and ``make
+check-latency THREADS=3`` gave the same on A0's.
 
 5 Route
 =======
