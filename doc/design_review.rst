@@ -49,11 +49,15 @@ come from reading the top's register stages (Design Specification, section
        160 ps at SS and about 250 gates, against a 90 ps reserve on another
        path.
      - serious
-     - With the fix of R2, B0 is the compares registered as share flags in M5
-       and a mask in A6, about 120 gates and 7 flops. A0 keeps 160 ps on M5 to
-       A6 to the hold, and free rows beside them (Design Specification,
+     - With the fix of R2, B0 drops a pair term in M5 when the later slot
+       and every requesting slot between share the earlier slot's bank and
+       row, from the pair's own address compares and the request bits, with
+       the carries formed by a parallel prefix. It adds no flop and nothing
+       to M5 to A6 to the hold, where A0 keeps 160 ps (Design Specification,
        sections 9.4 and 11).
-     - A0 sign-off slack on those paths and the B0 ECO run (not run yet)
+     - A0 sign-off slack on those paths; the B0 ECO with placement
+       parasitics (run B7: pair terms +41.2 ps at SS, stall loop as A0); B0
+       not yet routed
    * - R4
      - Partitions run columns at their own pace, so a write held until each
        one finished its current column applied a new pattern to column k+1 in

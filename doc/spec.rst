@@ -501,11 +501,11 @@ Flat timing of the eight placed partitions with the top checks it.
 ----------------------
 
 In A0 the paths from the M5 registers through A6 to the hold keep at least
-160 ps of setup slack, because B0 adds its share logic to them (section 11).
-The placement check lists the worst slack of these paths to the V0
-registers, to each clock gate and to the other registers of D1 to A6, and
-of the paths from M5 through the grants to the gather, which B0 also
-lengthens.
+160 ps of setup slack, which was planned for B0's share logic on them. B0 as
+built puts its logic ahead of the M5 registers instead (section 11), so the
+reserve stays unused. The placement check lists the worst slack of these
+paths to the V0 registers, to each clock gate and to the other registers of
+D1 to A6, and of the paths from M5 through the grants to the gather.
 
 9.5 Threshold voltages
 ----------------------

@@ -229,20 +229,22 @@ detailed route was stopped at its start to give the cores to T21. So
 `make signoff` did not route the top until run R2. Nothing is signed off.
 
 Revision B0's RTL is the patch `eco/lkf_part_b0.patch`, which `make
-b0-rtl` applies to a copy of the frozen RTL, and `make bench-part-b0`
-passes all 12 partition bench runs with `+rev=B0` on the patch of
-`015901b` (run B5). The share passes over request slots that make no
-request, as the interface specification gives it, so M5 compares 28 slot
-pairs (about 320 cells and 7 flops in unit synthesis) instead of the
-seven compares first planned, which failed the conflicts run once words
-with such a slot between equal lookups were added. B0's ECO (run B6)
-inserts its logic into A0's routed partition (541 cells, none of A0's
-moved or resized) and `signoff run --only equiv` proves it equal to the
-B0 RTL, but its changed nets are not yet routed (the scratch route grew
-past 7.7 GB in its first pass and was stopped), and with placement
-parasitics its share flags miss setup by 153.1 ps at SS, because M4's
-index adder leaves 40 ps at the M5 inputs (`signoff/pending`, rows
-`b0_share_size` and `b0_eco`).
+b0-rtl` applies to a copy of the frozen RTL. The share passes over request
+slots that make no request, as the interface specification gives it. As
+built in run B7, M5 drops the pair term of two slots when the later one
+and every requesting slot between them share the earlier one's bank and
+row, from the pair's own address compares and the request bits, so B0 adds
+no flop and nothing to the stall loop. `make bench-part-b0` passes all 12
+partition bench runs with `+rev=B0` (conflicts timed section 699 of 700
+cycles, as B5), and the A0 bench is unchanged. B0's ECO inserts the new
+logic ahead of A0's 28 M5 conflict registers in A0's routed partition
+(1,049 cells, none of A0's moved or resized, within the 1,236 that the
+`[frozen]` limit allows), and `signoff run --only equiv` proves it equal
+to the B0 RTL. With placement parasitics at SS the pair terms keep
++41.2 ps, the gather +78.4 ps and the stall loop A0's +205.6 ps (B6's
+share flags behind M4's index adder missed by 153.1 ps). Its changed nets
+are not routed: the scratch route grew to 14.1 GB at 80% of its first pass
+and was stopped (`signoff/pending`, rows `b0_share_size` and `b0_eco`).
 
 Figures come from the commits and runs named in the table. `runs/runs.rst`
 lists every run. Run T22 ran `make top-global-route THREADS=8
