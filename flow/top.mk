@@ -31,8 +31,13 @@ TOP_ROUTE_ITERS ?= 20
 # The detailed router's threads, in the route's inputs like THREADS elsewhere
 TOP_ROUTE_THREADS ?= $(THREADS)
 
+# The timing ECO and its route run between the detailed route and the final
+# stage. With TOP_ECO=0 the final stage reads the detailed route's database.
+TOP_ECO        ?= 1
+TOP_FINAL_FROM := $(if $(filter 1,$(TOP_ECO)),eco_route,route)
+
 TOP_ENV  = ROUTE_END_ITER=$(TOP_ROUTE_ITERS) BUILD_DIR=$(TOP_DIR) VIEW_DIR=$(VIEW_DIR) THREADS=$(THREADS) SDC_FILE=$(TOP_SDC) \
-           PART_DB=$(PART_DB) PART_SDC=$(PART_VIEW_SDC) RTL_FILES="$(TOP_RTL)"
+           PART_DB=$(PART_DB) PART_SDC=$(PART_VIEW_SDC) RTL_FILES="$(TOP_RTL)" FINAL_FROM=$(TOP_FINAL_FROM)
 TOP_RUN  = $(TOP_ENV) timeout $(TOP_LIMIT) nice
 TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
@@ -105,7 +110,7 @@ $(TOP_DIR)/route.stamp: $(TOP_DIR)/global_route.odb flow/top/route.tcl $(TOP_COM
 	  $(if $(filter-out 20,$(TOP_ROUTE_ITERS)),echo "ROUTE_END_ITER=$(TOP_ROUTE_ITERS)";) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb flow/top/final.tcl $(TOP_COMMON) FORCE
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/$(TOP_FINAL_FROM).odb flow/top/final.tcl $(TOP_COMMON) FORCE
 	$(top_stamp)
 
 $(TOP_DIR)/timing.stamp: $(TOP_DIR)/final.odb $(TOP_SDC) $(VIEW_LIBS) flow/top/timing.tcl $(TOP_COMMON) FORCE
@@ -217,19 +222,27 @@ check-top-floorplan: top-place
 	$(PYTHON) scripts/check_top_floorplan.py $(TOP_DIR)/floorplan_check.rpt
 
 # ============================================================================
-# ECO placement
+# ECO placement and route
 # ============================================================================
 
-# Timing repair on the routed top, with only the changed cells legalized.
-# The final stage still reads route.odb, so nothing that the GDS takes is
-# built from this database, and its changed nets are left without wires.
-# The stage has its own thread count, so that it can run beside a route
-# without changing the stamps of the stages before it.
+# Timing repair on the routed top, with only the changed cells legalized and
+# the changed nets left without wires, then a route of those nets and of the
+# signal nets in the detailed route's violations, with every other net held.
+# Both stages have their own thread count, so that they can run beside a
+# route without changing the stamps of the stages before them.
 TOP_ECO_THREADS ?= $(THREADS)
 
-.PHONY: top-eco-place
+.PHONY: top-eco-place top-eco-route
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb $(TOP_SDC) $(VIEW_LIBS) flow/top/eco.tcl $(TOP_COMMON) FORCE
+	@mkdir -p $(TOP_DIR)/logs
+	@{ sha256sum $(filter-out FORCE,$^); echo "THREADS=$(TOP_ECO_THREADS)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The route's violation report is read with its database, which eco.stamp
+# already hashes through eco_placed.odb.
+$(TOP_DIR)/eco_route.stamp: $(TOP_DIR)/eco_placed.odb $(VIEW_DIR)/lkf_part.lef flow/top/eco_route.tcl \
+                            flow/top/eco_route_scratch.tcl $(TOP_COMMON) FORCE
 	@mkdir -p $(TOP_DIR)/logs
 	@{ sha256sum $(filter-out FORCE,$^); echo "THREADS=$(TOP_ECO_THREADS)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -238,4 +251,10 @@ $(TOP_DIR)/eco_placed.odb: TOP_LIMIT = 7200
 $(TOP_DIR)/eco_placed.odb: $(TOP_DIR)/eco.stamp
 	$(call top_stage,eco,env THREADS=$(TOP_ECO_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_ECO_THREADS) flow/top/eco.tcl)
 
+$(TOP_DIR)/eco_route.odb: TOP_LIMIT = 14400
+$(TOP_DIR)/eco_route.odb: $(TOP_DIR)/eco_route.stamp
+	$(call top_stage,eco_route,env THREADS=$(TOP_ECO_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_ECO_THREADS) flow/top/eco_route.tcl)
+
 top-eco-place: $(TOP_DIR)/eco_placed.odb
+
+top-eco-route: $(TOP_DIR)/eco_route.odb

@@ -4,7 +4,8 @@
 
 source flow/common/openroad.tcl
 
-read_db $build_dir/route.odb
+# The ECO route's database, or the detailed route's with TOP_ECO=0
+read_db $build_dir/$::env(FINAL_FROM).odb
 
 # ============================================================================
 # Fill
