@@ -232,6 +232,9 @@ check-top-floorplan: top-place
 # route without changing the stamps of the stages before them.
 TOP_ECO_THREADS ?= $(THREADS)
 
+# Scratch sessions of the ECO route, the first one included
+TOP_ECO_ROUTE_PASSES ?= 4
+
 .PHONY: top-eco-place top-eco-route
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb $(TOP_SDC) $(VIEW_LIBS) flow/top/eco.tcl $(TOP_COMMON) FORCE
@@ -244,7 +247,8 @@ $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb $(TOP_SDC) $(VIEW_LIBS) flow/top/eco.
 $(TOP_DIR)/eco_route.stamp: $(TOP_DIR)/eco_placed.odb $(VIEW_DIR)/lkf_part.lef flow/top/eco_route.tcl \
                             flow/top/eco_route_scratch.tcl $(TOP_COMMON) FORCE
 	@mkdir -p $(TOP_DIR)/logs
-	@{ sha256sum $(filter-out FORCE,$^); echo "THREADS=$(TOP_ECO_THREADS)"; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "THREADS=$(TOP_ECO_THREADS)"; \
+	  $(if $(filter-out 4,$(TOP_ECO_ROUTE_PASSES)),echo "ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES)";) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_DIR)/eco_placed.odb: TOP_LIMIT = 7200
@@ -253,7 +257,7 @@ $(TOP_DIR)/eco_placed.odb: $(TOP_DIR)/eco.stamp
 
 $(TOP_DIR)/eco_route.odb: TOP_LIMIT = 14400
 $(TOP_DIR)/eco_route.odb: $(TOP_DIR)/eco_route.stamp
-	$(call top_stage,eco_route,env THREADS=$(TOP_ECO_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_ECO_THREADS) flow/top/eco_route.tcl)
+	$(call top_stage,eco_route,env THREADS=$(TOP_ECO_THREADS) ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) openroad -no_init -no_splash -exit -threads $(TOP_ECO_THREADS) flow/top/eco_route.tcl)
 
 top-eco-place: $(TOP_DIR)/eco_placed.odb
 

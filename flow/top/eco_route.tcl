@@ -157,7 +157,7 @@ foreach file [glob -nocomplain $scratch_dir/eco_pass* $scratch_dir/eco_release*]
 }
 
 # Each later pass releases the held nets named in the last pass's violations
-set last_pass 4
+set last_pass [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 4}]
 set pass      1
 while {$pass < $last_pass} {
   set named   [report_nets $scratch_dir/eco_pass${pass}_drc.rpt]
