@@ -494,3 +494,19 @@ and fix for the runs that decided something.
      - 13 router violations after pass 19 (T22's counts through pass 12,
        then 133, 116, 88, 55, 69, 14, 13); 4 h 56 min on 11 threads
      - not measured
+   * - T24 (top)
+     - ``make top-eco-place`` of ``7694b00`` and ``make top-eco-route`` of
+       ``c597666`` on R2's ``route.odb`` (six threads, make told to leave
+       the route, the views and the partition GDS)
+     - ECO placement; ECO route stopped in its second scratch session
+       (4,844 violations after 62 min); no final database
+     - -140.7 before the ECO, +0.5 after (changed nets on Steiner
+       estimates); -187.3 on the first session's wiring (extracted, SS)
+     - -12,805.0 before, -11,449.7 on the first session's wiring
+     - FF -28.2 before, -20.7 on the first session's wiring (8 endpoints,
+       channel inputs); SS +20.3
+     - 0 (global route of the 1,046 nets to route, held wiring as used
+       capacity)
+     - 1,298 after the first session (6,000 to 1,298 in seven
+       iterations, 53 min, 12.1 GB), all in the north band
+     - not measured (344 added, 114 resized, 11 removed)
