@@ -187,7 +187,8 @@ left after pass 1`` (72 s, 1.5 GB).
 
 ``flow/top/timing.tcl`` was run by hand at SS and FF on
 ``eco_route_violations.odb`` and, for the same script's baseline, on R2's
-``route.odb`` (about 90 s and 1.1 GB a corner). Failing endpoints were
+``route.odb``, each with ``BUILD_DIR`` set to a folder that links it as
+``final.odb`` (about 90 s and 1.1 GB a corner). Failing endpoints were
 counted from a summary report on the same SPEF. The wiring has 1,298
 violations in the band where the worst paths run, so the ECO column is an
 estimate. The table compares the two.
@@ -227,7 +228,8 @@ The hold repair holds on routed wires, and the eight misses left are the
 ``tvalid`` and ``tlast`` inputs of channels 0, 1, 4 and 5 (-20.7 to
 -16.3 ps). The setup repair does not. The worst path is again the
 register file's read select, ``read_offset[1]`` to ``pattern_value[7]``,
-at -187.3 ps against the stage's estimate above +0.5 ps. Its buffer chain
+at -187.3 ps, where the stage's estimate had every path at +0.5 ps or
+better. Its buffer chain
 now takes 176.8 ps at ``place3567`` (``BUFx16f``) and 120.7 ps at
 ``load_slew5932``, which the repair judged on Steiner estimates without
 coupling. Of the 262 failing endpoints, 59 start at the load broadcast's
