@@ -182,6 +182,15 @@ and no antenna violation (ANT-0001, ANT-0002), wrote
 ``eco_route_violations.odb`` and stopped with ``1298 router violations
 left after pass 1`` (72 s, 1.5 GB).
 
+A scratch session (not kept) then read that wiring from DEF with every net
+as a regular net and ran only the router's violation-driven iterations,
+through its single-step mode (``detailed_route -single_step_dr`` and
+``drt::step_dr`` with rip-up mode DRC), so that held and new nets could
+both move near the violations without a sweep of the whole die. It kept
+the wiring (715,946 um) but repaired nothing. The router holds no
+violation markers until a full iteration has checked the die, so the step
+found no region to work on (5 min, 2.8 GB).
+
 4 Timing on the first session's wiring
 ======================================
 
