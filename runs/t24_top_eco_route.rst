@@ -189,7 +189,11 @@ through its single-step mode (``detailed_route -single_step_dr`` and
 both move near the violations without a sweep of the whole die. It kept
 the wiring (715,946 um) but repaired nothing. The router holds no
 violation markers until a full iteration has checked the die, so the step
-found no region to work on (5 min, 2.8 GB).
+found no region to work on (5 min, 2.8 GB). Two more sessions ran
+``drt::check_drc`` ahead of the steps to give the router its markers. Over
+the whole die it grew to 26.0 GB within a minute and was stopped, and over
+the band alone (x 0 to 260 um, y 540 to 620 um) it passed 15.5 GB and was
+stopped again, so this path was left.
 
 4 Timing on the first session's wiring
 ======================================
