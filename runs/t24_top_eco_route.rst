@@ -22,7 +22,7 @@ were written with R2's settings.
 ===============
 
 The timing ECO ran unchanged from run T23 on R2's route, with the
-commands below of ``7694b00`` (196 s, 2.3 GB peak):
+command below of ``7694b00`` (196 s, 2.3 GB peak):
 
 .. code-block:: text
 
@@ -54,8 +54,8 @@ the changed nets on Steiner estimates after the repair.
      - +180.1
 
 The repair added 59 setup buffers, 7 clones and 278 hold buffers, removed
-11 buffers, resized 114 cells (39 larger, 80 threshold-voltage swaps) and
-swapped pins on 24. Of the 458 added and resized cells, 207 lie in the
+11 buffers, resized 114 cells (119 moves, 39 to larger cells and 80
+threshold-voltage swaps) and swapped pins on 24. Of the 458 added and resized cells, 207 lie in the
 north band (y from 581.9 um), 168 of them at x below 200 um, where R2's
 router left its violations. The stage left 1,040 nets without wires. Hold
 at FF still misses at 13 channel inputs into their partitions (``tvalid``
@@ -72,8 +72,8 @@ ECO nets, and the other six lost their wires.
 
 ``global_route -start_incremental`` followed by ``-end_incremental``
 routed no net on R2's route with 11 wires removed (scratch sessions, not
-kept), whether the wires were
-removed before or between the two calls (``GRT-0014 Routed nets: 0``).
+kept), whether the wires were removed before or between the two calls
+(``GRT-0014 Routed nets: 0``).
 The incremental router routes only nets whose pins moved inside its own
 session, and the ECO changed the netlist in the session before. The stage
 therefore runs a plain ``global_route`` with the global-route stage's
