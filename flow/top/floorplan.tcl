@@ -257,11 +257,16 @@ if {[llength $channel_ports] != 8 * 147} {
 }
 
 # The north edge holds the rest. clk lies at the middle of the edge, above
-# the spine. The west half takes the register port and the result bits of
-# the west partitions, the east half the result bits of the east partitions,
-# the core reset and the scan ports. res_tready sits next to clk, because
-# within the cycle it reaches the enables of the output slice's clock gates
-# along the whole north band.
+# the spine, and the result stream in two blocks beside it, the west
+# partitions' bits to the west and the east partitions' to the east, so that
+# the output slice's 512 port registers stay near the merge at the spine's
+# north end. Spread along the whole edge, they drew the band's largest
+# horizontal demand, which on M2 to M7 only 60 rounds of rip-up and 700 um
+# detours cleared (runs T19, T25); beside clk the global route needs three
+# rounds (run T25C). The register port, the core reset and
+# the scan ports take the outer parts of the edge. res_tready sits next to
+# clk, because within the cycle it reaches the enables of the output
+# slice's clock gates.
 proc bus_order {a b} {
   regexp {^([^\[]+)(?:\[(\d+)\])?$} $a -> a_name a_bit
   regexp {^([^\[]+)(?:\[(\d+)\])?$} $b -> b_name b_bit
@@ -289,15 +294,13 @@ proc ports_like {patterns} {
 set result_bits [ports_like {res_tdata*}]
 set scan_inputs  [ports_like {scan_in*}]
 set scan_outputs [ports_like {scan_out*}]
-set west_north [concat \
+set west_outer [concat \
   [ports_like {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}] \
-  [ports_like {reg_clk reg_rst_n}] [lindex $scan_inputs 8] [lindex $scan_outputs 8] \
-  [lrange $result_bits 0 255]]
-set east_north [concat \
-  [ports_like res_tready] [lrange $result_bits 256 end] \
-  [ports_like {res_tlast res_tvalid rst_n scan_en}] \
-  [lrange $scan_inputs 0 7] [lrange $scan_outputs 0 7]]
-set north_count [expr {[llength $west_north] + [llength $east_north] + 1}]
+  [ports_like {reg_clk reg_rst_n}] [lindex $scan_inputs 8] [lindex $scan_outputs 8]]
+set west_inner [lrange $result_bits 0 255]
+set east_inner [concat [ports_like res_tready] [lrange $result_bits 256 end] [ports_like {res_tlast res_tvalid}]]
+set east_outer [concat [ports_like {rst_n scan_en}] [lrange $scan_inputs 0 7] [lrange $scan_outputs 0 7]]
+set north_count [expr {[llength $west_outer] + [llength $west_inner] + [llength $east_inner] + [llength $east_outer] + 1}]
 set total_count [expr {$north_count + [llength $channel_ports]}]
 if {$total_count != [llength [$block getBTerms]]} {
   error "$total_count of [llength [$block getBTerms]] ports have an edge"
@@ -311,10 +314,16 @@ proc place_north {name x} {
     -pin_size {0.024 0.240} -force_to_die_boundary
 }
 
+# Result pins stand four M5 tracks apart.
+set result_pitch [expr {4 * $m5_pitch}]
+set west_edge    [expr {$middle - 2.0 - ([llength $west_inner] - 1) * $result_pitch}]
+set east_edge    [expr {$middle + 2.0 + ([llength $east_inner] - 1) * $result_pitch}]
 place_north clk $middle
 foreach {pins low high} [list \
-    $west_north $channel [expr {$middle - 2.0}] \
-    $east_north [expr {$middle + 2.0}] [expr {$die_width - $channel}]] {
+    $west_outer $channel [expr {$west_edge - 2.0}] \
+    $west_inner $west_edge [expr {$middle - 2.0}] \
+    $east_inner [expr {$middle + 2.0}] $east_edge \
+    $east_outer [expr {$east_edge + 2.0}] [expr {$die_width - $channel}]] {
   set step [expr {($high - $low) / ([llength $pins] - 1)}]
   set x    $low
   foreach name $pins {
