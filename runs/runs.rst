@@ -486,14 +486,18 @@ and fix for the runs that decided something.
        in a copy of T22's build folder (R1's partition, T22's variant B
        top through global route, taken as built by make)
      - partition sign-off (as R1); top: 20-pass detailed route, fill,
-       GDS, sign-off and own checks started
-     - top: as T22 B before the route (-51.1 SS at global route)
-     - as T22 B
-     - as T22 B
+       GDS; top sign-off run again to its end on the same database
+       (``signoff run -j 10``, SIGNOFF FAIL, 19 checks pass) and ``make
+       checks THREADS=8 TOP_ROUTE_THREADS=11`` of ``1022feb``
+     - top: -140.7 in sign-off (SS); -51.1 at global route (T22 B)
+     - top: -11.92 ns in sign-off (327 endpoints)
+     - top: -28.2 FF in sign-off (82 endpoints), SS +26.6
      - 0 (T22 B)
      - 13 router violations after pass 19 (T22's counts through pass 12,
-       then 133, 116, 88, 55, 69, 14, 13); 4 h 56 min on 11 threads
-     - not measured
+       then 133, 116, 88, 55, 69, 14, 13); 4 h 56 min on 11 threads;
+       sign-off: 3 shorts, 1,583 nets on M8 (above the top's M7), DRC
+       551 M8 spacing markers in the band
+     - top: 5,554.9 um2 of top cells (sign-off)
    * - B7 (B0 ECO)
      - B0 patch of ``cdfc918`` on A0's routed ``eco.odb``; ``make -o
        build/lkf_part/eco.odb part-b0-synth part-b0-eco THREADS=3`` and
@@ -525,3 +529,34 @@ and fix for the runs that decided something.
      - 1,298 after the first session (6,000 to 1,298 in seven
        iterations, 53 min, 12.1 GB), all in the north band
      - not measured (344 added, 114 resized, 11 removed)
+   * - T25 (top)
+     - global-route stage of ``adbfb6c`` (M2 to M7) on R2's tree, ``make
+       top-global-route THREADS=8``, make told to leave the tree and views
+     - global route; stopped in the stage's repairs
+     - -3,608.4 before repair (SS)
+     - -574,448.2 before repair
+     - -1,206.8 SS, -1,070.5 FF before repair
+     - 0 after 60 rip-up rounds (56 min 46 s), 853,125 um, detours
+       through the partition-row channels
+     - not routed
+     - not measured
+   * - T25B (top)
+     - as T25 with a 40 um north band, from the floorplan, ``THREADS=4``
+     - global route, stopped in rip-up round 30 (about 80 min)
+     - not reached
+     - not reached
+     - not reached
+     - overflow left after 30 rounds
+     - not routed
+     - not measured
+   * - T25C (top)
+     - as T25 with the result pins beside ``clk`` (the floorplan of
+       ``1d62301``), from the floorplan, ``THREADS=4``
+     - global route and the stage's repairs; detailed route not started
+     - -102.4 before repair, -113.7 after (SS; the register file's
+       address decode, three hold cells on it)
+     - -3,560.5 after repair
+     - +30.1 SS, -30.8 FF after repair (1,131 hold buffers)
+     - 0 after 3 rounds (1 min 39 s), 742,448 um
+     - not routed
+     - not measured

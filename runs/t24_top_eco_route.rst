@@ -262,3 +262,7 @@ rebuilt R2's final database and GDS from ``route.odb`` with the new
 ``final.tcl`` (1 min 24 s, 1.6 GB), at the byte sizes of R2's, so the
 build folder's ``final.odb`` is R2's again. A make with ``TOP_ECO=1`` in
 that folder will start the ECO route's four sessions anew.
+
+The stage ran with signal nets on M2 to M8, the layers of R2's route. Its
+scripts now set M2 to M7 like the rest of the top's flow, since the top
+may not use M8 (run T25), and that form has not been run.

@@ -20,7 +20,8 @@ of run P8 is in `runs/lkf_part_place.png`.
 The top after the full detailed route of run R2 (20 passes, 13 router
 violations left, all in the north band's top two microns) and fill: eight partitions
 in two columns of four, the spine between them and the 30 um north band,
-with the top's nets on M2 to M8, under the top's supply straps.
+with the top's nets on M2 to M8, under the top's supply straps. Its M8
+wiring breaks the top's M7 limit (see Status), so this layout is not kept.
 
 ## Status
 
@@ -200,10 +201,18 @@ and cannot be kept. The flow is back on M2 to M7 (`adbfb6c`), and CI now
 holds every top stage's layer settings to M7. On M2 to M7, run T25
 global-routed R2's tree to zero overflow only after 60 rip-up rounds,
 with 853,125 um of wire (789,904 um with M8) and setup -3,608.4 ps and
-hold -1,206.8 ps at SS before repair, T19's detours again. The north band
-needs the capacity that M8 gave it, so runs T25B (a 40 um band) and T25C
-(the result pins in two blocks beside the spine instead of along the
-whole north edge) try the two ways of getting it.
+hold -1,206.8 ps at SS before repair, T19's detours again. A 40 um band
+(T25B) still had overflow after 30 rounds. With the 512 result pins in two
+blocks beside `clk` instead of along the whole north edge (T25C, now in
+the flow, `1d62301`, outline unchanged), the output slice stays at the
+spine's north end, and the global route reaches zero overflow after three
+rounds in 1 min 39 s with 742,448 um of wire, less than R2's with M8.
+Its stage ends at setup -113.7 ps (SS) and hold -30.8 ps (FF) after
+repair: the register file's address registers are clocked 151 ps after
+its write strobes, through a 198.7 ps wire buffer on the capture gate's
+branch, and the hold repair put three delay cells (403 ps) on the
+decode between them. The detailed route was not started on it
+(`runs/t25_top_m7_layers.rst`).
 
 The sign-off IR analysis ties a macro's supply to the centre of each of
 its pin shapes and draws the macro's whole current there, so each
@@ -247,7 +256,18 @@ are not routed: the scratch route grew to 14.1 GB at 80% of its first pass
 and was stopped (`signoff/pending`, rows `b0_share_size` and `b0_eco`).
 
 Figures come from the commits and runs named in the table. `runs/runs.rst`
-lists every run. Run T22 ran `make top-global-route THREADS=8
+lists every run. R2's top sign-off verdict comes from `signoff run
+signoff/lkf_top.toml -j 10` on R2's final database, its own checks from
+`make checks THREADS=8 TOP_ROUTE_THREADS=11` of `1022feb` and `make
+check-latency check-fourstate check-mcp` of `adbfb6c` on R2's databases,
+and the top's rows in `runs/signoff.csv` from `signoff run --record` with
+the checks that give them on the same database. Runs T25, T25B and T25C
+ran `make top-global-route` of `adbfb6c` (T25C with the floorplan of
+`1d62301`) on R1's partition views, T25 from R2's tree with `THREADS=8`,
+the others from the floorplan with `THREADS=4`. Run T24 ran `make
+top-eco-place` of `7694b00` and `make top-eco-route` of `c597666` on R2's
+route with six threads. Run B7 ran `make part-b0-synth part-b0-eco
+THREADS=3` of `d711899` on A0's routed database. Run T22 ran `make top-global-route THREADS=8
 PART_DB=build/lkf_part/final.odb` of `928a440` in a copy of R1's build
 folder (its top from the floorplan), its variant B the global-route stage
 of `248e42b` on the same tree and then `make top-route THREADS=8
@@ -342,7 +362,7 @@ The following table gives each target against what has been measured.
 | Top global route | no overflow | 0 overflow at M2 0.40, M3 0.35, M4 0.10, M5 0.20, M6 and M7 0.05 after 100 rounds; setup -265.6 ps at SS after the stage's setup repair (output slice clock-gate enables from `res_tready`) | T16 |
 | Top global route, one-hot broadcast select | no overflow, timing nearly met | M2 to M7: 0 overflow after 72 rounds, but 116 nets detoured 300 to 860 um through the partition-row channels, setup -5,677.9 ps and hold -887.4 ps at SS before repair (T18, T19). M2 to M8: 0 overflow without a rip-up round; after the stage's repair setup -69.5 ps at SS (TNS -1,030.3 ps), hold +11.9 ps SS and -19.0 ps FF on global-route parasitics (T20); from a clean checkout -63.6 ps, +34.3 ps SS, -30.9 ps FF (R1). M4 0.25, M6 0.20 and scan walk by clock gate: 0 overflow without a rip-up round, setup -51.1 ps (TNS -1,566.4 ps), hold +18.8 ps SS and -15.6 ps FF after repair, 377 hold buffers in the stage (T22) | T18, T19, T20, R1, T22 |
 | Top detailed route | 0 violations | `make signoff` (20 passes): 13 after pass 19 (end-of-line, spacing and 3 shorts on M2 to M4 in the band's top two microns), 4 h 56 min; the counts of passes 0 to 12 as T22 (R2). Scan walk by clock gate, M4 0.25 and M6 0.20: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709, 616, 431, 209, 139 after passes 0 to 12 (T22); 8,468 in the two-pass database of T22R. M2 to M8: 28,172 and 17,208 after passes 0 and 1, stopped in pass 2; 94% in the north band between x 75 and 250 um (T20, T21). M2 to M7 on the 20 um band: 11,877 after pass 2, 12,271 in the one-pass database that was signed off (T15) | R2, T22, T22R, T20, T21, T15 |
-| Top routing layers | M1 to M7 | R2's full route: 1,583 nets on M8 (sign-off routing check), from the flow of T20 to R2, which gave signal nets M2 to M8; the flow is back on M2 to M7 from `adbfb6c` and CI holds its settings (`make check-top-layers`), no route of it yet. On M2 to M7 with R2's tree: 0 overflow only after 60 rip-up rounds, 853,125 um of wire, setup -3,608.4 ps and hold -1,206.8 ps at SS before repair (T25) | R2, T25 |
+| Top routing layers | M1 to M7 | R2's full route: 1,583 nets on M8 (sign-off routing check), from the flow of T20 to R2, which gave signal nets M2 to M8; the flow is back on M2 to M7 from `adbfb6c` and CI holds its settings (`make check-top-layers`). On M2 to M7: R2's tree needed 60 rip-up rounds and detours (T25, 853,125 um, setup -3,608.4 ps at SS before repair); with the result pins beside `clk` 3 rounds, 742,448 um, setup -113.7 ps and hold -30.8 ps (FF) after the stage's repair (T25C); no detailed route yet | R2, T25, T25C |
 | Static IR drop | 1.5% partition, 1.0% top, 2.5% both, each rail | own check (`make check-ir`, partitions as sinks along their M6 pin straps) on R2's final databases: partition 0.69% VDD, 0.85% VSS; top 0.69% VDD, 0.64% VSS; both 1.38% and 1.49%. Sign-off reads the top at 2.13% and 2.29%, drawing each partition's current at the middle of its pin straps (a `tool:` row) | R2 |
 | Flat timing (eight partition netlists with the top) | no negative slack | R2 (full route, top parasitics from its own extraction) at SS: setup -140.7 ps top internal (the load broadcast's select), -67.0 ps top to partition (views -33.6 ps), -118.2 ps inside the partitions; hold passes (+19.7 ps). At FF hold -28.2 ps top internal, -5.4 ps top to partition (views +3.2 ps), -7.9 ps partition to top (views +3.3 ps), -2.7 ps inside the partitions. T22R (two-pass route, R1's partition after its ECO) at SS: setup -146.8 ps top internal (the register file's read select, as the views), -68.2 ps top to partition (views -34.8 ps, `ch7_tvalid` into `u_part7`'s value_in entry), -118.2 ps inside the partitions; hold +18.1 ps top internal, +37.4 ps top to partition (views +46.8 ps), +44.3 ps partition to top (views +64.4 ps); at FF hold -27.5 ps top internal, -5.9 ps top to partition (views +2.7 ps), -9.7 ps partition to top (views +1.6 ps), -2.7 ps inside the partitions. T21 at SS: setup -142.4 ps top internal (as the views), -54.5 ps top to partition (views -51.6 ps), -152.6 ps inside the partitions (P10 without its ECO); hold -13.9 ps top internal, top to partition +34.3 ps (views +63.4 ps), partition to top +31.7 ps. FF: hold -31.5 ps top internal, -2.8 ps top to partition (views +23.0 ps), -10.2 ps partition to top (views +1.4 ps); setup +69.5 ps. T15 at SS: setup -198.4 ps (top internal), -129.3 ps top to partition; hold -105.6 ps top to partition (views -13.4 ps). FF: hold -66.1 ps top to partition (views -15.2 ps) | R2, T22R, T21, T15 |
 | Lane words per 1,000 cycles, partition bench | >= 1000 | 1000 | `make bench-part` on `14db41b` |
@@ -478,18 +498,22 @@ their inputs changes.
 ## Open items
 
 Open items stand in `signoff/pending`, each with its figure. The main ones
-are the partition's sign-off misses in setup (-118.2 ps at SS), hold
-(-2.7 ps at FF), slew, port-register skew, clock slew, DRC corner spacing
-and routing rules (run P14, again in R2), the 13 router violations left by
-the top's full route in the north band (run R2), the top's sign-off misses
-and its boundary timing in flat analysis, the top's ECO stage (placement
-only, changed nets not routed, run T23), the top's own IR drop
-(`ir_split`), the cell counts against the plan, a `make signoff` that
-starts from a clean checkout and runs to its end (R1 took the partition
-through sign-off, R2 the top from T22's global route through its route
-and GDS), and revision B0: its share logic is larger than planned
-(`b0_share_size`) and its ECO is placed and proved equal to the B0 RTL
-but not routed, and misses setup on the share flags (`b0_eco`, run B6). The locked cell counts (56,000 and 32,000) are twice
+are the top's routing layers (R2's route puts 1,583 nets on M8, above the
+top's M7; the flow is back on M2 to M7 and its north band has no route on
+those layers yet), the partition's sign-off misses in setup (-118.2 ps at
+SS), hold (-2.7 ps at FF), slew, port-register skew, clock slew, DRC corner
+spacing and routing rules (run P14, again in R2), the 13 router violations
+left by the top's full route in the north band (run R2), the top's
+sign-off misses (setup, hold, slew, port skew, LVS shorts) and its spine
+balance and boundary timing in flat analysis, the top's ECO route (T24:
+1,298 violations left, not in the default flow), the sign-off IR analysis
+of the top (`tool:` row, own check standing in), the top's equivalence on
+the partitions' scan inputs (`tool:` rows), the cell counts against the
+plan, a `make signoff` that starts from a clean checkout and runs to its
+end (R1 took the partition through sign-off, R2 the top from T22's global
+route through route, GDS and sign-off), and revision B0, whose ECO is
+placed, meets setup with placement parasitics and is proved equal to the
+B0 RTL, but is not routed (`b0_eco`, run B7). The locked cell counts (56,000 and 32,000) are twice
 the specification's plan, which `signoff/pending` notes. The documents are
 in `doc/`: the design specification, the interface specification, the
 integration notes and the design review table.
