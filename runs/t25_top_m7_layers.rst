@@ -131,9 +131,13 @@ of the tree's ``leaf_delay`` buffers:
    u_reg_file.addr[6]/CLK                    927.5
 
 The write strobes are clocked at 776.5 ps. The leaf delay buffers are the
-tree stage's own balancing of the gated branch. Why the branch needs a
-198.7 ps wire buffer in T25C, where the pins of the register port now take
-only the west part of the edge, was not traced.
+tree stage's own balancing of the gated branch. The capture gate stands
+at (51.2, 604.3) um in the band's west part, but its leaf,
+``clkbuf_leaf_109_clk``, stands in the spine at (199.8, 358.6) um, at the
+height of the second partition row, so its clock runs about 400 um up the
+spine and along the band through the wire buffers at (189.9, 436.9) and
+(107.6, 584.0) um. Why the tree hung the gate from that leaf was not
+traced.
 
 4 What followed
 ===============
