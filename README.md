@@ -25,6 +25,19 @@ wiring breaks the top's M7 limit (see Status), so this layout is not kept.
 
 ## Status
 
+Closed: the RTL is frozen with both outlines fixed (section RTL freeze);
+`make signoff` has taken both levels to GDS (partition in R1, top in R2 of
+`7422b2d`) and `signoff run` has given a verdict on each, the partition
+SIGNOFF OPEN and the top SIGNOFF FAIL (R2), with every miss in
+`signoff/pending`; flat timing, the scan shift of both levels, SLVT,
+utilization, latency, four-state, the range multicycle check and the
+IR-drop split have run on R2's databases. Open: nothing is signed off;
+R2's top puts 1,583 nets on M8 above its M7 limit, and the flow, now on
+M2 to M7 with the result pins beside `clk` (`1d62301`), has reached global
+route only (T25C); the top's setup, hold, port skew, spine balance and
+slew misses; the partition's setup, hold, slew, skew and DRC misses (P14);
+B0's route. The paragraphs below give the history and the figures.
+
 The partition is routed to GDS from committed files by make (run P10).
 Global routing derates M2 and M3 and keeps one free site beside each cell,
 and the detailed route then converged to 0 violations in eight passes
