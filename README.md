@@ -377,7 +377,7 @@ The following table gives each target against what has been measured.
 | Top detailed route | 0 violations | `make signoff` (20 passes): 13 after pass 19 (end-of-line, spacing and 3 shorts on M2 to M4 in the band's top two microns), 4 h 56 min; the counts of passes 0 to 12 as T22 (R2). Scan walk by clock gate, M4 0.25 and M6 0.20: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709, 616, 431, 209, 139 after passes 0 to 12 (T22); 8,468 in the two-pass database of T22R. M2 to M8: 28,172 and 17,208 after passes 0 and 1, stopped in pass 2; 94% in the north band between x 75 and 250 um (T20, T21). M2 to M7 on the 20 um band: 11,877 after pass 2, 12,271 in the one-pass database that was signed off (T15) | R2, T22, T22R, T20, T21, T15 |
 | Top routing layers | M1 to M7 | R2's full route: 1,583 nets on M8 (sign-off routing check), from the flow of T20 to R2, which gave signal nets M2 to M8; the flow is back on M2 to M7 from `adbfb6c` and CI holds its settings (`make check-top-layers`). On M2 to M7: R2's tree needed 60 rip-up rounds and detours (T25, 853,125 um, setup -3,608.4 ps at SS before repair); with the result pins beside `clk` 3 rounds, 742,448 um, setup -113.7 ps and hold -30.8 ps (FF) after the stage's repair (T25C); no detailed route yet | R2, T25, T25C |
 | Static IR drop | 1.5% partition, 1.0% top, 2.5% both, each rail | own check (`make check-ir`, partitions as sinks along their M6 pin straps) on R2's final databases: partition 0.69% VDD, 0.85% VSS; top 0.69% VDD, 0.64% VSS; both 1.38% and 1.49%. Sign-off reads the top at 2.13% and 2.29%, drawing each partition's current at the middle of its pin straps (a `tool:` row) | R2 |
-| Flat timing (eight partition netlists with the top) | no negative slack | R2 (full route, top parasitics from its own extraction) at SS: setup -140.7 ps top internal (the load broadcast's select), -67.0 ps top to partition (views -33.6 ps), -118.2 ps inside the partitions; hold passes (+19.7 ps). At FF hold -28.2 ps top internal, -5.4 ps top to partition (views +3.2 ps), -7.9 ps partition to top (views +3.3 ps), -2.7 ps inside the partitions. T22R (two-pass route, R1's partition after its ECO) at SS: setup -146.8 ps top internal (the register file's read select, as the views), -68.2 ps top to partition (views -34.8 ps, `ch7_tvalid` into `u_part7`'s value_in entry), -118.2 ps inside the partitions; hold +18.1 ps top internal, +37.4 ps top to partition (views +46.8 ps), +44.3 ps partition to top (views +64.4 ps); at FF hold -27.5 ps top internal, -5.9 ps top to partition (views +2.7 ps), -9.7 ps partition to top (views +1.6 ps), -2.7 ps inside the partitions. T21 at SS: setup -142.4 ps top internal (as the views), -54.5 ps top to partition (views -51.6 ps), -152.6 ps inside the partitions (P10 without its ECO); hold -13.9 ps top internal, top to partition +34.3 ps (views +63.4 ps), partition to top +31.7 ps. FF: hold -31.5 ps top internal, -2.8 ps top to partition (views +23.0 ps), -10.2 ps partition to top (views +1.4 ps); setup +69.5 ps. T15 at SS: setup -198.4 ps (top internal), -129.3 ps top to partition; hold -105.6 ps top to partition (views -13.4 ps). FF: hold -66.1 ps top to partition (views -15.2 ps) | R2, T22R, T21, T15 |
+| Flat timing (eight partition netlists with the top) | no negative slack | R2 (full route; the same with the top's own extraction and with sign-off's parasitics) at SS: setup -140.7 ps top internal (the load broadcast's select), -67.0 ps top to partition (views -33.6 ps), -118.2 ps inside the partitions; hold passes (+19.7 ps). At FF hold -28.2 ps top internal, -5.4 ps top to partition (views +3.2 ps), -7.9 ps partition to top (views +3.3 ps), -2.7 ps inside the partitions. T22R (two-pass route, R1's partition after its ECO) at SS: setup -146.8 ps top internal (the register file's read select, as the views), -68.2 ps top to partition (views -34.8 ps, `ch7_tvalid` into `u_part7`'s value_in entry), -118.2 ps inside the partitions; hold +18.1 ps top internal, +37.4 ps top to partition (views +46.8 ps), +44.3 ps partition to top (views +64.4 ps); at FF hold -27.5 ps top internal, -5.9 ps top to partition (views +2.7 ps), -9.7 ps partition to top (views +1.6 ps), -2.7 ps inside the partitions. T21 at SS: setup -142.4 ps top internal (as the views), -54.5 ps top to partition (views -51.6 ps), -152.6 ps inside the partitions (P10 without its ECO); hold -13.9 ps top internal, top to partition +34.3 ps (views +63.4 ps), partition to top +31.7 ps. FF: hold -31.5 ps top internal, -2.8 ps top to partition (views +23.0 ps), -10.2 ps partition to top (views +1.4 ps); setup +69.5 ps. T15 at SS: setup -198.4 ps (top internal), -129.3 ps top to partition; hold -105.6 ps top to partition (views -13.4 ps). FF: hold -66.1 ps top to partition (views -15.2 ps) | R2, T22R, T21, T15 |
 | Lane words per 1,000 cycles, partition bench | >= 1000 | 1000 | `make bench-part` on `14db41b` |
 | Lane words per 1,000 cycles, partition bench, B0 | >= 1000 | 1000; all 12 runs pass with `+rev=B0`, conflicts timed section 699 of 700 cycles | B5 (`make bench-part-b0` on `015901b`) |
 | Lane words per 1,000 cycles, top bench (lowest channel) | >= 1000 | 1000 | `make bench-top` on `ec3a473` |
