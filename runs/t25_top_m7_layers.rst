@@ -136,8 +136,10 @@ at (51.2, 604.3) um in the band's west part, but its leaf,
 ``clkbuf_leaf_109_clk``, stands in the spine at (199.8, 358.6) um, at the
 height of the second partition row, so its clock runs about 400 um up the
 spine and along the band through the wire buffers at (189.9, 436.9) and
-(107.6, 584.0) um. Why the tree hung the gate from that leaf was not
-traced.
+(107.6, 584.0) um. The tree stage's database already has it so, with the
+repair's wire buffers in place; in R2's tree the same gate, then at
+(22.5, 605.1) um, hung from buffers in the band at x 86 to 149 um. Why
+the tree builder hung it from a spine leaf in T25C was not traced.
 
 4 What followed
 ===============
