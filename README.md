@@ -430,7 +430,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model tests, checks that the committed vectors match their
 generators, the lookup latency check, the range multicycle check of the partition bench, `signoff run --only lock,design,bench`
 at both levels (with mutants and coverage at both), the partition flow through global placement with its checks,
-the floorplan and scan check (and its failing case), and `signoff run --early`.
+the floorplan and scan check (and its failing case), the top's routing-layer settings (and their failing case), and `signoff run --early`.
 
 | Target | What it does |
 |---|---|
@@ -449,7 +449,8 @@ the floorplan and scan check (and its failing case), and `signoff run --early`.
 | `make check-floorplan` | floorplan, pin, macro, layer and scan-chain targets of the placed partition |
 | `make top-synth`, `part-abstract`, `top-floorplan`, `top-scan`, `top-place` | top flow stages through placement, checkpoints in `build/lkf_top/` |
 | `make top-cts`, `top-global-route`, `top-route`, `top-timing`, `top-gds` | top clock tree with repair at SS and FF, global and detailed routing to `final.odb`, extracted timing one corner per session, and the GDS with the partitions' layout merged in |
-| `make top-eco-place` | timing repair on the routed top's extracted parasitics and legalization of the changed cells, to `eco_placed.odb` with the changed nets unrouted; the final stage does not read it |
+| `make top-eco-place`, `top-eco-route` | timing repair on the routed top's extracted parasitics and legalization of the changed cells (`eco_placed.odb`), and the route of the changed nets in scratch sessions that hold every other net (`eco_route.odb`); the final stage reads it only with `TOP_ECO=1`, since the route has not converged yet (T24) |
+| `make check-top-layers`, `check-top-layers-bad` | every top stage's routing-layer settings at or below M7, and the same check refusing a route stage on M8 |
 | `make early` | `signoff run --early` on the placed partition and the top's netlist |
 | `make signoff` | both levels to GDS, `signoff run` on each, the own checks; fails if any step fails |
 | `make checks` | the project's own checks below, at both levels and both corners |
@@ -471,7 +472,7 @@ refuse.
 | Insertion delay and spine balance | `check-clocks LEVEL=top CORNER=SS` or `FF` | every spine register within 30 ps of its partition's mean register arrival (Design Specification, section 9.3); the partition's port registers reported against the planned 250 ps | `clocks_top_spine_early.rpt`: spine registers of `u_part3` 190 ps early (review row R11) |
 | Flat timing | `check-flat-timing CORNER=SS` or `FF` | no negative setup (SS) or hold (SS, FF) slack in any path class of the eight partitions' netlists with the top, compared with the top's view-based timing | `flat_timing_hold_miss/`: a hold miss from the top into a partition; placed databases without parasitics; `flat_session_no_multicycle.txt`: `u_part5` without the range multicycle paths; a sign-off folder without its `report.json` and no time to wait |
 | Lookup latency | `check-latency` | 10 cycles from the input slice to the folded text | a limit of 9 |
-| IR-drop split | `check-ir LEVEL=part` or `top` | 1.5% in the partition, 1.0% in the top, 2.5% for both, on VDD and VSS | `ir_part_over.rpt`: 1.9% on VDD |
+| IR-drop split | `check-ir LEVEL=part` or `top` | 1.5% in the partition, 1.0% in the top, 2.5% for both, on VDD and VSS; at the top each partition's power on sinks every 5.4 um along its M6 pin straps, which must carry all eight partitions' power | `ir_part_over.rpt`: 1.9% on VDD; `ir_top_sinks_short.rpt`: sinks one partition short |
 | Utilization | `check-utilization` | starting utilization 52 +/- 0.5% and a 1.3:1 core; the database's utilization reported | `utilization_start_low.rpt`: 49.2% starting utilization |
 | Range multicycle path | `check-mcp` | no M4 or M5 load of a valid word in the cycle in which a range register changes or the next, in every bench run of both levels | `mcp_range_write_busy.patch`: range writes without the idle qualifier |
 
@@ -492,7 +493,10 @@ Static IR drop is shared between the levels, because their drops add.
 level's database, fed over its own supply pins (M6 in the partition, M7 in
 the top), at TT (0.70 V) with OpenSTA's vectorless power and 3 mW more on
 each SRAM. At the top each partition counts with the power of its own
-analysis. The bar is 1.5% in the partition, 1.0% in the top and 2.5% for
+analysis, spread over current sinks every 5.4 um along its M6 pin straps
+(`scripts/ir/partition_sinks.tcl`, in a copy of the database), the pitch
+of its M5 straps, since `analyze_power_grid` draws a macro's whole current
+at the middle of each of its pin shapes. The bar is 1.5% in the partition, 1.0% in the top and 2.5% for
 both together. `signoff` judges each level's own drop against the same
 1.5% and 1.0%; the script adds the sum of both and a figure before a level
 is final. `make check-utilization` holds the partition to its 52% starting
