@@ -141,6 +141,16 @@ repair's wire buffers in place; in R2's tree the same gate, then at
 (22.5, 605.1) um, hung from buffers in the band at x 86 to 149 um. Why
 the tree builder hung it from a spine leaf in T25C was not traced.
 
+A trial of the tree stage (run T25D, not kept) moved every leaf whose
+tree buffer stood more than 100 um away, behind the repair's wire buffers,
+onto the input net of the nearest leaf at or below the balance target
+within 60 um. It found no such leaf within 60 um of the capture gate, nor
+of three register leaves of the band's west part, whose tree buffers all
+stand over 100 um away, and the five leaves it did move hung from one
+spine buffer and were moved onto each other's nets. The stage was stopped
+before the global route. The west part of the band needs leaves of its
+own from the tree builder, not a pull after it.
+
 4 What followed
 ===============
 
