@@ -182,3 +182,12 @@ route of the ECO stage leaves more nets without a wire than it changes
 route must carry.
 A0's partition misses (-15.3 ps setup at SS, -24.0 ps hold at FF) are
 unchanged and stay with A0.
+
+The route was run once more with room for 24 GB (``make -o
+build/lkf_part/eco.odb -o build/lkf_part_b0/eco_placed.odb part-b0-route
+THREADS=3``). Its first scratch session peaked at 16.0 GB and counted
+30,854, 21,567, 20,626 and 17,955 violations after passes 0 to 3, the
+last pass taking about 70 minutes, and it was stopped after 2 h 25 min.
+The 1,617 nets whose wires the ECO's incremental global route dropped,
+beyond the 1,373 that it changed, are routed again with the ECO's nets
+and likely make up much of that count.
