@@ -266,7 +266,8 @@ to the B0 RTL. With placement parasitics at SS the pair terms keep
 +41.2 ps, the gather +78.4 ps and the stall loop A0's +205.6 ps (B6's
 share flags behind M4's index adder missed by 153.1 ps). Its changed nets
 are not routed: the scratch route grew to 14.1 GB at 80% of its first pass
-and was stopped (`signoff/pending`, rows `b0_share_size` and `b0_eco`).
+and was stopped, and a second run with more room left 17,955 violations
+after four passes (16.0 GB, 2 h 25 min) and was stopped too (`signoff/pending`, rows `b0_share_size` and `b0_eco`).
 
 Figures come from the commits and runs named in the table. `runs/runs.rst`
 lists every run. R2's top sign-off verdict comes from `signoff run
