@@ -563,6 +563,81 @@ dict for {driver mean} $before {
   incr pulled
 }
 puts "late leaves moved: $pulled, buffers removed: $dropped"
+
+# Far leaves
+#
+# A leaf whose tree buffer stands more than 100 um away, behind the repair's
+# wire buffers, is moved onto the input net of the nearest buffer leaf
+# within 60 um whose own tree buffer is near. In run T25C the band's west
+# part hung from spine buffers 220 to 400 um away, and on global-route
+# parasitics the register file's capture gate came 151 ps after its write
+# strobes, where the placement estimate had balanced them. With the pull,
+# setup after the global-route stage went from -113.7 to -69.0 ps at SS and
+# hold from -30.8 to -6.7 ps at FF (run T25E).
+proc tree_source {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set level 0} {$level < 20} {incr level} {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq "" || ![regexp {^(wire|max_length)} [$source getName]]} {
+      return $source
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return ""
+}
+
+set far 0
+dict for {driver mean} $before {
+  set source [tree_source [dict get $leaf_input $driver]]
+  if {$source eq ""} {
+    continue
+  }
+  lassign [centre $driver] x y
+  lassign [centre $source] source_x source_y
+  if {abs($source_x - $x) + abs($source_y - $y) <= 100.0} {
+    continue
+  }
+  set nearest  {}
+  set distance 60.0
+  dict for {other other_mean} $before {
+    if {$other eq $driver || ![string match BUF* [[$other getMaster] getName]]} {
+      continue
+    }
+    set other_source [tree_source [dict get $leaf_input $other]]
+    if {$other_source eq ""} {
+      continue
+    }
+    lassign [centre $other_source] other_source_x other_source_y
+    lassign [centre $other] other_x other_y
+    if {abs($other_source_x - $other_x) + abs($other_source_y - $other_y) > 100.0} {
+      continue
+    }
+    set length [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$length < $distance} {
+      set nearest  $other
+      set distance $length
+    }
+  }
+  if {$nearest eq ""} {
+    puts [format "far leaf %s has no near-fed leaf within 60 um" [$driver getName]]
+    continue
+  }
+  set iterm   [sta::sta_to_db_pin [dict get $leaf_input $driver]]
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [[sta::sta_to_db_pin [dict get $leaf_input $nearest]] getNet]
+  incr dropped [remove_unloaded $old_net]
+  puts [format "far leaf %s (tree buffer %s %.1f um away) moved to the net of %s, %.1f um away" \
+    [$driver getName] [$source getName] [expr {abs($source_x - $x) + abs($source_y - $y)}] [$nearest getName] $distance]
+  incr far
+  incr pulled
+}
+puts "far leaves moved: $far"
 if {$pulled} {
   estimate_parasitics -placement
   set before [leaf_arrivals SS]
