@@ -560,3 +560,13 @@ and fix for the runs that decided something.
      - 0 after 3 rounds (1 min 39 s), 742,448 um
      - not routed
      - not measured
+   * - T25E (top)
+     - tree stage of ``9edca97`` (far leaves pulled onto near-fed leaves)
+       and the global-route stage on T25C's placement, ``THREADS=4``
+     - global route and the stage's repairs; detailed route not started
+     - -92.8 before repair, -69.0 after (SS; channel ``tvalid`` inputs)
+     - not recorded
+     - +17.6 SS, -6.7 FF after repair (884 hold buffers)
+     - 0, 748,421 um after repair
+     - not routed
+     - not measured

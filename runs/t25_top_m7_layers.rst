@@ -151,11 +151,22 @@ spine buffer and were moved onto each other's nets. The stage was stopped
 before the global route. The west part of the band needs leaves of its
 own from the tree builder, not a pull after it.
 
+Run T25E pulled such a leaf onto the nearest buffer leaf within 60 um
+whose own tree buffer stands within 100 um, whatever its arrival, and left
+the balance below to even them out (``9edca97``, ``make
+top-global-route THREADS=4`` from T25C's placement). Eleven leaves moved,
+four band-west register leaves among them; the capture gate again found
+no such leaf. After the global-route stage's repair (zero overflow, 748,421
+um) setup reads -69.0 ps at SS, now on the channel ``tvalid`` inputs into
+the partitions, hold +17.6 ps at SS and -6.7 ps at FF, with 884 hold
+buffers (T25C: -113.7 ps, -30.8 ps, 1,131).
+
 4 What followed
 ===============
 
-The result pins' placement went into the flow (``1d62301``). The detailed
-route was not started on T25C: setup at -113.7 ps after the stage's repair
+The result pins' placement went into the flow (``1d62301``), and the leaf
+pull of T25E into the tree stage (``9edca97``). The detailed route was not
+started on T25C or T25E: setup at -113.7 ps after the stage's repair
 is not near enough, and T22's -51.1 ps ended at -140.7 ps after R2's
 route. The register file's clock skew and the hold repair on it come
 first.

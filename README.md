@@ -224,8 +224,11 @@ Its stage ends at setup -113.7 ps (SS) and hold -30.8 ps (FF) after
 repair: the register file's address registers are clocked 151 ps after
 its write strobes, through a 198.7 ps wire buffer on the capture gate's
 branch, and the hold repair put three delay cells (403 ps) on the
-decode between them. The detailed route was not started on it
-(`runs/t25_top_m7_layers.rst`).
+decode between them. With the tree stage pulling leaves fed through more
+than 100 um of wire onto near-fed leaves (`9edca97`, run T25E), the same
+placement ends the stage at setup -69.0 ps (SS) and hold -6.7 ps (FF), with
+the channel `tvalid` inputs leading. The detailed route was not started
+on either (`runs/t25_top_m7_layers.rst`).
 
 The sign-off IR analysis ties a macro's supply to the centre of each of
 its pin shapes and draws the macro's whole current there, so each
@@ -376,7 +379,7 @@ The following table gives each target against what has been measured.
 | Top global route | no overflow | 0 overflow at M2 0.40, M3 0.35, M4 0.10, M5 0.20, M6 and M7 0.05 after 100 rounds; setup -265.6 ps at SS after the stage's setup repair (output slice clock-gate enables from `res_tready`) | T16 |
 | Top global route, one-hot broadcast select | no overflow, timing nearly met | M2 to M7: 0 overflow after 72 rounds, but 116 nets detoured 300 to 860 um through the partition-row channels, setup -5,677.9 ps and hold -887.4 ps at SS before repair (T18, T19). M2 to M8: 0 overflow without a rip-up round; after the stage's repair setup -69.5 ps at SS (TNS -1,030.3 ps), hold +11.9 ps SS and -19.0 ps FF on global-route parasitics (T20); from a clean checkout -63.6 ps, +34.3 ps SS, -30.9 ps FF (R1). M4 0.25, M6 0.20 and scan walk by clock gate: 0 overflow without a rip-up round, setup -51.1 ps (TNS -1,566.4 ps), hold +18.8 ps SS and -15.6 ps FF after repair, 377 hold buffers in the stage (T22) | T18, T19, T20, R1, T22 |
 | Top detailed route | 0 violations | `make signoff` (20 passes): 13 after pass 19 (end-of-line, spacing and 3 shorts on M2 to M4 in the band's top two microns), 4 h 56 min; the counts of passes 0 to 12 as T22 (R2). Scan walk by clock gate, M4 0.25 and M6 0.20: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709, 616, 431, 209, 139 after passes 0 to 12 (T22); 8,468 in the two-pass database of T22R. M2 to M8: 28,172 and 17,208 after passes 0 and 1, stopped in pass 2; 94% in the north band between x 75 and 250 um (T20, T21). M2 to M7 on the 20 um band: 11,877 after pass 2, 12,271 in the one-pass database that was signed off (T15) | R2, T22, T22R, T20, T21, T15 |
-| Top routing layers | M1 to M7 | R2's full route: 1,583 nets on M8 (sign-off routing check), from the flow of T20 to R2, which gave signal nets M2 to M8; the flow is back on M2 to M7 from `adbfb6c` and CI holds its settings (`make check-top-layers`). On M2 to M7: R2's tree needed 60 rip-up rounds and detours (T25, 853,125 um, setup -3,608.4 ps at SS before repair); with the result pins beside `clk` 3 rounds, 742,448 um, setup -113.7 ps and hold -30.8 ps (FF) after the stage's repair (T25C); no detailed route yet | R2, T25, T25C |
+| Top routing layers | M1 to M7 | R2's full route: 1,583 nets on M8 (sign-off routing check), from the flow of T20 to R2, which gave signal nets M2 to M8; the flow is back on M2 to M7 from `adbfb6c` and CI holds its settings (`make check-top-layers`). On M2 to M7: R2's tree needed 60 rip-up rounds and detours (T25, 853,125 um, setup -3,608.4 ps at SS before repair); with the result pins beside `clk` 3 rounds, 742,448 um, setup -113.7 ps and hold -30.8 ps (FF) after the stage's repair (T25C), -69.0 ps and -6.7 ps with far clock leaves pulled (T25E); no detailed route yet | R2, T25, T25C, T25E |
 | Static IR drop | 1.5% partition, 1.0% top, 2.5% both, each rail | own check (`make check-ir`, partitions as sinks along their M6 pin straps) on R2's final databases: partition 0.69% VDD, 0.85% VSS; top 0.69% VDD, 0.64% VSS; both 1.38% and 1.49%. Sign-off reads the top at 2.13% and 2.29%, drawing each partition's current at the middle of its pin straps (a `tool:` row) | R2 |
 | Flat timing (eight partition netlists with the top) | no negative slack | R2 (full route; the same with the top's own extraction and with sign-off's parasitics) at SS: setup -140.7 ps top internal (the load broadcast's select), -67.0 ps top to partition (views -33.6 ps), -118.2 ps inside the partitions; hold passes (+19.7 ps). At FF hold -28.2 ps top internal, -5.4 ps top to partition (views +3.2 ps), -7.9 ps partition to top (views +3.3 ps), -2.7 ps inside the partitions. T22R (two-pass route, R1's partition after its ECO) at SS: setup -146.8 ps top internal (the register file's read select, as the views), -68.2 ps top to partition (views -34.8 ps, `ch7_tvalid` into `u_part7`'s value_in entry), -118.2 ps inside the partitions; hold +18.1 ps top internal, +37.4 ps top to partition (views +46.8 ps), +44.3 ps partition to top (views +64.4 ps); at FF hold -27.5 ps top internal, -5.9 ps top to partition (views +2.7 ps), -9.7 ps partition to top (views +1.6 ps), -2.7 ps inside the partitions. T21 at SS: setup -142.4 ps top internal (as the views), -54.5 ps top to partition (views -51.6 ps), -152.6 ps inside the partitions (P10 without its ECO); hold -13.9 ps top internal, top to partition +34.3 ps (views +63.4 ps), partition to top +31.7 ps. FF: hold -31.5 ps top internal, -2.8 ps top to partition (views +23.0 ps), -10.2 ps partition to top (views +1.4 ps); setup +69.5 ps. T15 at SS: setup -198.4 ps (top internal), -129.3 ps top to partition; hold -105.6 ps top to partition (views -13.4 ps). FF: hold -66.1 ps top to partition (views -15.2 ps) | R2, T22R, T21, T15 |
 | Lane words per 1,000 cycles, partition bench | >= 1000 | 1000 | `make bench-part` on `14db41b` |
