@@ -34,7 +34,7 @@ utilization, latency, four-state, the range multicycle check and the
 IR-drop split have run on R2's databases. Open: nothing is signed off;
 R2's top puts 1,583 nets on M8 above its M7 limit, and the flow, now on
 M2 to M7 with the result pins beside `clk` (`1d62301`), has reached global
-route only (T25C); the top's setup, hold, port skew, spine balance and
+route only (T25C, T25E); the top's setup, hold, port skew, spine balance and
 slew misses; the partition's setup, hold, slew, skew and DRC misses (P14);
 B0's route. The paragraphs below give the history and the figures.
 
