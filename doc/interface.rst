@@ -51,7 +51,9 @@ Reset            Effect
                  slice. Channel ``tready`` and ``res_tvalid`` are 0 during reset. A
                  register access that the core had not acknowledged when the reset began
                  is acknowledged after the reset ends without being performed (reads
-                 return 0), and STATUS.CORE_RESET is set. New accesses wait until the
+                 return 0), and STATUS.CORE_RESET is set. A request raised within
+                 three ``reg_clk`` cycles after ``rst_n`` falls may be either cut in
+                 this way or performed after the reset. New accesses wait until the
                  reset has ended. Table contents are not cleared.
 ``reg_rst_n``    Clears the ``reg_clk`` front end. ``reg_ack`` is 0 during reset. A
                  request that the core has already taken is completed in the core,
@@ -247,7 +249,7 @@ disabled and both lengths are 0.
 -----------------------------
 
 The valid code points of 0x80 or more that a range holds with an index below
-6144 are lookups. A word has at most eight lookups, taken in text order into
+6144 are lookups, padding included. A word has at most eight lookups, taken in text order into
 request slots 0 to 7. Each bank serves one slot a cycle, the lowest waiting
 slot first. A word whose lookups use a bank ``m`` times is held ``m - 1``
 extra cycles, so its cost is ``1 + max(0, ends - END_SLOTS) + max(0, m - 1)``,
@@ -270,7 +272,7 @@ credit. Each such hold adds its cycles. The limit is 10 cycles.
 4 Top ports (``lkf_top``)
 =========================
 
-The following table lists the top's ports.
+Every output is driven by a flop. The following table lists the top's ports.
 
 ======================= ===== ===== ====================================================
 Port                    Dir   Width Description
@@ -340,11 +342,12 @@ Index     Name               Access Description
 ========= ================== ====== ======================================================
 0x0000    ID                 RO     0x4C4B4601
 0x0001    CONTROL            RW     [0] PAUSE
-0x0002    COMMIT             WO     any write applies the shadow registers (section 5.3)
+0x0002    COMMIT             WO     any write applies the shadow registers (section 5.3), reads 0
 0x0003    STATUS             RO/W1C see below
 0x0004    TABLE_ADDR         RW     [10:0] table word address
 0x0005    TABLE_DATA_LO      RW     table word bits [31:0]
-0x0006    TABLE_DATA_HI      RW     table word bits [63:32], a write also writes the table
+0x0006    TABLE_DATA_HI      RW     table word bits [63:32], a write also writes the table, all
+                                    32 bits read back as written
 0x0010+4r RANGE_LO[r]        RW     [20:0] LO, [31] enable (r = 0 to 7)
 0x0011+4r RANGE_HI[r]        RW     [20:0] HI
 0x0012+4r RANGE_DELTA[r]     RW     [12:0] DELTA
@@ -358,17 +361,20 @@ Index     Name               Access Description
 0x0071    COLUMN_COUNT       RC     result words sent with ``res_tlast``
 ========= ================== ====== ======================================================
 
-Unused bits read as 0. A length above 16 is taken as 16. RC counters are read
-only, saturate at 0xFFFFFFFF, and are cleared by any write. STATUS has these
-bits:
+After ``rst_n`` every register reads 0, except ID and STATUS.CORE_RESET.
+Unused bits read as 0. A length above 16 is stored as 16 and reads back as
+16. RC counters are read only, saturate at 0xFFFFFFFF, and are cleared by any
+write. STATUS has these bits:
 
 ===== ================== ===================================================================
 Bit   Name               Meaning
 ===== ================== ===================================================================
 0     PAUSED             CONTROL.PAUSE is 1 and all partitions are held at the barrier
 1     CONFIGURED         a COMMIT has completed since the core reset
-2     TABLE_DROPPED      a table write came while not paused and was dropped (W1C)
-3     CORE_RESET         an access was cut by a core reset and not performed (W1C)
+2     TABLE_DROPPED      a table write came while not paused and was dropped (W1C), cleared by
+                         ``rst_n``
+3     CORE_RESET         an access was cut by a core reset and not performed (W1C), kept
+                         through ``rst_n``, cleared by ``reg_rst_n``
 ===== ================== ===================================================================
 
 Write 1 to clear bits 2 and 3. The other bits ignore writes.

@@ -190,7 +190,7 @@ partition's sign-off, run beside the route, gave R1's result again
 (SIGNOFF OPEN, 24 checks pass). The top's sign-off on that route, run
 again to its end on the same database, gives SIGNOFF FAIL with 19 checks
 passing. It fails on IR drop (2.13% on VDD and 2.29% on VSS against
-1.0%, now a `tool:` row, see below), DRC (the partition's own corner
+1.0%, estimates, now a `tool:` row, see below), DRC (the partition's own corner
 spacing in each copy, the router's end-of-line violation and 551 M8
 spacing markers in the north band), clocks (port-register skew 50.1 ps at
 TT and 54.1 ps at FF on the output slice's `res_tdata` registers) and
@@ -237,7 +237,8 @@ of M6 to the nearest M7 strap (13.8 mV of the 14.9 mV). The partition
 draws that current through its M5 straps every 5.4 um. `make
 check-ir-top` now places the partitions' power on sinks there and reads
 0.69% (VDD) and 0.64% (VSS) on R2's final top, 1.38% and 1.49% with the
-partition's own drop, so the top's grid meets its share; the sign-off row
+partition's own drop (all estimates, since the SRAMs' power rests on their
+typical view), so the top's grid meets its share; the sign-off row
 stays open as a `tool:` row with this check standing in.
 
 Run R1 is the first `make signoff THREADS=8` from a clean checkout. Its
@@ -363,6 +364,10 @@ The outlines are fixed at freeze, from the frozen RTL's synthesized area
 | `lkf_top` | 405.432 x 611.820 | 248,051 | die less one row at the south edge | two columns of four partitions, a 30.024 um spine, a 29.892 um north band (19.902 um up to run T15) |
 
 The following table gives each target against what has been measured.
+The SRAM has a typical view only, so every figure that rests on it is an
+estimate and is marked so: the slack of paths into and out of the SRAMs
+at every corner (none of the worst paths quoted below is such a path),
+the SRAMs' power and the IR drop near them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -380,7 +385,7 @@ The following table gives each target against what has been measured.
 | Top global route, one-hot broadcast select | no overflow, timing nearly met | M2 to M7: 0 overflow after 72 rounds, but 116 nets detoured 300 to 860 um through the partition-row channels, setup -5,677.9 ps and hold -887.4 ps at SS before repair (T18, T19). M2 to M8: 0 overflow without a rip-up round; after the stage's repair setup -69.5 ps at SS (TNS -1,030.3 ps), hold +11.9 ps SS and -19.0 ps FF on global-route parasitics (T20); from a clean checkout -63.6 ps, +34.3 ps SS, -30.9 ps FF (R1). M4 0.25, M6 0.20 and scan walk by clock gate: 0 overflow without a rip-up round, setup -51.1 ps (TNS -1,566.4 ps), hold +18.8 ps SS and -15.6 ps FF after repair, 377 hold buffers in the stage (T22) | T18, T19, T20, R1, T22 |
 | Top detailed route | 0 violations | `make signoff` (20 passes): 13 after pass 19 (end-of-line, spacing and 3 shorts on M2 to M4 in the band's top two microns), 4 h 56 min; the counts of passes 0 to 12 as T22 (R2). Scan walk by clock gate, M4 0.25 and M6 0.20: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709, 616, 431, 209, 139 after passes 0 to 12 (T22); 8,468 in the two-pass database of T22R. M2 to M8: 28,172 and 17,208 after passes 0 and 1, stopped in pass 2; 94% in the north band between x 75 and 250 um (T20, T21). M2 to M7 on the 20 um band: 11,877 after pass 2, 12,271 in the one-pass database that was signed off (T15) | R2, T22, T22R, T20, T21, T15 |
 | Top routing layers | M1 to M7 | R2's full route: 1,583 nets on M8 (sign-off routing check), from the flow of T20 to R2, which gave signal nets M2 to M8; the flow is back on M2 to M7 from `adbfb6c` and CI holds its settings (`make check-top-layers`). On M2 to M7: R2's tree needed 60 rip-up rounds and detours (T25, 853,125 um, setup -3,608.4 ps at SS before repair); with the result pins beside `clk` 3 rounds, 742,448 um, setup -113.7 ps and hold -30.8 ps (FF) after the stage's repair (T25C), -69.0 ps and -6.7 ps with far clock leaves pulled (T25E); no detailed route yet | R2, T25, T25C, T25E |
-| Static IR drop | 1.5% partition, 1.0% top, 2.5% both, each rail | own check (`make check-ir`, partitions as sinks along their M6 pin straps) on R2's final databases: partition 0.69% VDD, 0.85% VSS; top 0.69% VDD, 0.64% VSS; both 1.38% and 1.49%. Sign-off reads the top at 2.13% and 2.29%, drawing each partition's current at the middle of its pin straps (a `tool:` row) | R2 |
+| Static IR drop | 1.5% partition, 1.0% top, 2.5% both, each rail | estimates throughout: own check (`make check-ir`, partitions as sinks along their M6 pin straps) on R2's final databases: partition 0.69% VDD, 0.85% VSS; top 0.69% VDD, 0.64% VSS; both 1.38% and 1.49%. Sign-off reads the top at 2.13% and 2.29%, drawing each partition's current at the middle of its pin straps (a `tool:` row) | R2 |
 | Flat timing (eight partition netlists with the top) | no negative slack | R2 (full route; the same with the top's own extraction and with sign-off's parasitics) at SS: setup -140.7 ps top internal (the load broadcast's select), -67.0 ps top to partition (views -33.6 ps), -118.2 ps inside the partitions; hold passes (+19.7 ps). At FF hold -28.2 ps top internal, -5.4 ps top to partition (views +3.2 ps), -7.9 ps partition to top (views +3.3 ps), -2.7 ps inside the partitions. T22R (two-pass route, R1's partition after its ECO) at SS: setup -146.8 ps top internal (the register file's read select, as the views), -68.2 ps top to partition (views -34.8 ps, `ch7_tvalid` into `u_part7`'s value_in entry), -118.2 ps inside the partitions; hold +18.1 ps top internal, +37.4 ps top to partition (views +46.8 ps), +44.3 ps partition to top (views +64.4 ps); at FF hold -27.5 ps top internal, -5.9 ps top to partition (views +2.7 ps), -9.7 ps partition to top (views +1.6 ps), -2.7 ps inside the partitions. T21 at SS: setup -142.4 ps top internal (as the views), -54.5 ps top to partition (views -51.6 ps), -152.6 ps inside the partitions (P10 without its ECO); hold -13.9 ps top internal, top to partition +34.3 ps (views +63.4 ps), partition to top +31.7 ps. FF: hold -31.5 ps top internal, -2.8 ps top to partition (views +23.0 ps), -10.2 ps partition to top (views +1.4 ps); setup +69.5 ps. T15 at SS: setup -198.4 ps (top internal), -129.3 ps top to partition; hold -105.6 ps top to partition (views -13.4 ps). FF: hold -66.1 ps top to partition (views -15.2 ps) | R2, T22R, T21, T15 |
 | Lane words per 1,000 cycles, partition bench | >= 1000 | 1000 | `make bench-part` on `14db41b` |
 | Lane words per 1,000 cycles, partition bench, B0 | >= 1000 | 1000; all 12 runs pass with `+rev=B0`, conflicts timed section 699 of 700 cycles | B5 (`make bench-part-b0` on `015901b`) |
@@ -396,7 +401,7 @@ The following table gives each target against what has been measured.
 | Mutants and coverage (partition) | mutants 85%, control 70%, coverage 90% | 30 of 30, 20 of 20; coverage 100% of lines and branches | `make bench-part` on `bc9c5dd` (B3) |
 | Mutants and coverage (top) | mutants 85%, control 70%, coverage 90% | 27 of 30, 20 of 20, the three survivors not observable at a specified port (B2); 100% of lines, 99.6% of branches | mutants on `bc9c5dd` (B2); coverage `make bench-top` on `ec3a473` |
 | Partition sign-off (`signoff run signoff/lkf_part.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run R2 (`make signoff`, beside the top's route): SIGNOFF OPEN, item for item as R1. Run R1, from a clean checkout by make: SIGNOFF OPEN with P14's figures (24 checks pass; open: routing, DRC, slack, clocks, electrical). Run P14, after the ECO: SIGNOFF FAIL only on the LVS pending row, which no longer matches a miss and is now removed (so OPEN); 22 checks pass, LVS among them; open with rows in `signoff/pending`: slack (setup -118.2 ps, hold -2.7 ps at FF), clocks (port skew 73.4 ps at SS, clock slew 63.6 ps at TT), electrical (86 slew pins at SS), DRC (M2.S.6 93, M3.S.6 251), routing rules (corner spacing). Run P13: SIGNOFF OPEN, 22 checks pass, LVS 1 short. Run P10, SIGNOFF FAIL on the database without the ECO: 25 checks pass (DRC, LVS, equivalence, gatesim, IR, power, crossings, routing, bench, coverage, mutants among them); slack fails in setup/func/SS (-152.6 ps, 266 endpoints), electrical in slew (103 pins at SS), clocks in port skew (73.1 ps at SS against 46.9) and clock slew at TT (85.4 ps against 60); hold passes (+2.5 ps). Figures in `runs/signoff.csv`. | R2, R1, P14, P13, P10 |
-| Top sign-off (`signoff run signoff/lkf_top.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run R2 on the full route (13 router violations, 1,583 nets on M8), run to its end: SIGNOFF FAIL, 19 checks pass (lock, size, structure, design, crossings, bench, placement, coverage, gatesim, grid, parasitics, corners, macros, power, mutants, exceptions, constrained, sdc, goals). Fail: IR drop (2.13% VDD, 2.29% VSS against 1.0%, a `tool:` row), DRC (M2.S.6 293 and M3.S.6 805 inside the partitions, M4.S.1 2 at the router's violation, M8.S.4/S.5 551 in the north band), clocks (port skew 50.1 ps at TT, 54.1 ps at FF, 16 and 24 of 521 port registers), record (no top row in `runs/signoff.csv` then; written since). Open with rows: slack (setup -140.7 ps at SS, 327 endpoints; output setup -59.5 ps; hold -28.2 ps at FF, 82 endpoints), electrical (758 slew pins at SS), LVS (the router's 3 shorts), routing (the router's violations and the M8 nets), equivalence and rtl (`tool:` rows), levels (the partition's OPEN). Run T21 on the two-pass route on M2 to M8 (17,208 router violations left): `signoff run -j 10` had not ended when the session landed (routing and DRC still running), so it gave no verdict. Of its finished checks, 19 pass (lock, size, structure, design, crossings, placement, bench, coverage, gatesim, parasitics, grid, corners, macros, power, mutants, constrained, exceptions, sdc, IR drop); slack is open (setup -142.4 ps at SS, 328 endpoints, the register file's read select; output setup -23.8 ps; hold -13.9 ps SS, -31.5 ps FF, 16 endpoints), clocks open (clock slew 182.9 ps at TT, 17 pins), LVS open (528 shorts from the route's violations), equivalence and rtl open on their `tool:` rows, and electrical fails (data slew, 728 pins at SS) because a pending row for port buffers no longer matched a miss; that row is removed. Run T15 on the one-pass route: SIGNOFF FAIL, 18 checks pass (IR drop, power, grid, gatesim, bench, mutants and coverage among them). Fail: slack (setup -198.4 ps at SS, 950 endpoints; output setup -84.1 ps; hold -15.8 ps at TT), electrical (963 slew pins at SS, 770 ports without a buffer), LVS (452 shorts), routing rules (34 of 38), clock slew (82.7 ps at TT, 1 pin); DRC had not finished when the figures were taken; equivalence and rtl fail on the 56 partition scan inputs that the top's stitch relinks, which `[[inserted]]` cannot name (a `tool:` row); crossings failed for want of entries, which now stand in the toml and pass | R2, T21, T15 |
+| Top sign-off (`signoff run signoff/lkf_top.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run R2 on the full route (13 router violations, 1,583 nets on M8), run to its end: SIGNOFF FAIL, 19 checks pass (lock, size, structure, design, crossings, bench, placement, coverage, gatesim, grid, parasitics, corners, macros, power, mutants, exceptions, constrained, sdc, goals). Fail: IR drop (2.13% VDD, 2.29% VSS against 1.0%, estimates, a `tool:` row), DRC (M2.S.6 293 and M3.S.6 805 inside the partitions, M4.S.1 2 at the router's violation, M8.S.4/S.5 551 in the north band), clocks (port skew 50.1 ps at TT, 54.1 ps at FF, 16 and 24 of 521 port registers), record (no top row in `runs/signoff.csv` then; written since). Open with rows: slack (setup -140.7 ps at SS, 327 endpoints; output setup -59.5 ps; hold -28.2 ps at FF, 82 endpoints), electrical (758 slew pins at SS), LVS (the router's 3 shorts), routing (the router's violations and the M8 nets), equivalence and rtl (`tool:` rows), levels (the partition's OPEN). Run T21 on the two-pass route on M2 to M8 (17,208 router violations left): `signoff run -j 10` had not ended when the session landed (routing and DRC still running), so it gave no verdict. Of its finished checks, 19 pass (lock, size, structure, design, crossings, placement, bench, coverage, gatesim, parasitics, grid, corners, macros, power, mutants, constrained, exceptions, sdc, IR drop); slack is open (setup -142.4 ps at SS, 328 endpoints, the register file's read select; output setup -23.8 ps; hold -13.9 ps SS, -31.5 ps FF, 16 endpoints), clocks open (clock slew 182.9 ps at TT, 17 pins), LVS open (528 shorts from the route's violations), equivalence and rtl open on their `tool:` rows, and electrical fails (data slew, 728 pins at SS) because a pending row for port buffers no longer matched a miss; that row is removed. Run T15 on the one-pass route: SIGNOFF FAIL, 18 checks pass (IR drop, power, grid, gatesim, bench, mutants and coverage among them). Fail: slack (setup -198.4 ps at SS, 950 endpoints; output setup -84.1 ps; hold -15.8 ps at TT), electrical (963 slew pins at SS, 770 ports without a buffer), LVS (452 shorts), routing rules (34 of 38), clock slew (82.7 ps at TT, 1 pin); DRC had not finished when the figures were taken; equivalence and rtl fail on the 56 partition scan inputs that the top's stitch relinks, which `[[inserted]]` cannot name (a `tool:` row); crossings failed for want of entries, which now stand in the toml and pass | R2, T21, T15 |
 
 ## END_SLOTS
 
@@ -496,7 +501,7 @@ Static IR drop is shared between the levels, because their drops add.
 `make check-ir LEVEL=part` or `top` runs `analyze_power_grid` on the
 level's database, fed over its own supply pins (M6 in the partition, M7 in
 the top), at TT (0.70 V) with OpenSTA's vectorless power and 3 mW more on
-each SRAM. At the top each partition counts with the power of its own
+each SRAM, so its figures are estimates. At the top each partition counts with the power of its own
 analysis, spread over current sinks every 5.4 um along its M6 pin straps
 (`scripts/ir/partition_sinks.tcl`, in a copy of the database), the pitch
 of its M5 straps, since `analyze_power_grid` draws a macro's whole current
