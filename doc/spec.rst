@@ -77,7 +77,7 @@ P10, P11  ``lkf_prefix_engine``,        east end     per-lane compares against t
           ``lkf_suffix_engine``                      last 16 code points of each string
 E12       ``lkf_end_resolve``           east end     ``END_SLOTS`` end slots per cycle, row result and length
                                                      check
-B13       ``lkf_bitmap_pack``           east end     64-row packing, 4-entry output FIFO, ``bitmap_`` port
+B13       ``lkf_bitmap_pack``           east end     64-row packing, 18-entry output FIFO, ``bitmap_`` port
 ========= ============================= ============ ============================================================
 
 A word carries 16 byte lanes and a carry lane ahead of them. The carry lane
@@ -133,7 +133,11 @@ a count returned outside it, and the count is their difference.
 Extra-end cycles are inserted at V0 as empty beats, on each of which
 ``lkf_end_resolve`` resolves one further end of the word it keeps. Nothing
 after A6 stalls. The credit from the bitmap FIFO stops V0 early enough that
-the rows in flight always fit.
+the rows in flight always fit. V0 takes a credit at issue for each beat
+that a word may push, and can use it again two cycles after the beat leaves
+the ``bitmap_`` port. With the sink ready a credit is free again 18 cycles
+after its issue, so the FIFO has 18 entries and V0 18 credits, and a run of
+one-word segments, each pushing one beat, still issues one word a cycle.
 
 3 Size
 ======

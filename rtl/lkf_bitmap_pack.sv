@@ -27,7 +27,7 @@ module lkf_bitmap_pack
 );
 
   localparam int BLOCK = 64;
-  localparam int DEPTH = 3;
+  localparam int DEPTH = 17;
 
   // Bitmap beat, last and empty above the data
   typedef logic [BLOCK+1:0] bitmap_t;
@@ -95,37 +95,53 @@ module lkf_bitmap_pack
   // B14 output FIFO
   // ==========================================================================
 
-  // The output register is the head entry and three entries queue behind it.
-  bitmap_t [DEPTH-1:0] queue;
-  logic [1:0]          queued;
-  logic                pop;
-  logic                head_free;
-  logic                head_load;
-  bitmap_t             head_beat;
-  logic                queue_shift;
-  logic                queue_push;
-  logic [1:0]          queued_after_pop;
-  logic                head_clk;
+  // The output register is the head entry and a ring of DEPTH entries queues
+  // behind it, 18 beats in all, one for each credit of the input slice. A
+  // pop moves no queued beat, so bitmap_ready does not reach the select of
+  // every entry's data.
+  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int FILL_BITS  = $clog2(DEPTH + 1);
 
-  assign pop              = bitmap_valid & bitmap_ready;
-  assign head_free        = ~bitmap_valid | pop;
-  assign queue_shift      = head_free & (queued != 2'd0);
-  assign queue_push       = push & ~(head_free & (queued == 2'd0));
-  assign head_load        = queue_shift | (head_free & push);
-  assign head_beat        = queue_shift ? queue[0] : push_beat;
-  assign queued_after_pop = queue_shift ? queued - 2'd1 : queued;
+  bitmap_t [DEPTH-1:0]    queue;
+  logic [INDEX_BITS-1:0]  write_index;
+  logic [INDEX_BITS-1:0]  read_index;
+  logic [FILL_BITS-1:0]   queued;
+  logic                   pop;
+  logic                   head_free;
+  logic                   direct;
+  logic                   refill;
+  logic                   enqueue;
+  logic                   head_load;
+  bitmap_t                head_beat;
+  logic                   head_clk;
+
+  assign pop       = bitmap_valid & bitmap_ready;
+  assign head_free = ~bitmap_valid | pop;
+  assign direct    = push & head_free & (queued == '0);
+  assign refill    = head_free & (queued != '0);
+  assign enqueue   = push & ~direct;
+  assign head_load = direct | refill;
+  assign head_beat = refill ? queue[read_index] : push_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bitmap_valid  <= 1'b0;
       bitmap_last   <= 1'b0;
       bitmap_empty  <= 1'b0;
+      write_index   <= '0;
+      read_index    <= '0;
       queued        <= '0;
       credit_return <= 1'b0;
     end else begin
       bitmap_valid  <= ~head_free | head_load;
-      queued        <= queued_after_pop + {1'b0, queue_push};
+      queued        <= queued + FILL_BITS'(enqueue) - FILL_BITS'(refill);
       credit_return <= pop;
+      if (enqueue) begin
+        write_index <= (write_index == INDEX_BITS'(DEPTH - 1)) ? '0 : write_index + 1'b1;
+      end
+      if (refill) begin
+        read_index <= (read_index == INDEX_BITS'(DEPTH - 1)) ? '0 : read_index + 1'b1;
+      end
       if (head_load) begin
         bitmap_last  <= head_beat[BLOCK+1];
         bitmap_empty <= head_beat[BLOCK];
@@ -144,32 +160,23 @@ module lkf_bitmap_pack
     bitmap_data <= head_beat[BLOCK-1:0];
   end
 
-  // Entries move down as the head loads, and a push joins behind the last
+  // Queue entries
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue
-    logic    entry_load;
-    bitmap_t entry_next;
     logic    entry_clk;
-
-    if (entry + 1 < DEPTH) begin : g_shift
-      logic entry_shift;
-      assign entry_shift = queue_shift & (entry + 1 < queued);
-      assign entry_load  = entry_shift | (queue_push & (queued_after_pop == entry));
-      assign entry_next  = entry_shift ? queue[entry+1] : push_beat;
-    end else begin : g_tail
-      assign entry_load  = queue_push & (queued_after_pop == entry);
-      assign entry_next  = push_beat;
-    end
+    bitmap_t beat;
 
     lkf_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (entry_load),
+      .enable      (enqueue & (write_index == INDEX_BITS'(entry))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      queue[entry] <= entry_next;
+      beat <= push_beat;
     end
+
+    assign queue[entry] = beat;
   end
 
   // ==========================================================================

@@ -41,7 +41,11 @@ module lkf_value_in
 );
 
   localparam int          BLOCK_ROWS   = 64;
-  localparam logic [2:0]  FIFO_CREDITS = 3'd4;
+
+  // One credit for each cycle from an issue to the return of its beat's
+  // credit with the sink ready (18), so that one push a word never waits.
+  // The bitmap FIFO holds as many beats.
+  localparam logic [4:0]  FIFO_CREDITS = 5'd18;
 
   // Column barrier state, used by the skid buffer's ready
   logic       in_column;
@@ -152,7 +156,7 @@ module lkf_value_in
   logic [1:0] pushes;
   logic       near_full;
   logic [1:0] push_bound;
-  logic [2:0] credits;
+  logic [4:0] credits;
   logic       credit_ok;
 
   assign release_block = block_full && head_ends != '0;
@@ -165,7 +169,7 @@ module lkf_value_in
   // count is what the word takes.
   assign near_full  = block_full || rows_left < 7'(BYTES);
   assign push_bound = 2'(near_full) + 2'(head_last);
-  assign credit_ok  = credits >= 3'(push_bound);
+  assign credit_ok  = credits >= 5'(push_bound);
 
   // ==========================================================================
   // Column barrier
@@ -252,7 +256,7 @@ module lkf_value_in
 
   // Registers held by the stall
   logic [4:0] issued_beats;
-  logic [2:0] taken_credits;
+  logic [4:0] taken_credits;
 
   always_ff @(posedge issue_clk) begin
     if (!rst_n) begin
@@ -271,7 +275,7 @@ module lkf_value_in
       if (word_ready) begin
         rows_left     <= rows_left_next;
         block_full    <= !head_last && (fill || (block_full && !release_block));
-        taken_credits <= taken_credits + 3'(pushes);
+        taken_credits <= taken_credits + 5'(pushes);
       end
     end
   end
@@ -281,14 +285,14 @@ module lkf_value_in
   // ==========================================================================
 
   logic [4:0] retired_beats;
-  logic [2:0] returned_credits;
+  logic [4:0] returned_credits;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       returned_credits <= '0;
       retired_beats    <= '0;
     end else begin
-      returned_credits <= returned_credits + 3'(credit_return);
+      returned_credits <= returned_credits + 5'(credit_return);
       retired_beats    <= retired_beats + 5'(beat_retired);
     end
   end
