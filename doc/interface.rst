@@ -216,10 +216,19 @@ first word of a new segment while ``cfg_target_valid`` is 0, or while
 in which ``cfg_stop`` rises, and ``sts_held`` and ``sts_idle`` are valid from
 the second cycle after a change of ``cfg_stop``. When also
 every accepted word has left the pipeline, and its bitmaps have been taken, it
-reports ``sts_idle``. The top uses this in two steps. It asserts ``cfg_stop``,
-waits for ``sts_held`` from every partition, sets ``cfg_target`` to the
-largest ``sts_column`` among them (counted modulo 256) and asserts
-``cfg_target_valid``. Partitions that are behind then finish their columns up
+reports ``sts_idle``. With ``cfg_target_valid`` at 0, the sum of
+``sts_column`` and ``sts_in_column`` no longer changes from the second cycle
+after ``cfg_stop`` rises. It is the count at the end of the newest column that
+the partition has begun.
+
+The top uses this in three steps. It asserts ``cfg_stop`` and waits until
+the stop has reached every partition and their status has returned. It then
+sets ``cfg_target`` to the largest sum of ``sts_column`` and
+``sts_in_column`` among the eight (counted modulo 256) and asserts
+``cfg_target_valid``. It does not wait for ``sts_held`` first, because a
+partition held before the first word of a column would keep the others from
+finishing that column, as the merge needs its bitmaps (section 4.1).
+Partitions that are behind, held ones included, then finish their columns up
 to that count and stop. When all eight report ``sts_idle``, the top sends its
 writes and releases them by clearing ``cfg_stop`` and ``cfg_target_valid``.
 

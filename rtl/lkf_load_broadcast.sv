@@ -23,8 +23,8 @@ module lkf_load_broadcast
   input  logic [10:0]                        table_addr,
   input  logic [63:0]                        table_word,
 
-  input  logic [PARTS-1:0]                   held,
   input  logic [PARTS-1:0]                   idle,
+  input  logic [PARTS-1:0]                   in_column,
   input  logic [PARTS-1:0][COLUMN_BITS-1:0]  column,
 
   output logic                               cfg_valid,
@@ -59,8 +59,8 @@ module lkf_load_broadcast
   logic [COLUMN_BITS-1:0]            target;
   logic [COLUMN_BITS-1:0]            candidate;
   logic [COLUMN_BITS-1:0]            distance;
-  logic [PARTS-1:0]                  held_copy;
   logic [PARTS-1:0]                  idle_copy;
+  logic [PARTS-1:0]                  in_column_copy;
   logic [PARTS-1:0][COLUMN_BITS-1:0] column_copy;
 
   // ==========================================================================
@@ -68,20 +68,23 @@ module lkf_load_broadcast
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    held_copy   <= held;
-    idle_copy   <= idle;
-    column_copy <= column;
+    idle_copy      <= idle;
+    in_column_copy <= in_column;
+    column_copy    <= column;
   end
 
   // A change of stop reaches the farthest partition through the output stage
   // and four spine units. The partition's status follows two cycles later and
   // returns through its spine unit and the copies above, nine cycles in all.
-  // Each barrier step waits 15 cycles before it trusts held or idle.
+  // Each barrier step waits 15 cycles before it trusts the copies.
   assign settled = step[3:0] == 4'hF;
 
-  // Newest column, modulo 256. The select has its own counter, so that the
-  // compare does not wait on the fanout of step.
-  assign candidate = column_copy[index];
+  // Newest begun column of each partition, its column count plus the flag of
+  // an open column, maximum modulo 256. Once stop has settled no partition
+  // begins a column, so the counts are final although partitions in a column
+  // still run. The select has its own counter, so that the compare does not
+  // wait on the fanout of step.
+  assign candidate = column_copy[index] + COLUMN_BITS'(in_column_copy[index]);
   assign distance  = candidate - target;
 
   // ==========================================================================
@@ -135,7 +138,7 @@ module lkf_load_broadcast
         STOP: begin
           step  <= step + {4'd0, !settled};
           index <= 3'd1;
-          if (settled & (&held_copy)) begin
+          if (settled) begin
             step  <= '0;
             state <= MAXIMUM;
           end
@@ -191,7 +194,7 @@ module lkf_load_broadcast
   // Running maximum, seeded from partition 0
   always_ff @(posedge clk) begin
     if (state == STOP) begin
-      target <= column_copy[0];
+      target <= column_copy[0] + COLUMN_BITS'(in_column_copy[0]);
     end else if ((state == MAXIMUM) & !distance[COLUMN_BITS-1]) begin
       target <= candidate;
     end

@@ -19,8 +19,8 @@ module lkf_spine
   input  logic                   cfg_stop,
   input  logic                   cfg_target_valid,
   input  logic [COLUMN_BITS-1:0] cfg_target,
-  output logic                   held,
   output logic                   idle,
+  output logic                   in_column,
   output logic [COLUMN_BITS-1:0] column,
   output logic                   conflict,
   output logic                   extra_end,
@@ -41,7 +41,7 @@ module lkf_spine
   output logic                   part_cfg_target_valid,
   output logic [COLUMN_BITS-1:0] part_cfg_target,
   input  logic                   sts_idle,
-  input  logic                   sts_held,
+  input  logic                   sts_in_column,
   input  logic [COLUMN_BITS-1:0] sts_column,
   input  logic                   sts_conflict,
   input  logic                   sts_extra_end,
@@ -86,8 +86,8 @@ module lkf_spine
 
   // Status stage
   always_ff @(posedge clk) begin
-    held      <= sts_held;
     idle      <= sts_idle;
+    in_column <= sts_in_column;
     column    <= sts_column;
     conflict  <= sts_conflict;
     extra_end <= sts_extra_end;
