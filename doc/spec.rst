@@ -295,9 +295,9 @@ below.
 ============ ================================================================= ========
 Direction    Make-up                                                           Size
 ============ ================================================================= ========
-East-west    4 um channel, 183.7 um partition, 30 um spine, 183.7 um            405.4 um
+East-west    4 um channel, 187.8 um partition, 30 um spine, 187.8 um            413.5 um
              partition, 4 um channel
-North-south  4 um channel, four 141.5 um partitions with three 4 um channels,   611.8 um
+North-south  4 um channel, four 143.6 um partitions with three 4 um channels,   620.5 um
              30 um north band
 ============ ================================================================= ========
 

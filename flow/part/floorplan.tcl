@@ -68,8 +68,8 @@ set margin      1.08
 # with the core 1.08 um above the die origin, both SRAM rows then sit flush
 # with the core edge with their M4 pins on the M4 tracks (pitch 0.048,
 # offset 0.012).
-set rows        516
-set sites       3362
+set rows        524
+set sites       3437
 set core_height [expr {$rows * $row_height}]
 set core_width  [expr {$sites * $site_width}]
 set die_width   [expr {$core_width + 2 * $margin}]
