@@ -211,7 +211,8 @@ exactly one beat with ``bitmap_last``.
 
 The partition counts the ``tlast`` words that it accepts (``sts_column``).
 It is inside a column from the first accepted word of a segment until it
-accepts the ``tlast`` word. With ``cfg_stop`` at 1, the partition accepts no
+accepts the ``tlast`` word. ``sts_column`` and ``sts_in_column`` change in
+the cycle after the edge that accepts the word. With ``cfg_stop`` at 1, the partition accepts no
 first word of a new segment while ``cfg_target_valid`` is 0, or while
 ``sts_column`` equals ``cfg_target``. It then reports ``sts_held``. Since the
 ``cfg_`` inputs act one cycle late, a word may still be accepted in the cycle
@@ -235,7 +236,8 @@ to that count and stop. When all eight report ``sts_idle``, the top sends its
 writes and releases them by clearing ``cfg_stop`` and ``cfg_target_valid``.
 
 A configuration write is applied only while ``sts_idle`` is 1, and is
-ignored at other times. So a table write never meets a lookup. The
+ignored at other times. ``sts_idle`` in the cycle of ``cfg_valid`` decides.
+Writes are not allowed in the two cycles after a change of ``cfg_stop``. So a table write never meets a lookup. The
 configuration registers, by ``cfg_addr`` with ``cfg_table`` at 0, are listed
 below. Addresses not listed are ignored. A change of ``cfg_stop``,
 ``cfg_target_valid`` or ``cfg_target`` acts on ``value_tready`` from the
@@ -323,6 +325,10 @@ which all eight partitions have closed their segments. A column in which no
 channel has a row gives one zero word with ``res_tlast``. A partition that
 has moved on to the next column waits in its FIFO. ``res_tvalid`` stays 1
 until the word is taken and the word does not change meanwhile.
+
+A partition gives no more than 23 bitmap beats more than another partition
+in the same column. Its channel is held before a further beat, so the host
+must feed the eight channels side by side.
 
 5 Register port
 ===============
