@@ -180,6 +180,19 @@ check-mcp-bad: $(FOURSTATE_RAM)
 
 include flow/flow.mk
 include flow/top.mk
+include flow/views.mk
+
+# ============================================================================
+# Targets of the integration notes
+# ============================================================================
+
+.PHONY: synth place eco
+
+synth: part-synth top-synth
+
+place: part-place check-floorplan
+
+eco: part-b0-final
 
 # ============================================================================
 # Early sign-off: constraints and taps before routing

@@ -450,12 +450,19 @@ the floorplan and scan check (and its failing case), the top's routing-layer set
 | `make part-cts`, `part-route`, `part-eco`, `part-gds`, `part-views` | partition clock tree, global and detailed route, ECO on the routed database, final database and GDS, hand-off views (LEF, Liberty per corner) |
 | `make b0-rtl`, `bench-part-b0` | revision B0's RTL: the patch in `eco/` applied to a copy of `rtl/` in `build/b0`, and `signoff run --only lock,design,bench` of the partition on it with `+rev=B0` |
 | `make part-b0-synth`, `part-b0-eco`, `part-b0-route`, `part-b0-final` | revision B0: the patched RTL synthesized for the equivalence check, the ECO on A0's routed partition, the route of its changed nets, final database and GDS, in `build/lkf_part_b0/` |
+| `make part-b0-views` | revision B0's partition LEF and Liberty per corner, by the A0 partition's view scripts, in `build/lkf_part_b0/views/` |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan-chain targets of the placed partition |
 | `make top-synth`, `part-abstract`, `top-floorplan`, `top-scan`, `top-place` | top flow stages through placement, checkpoints in `build/lkf_top/` |
 | `make top-cts`, `top-global-route`, `top-route`, `top-timing`, `top-gds` | top clock tree with repair at SS and FF, global and detailed routing to `final.odb`, extracted timing one corner per session, and the GDS with the partitions' layout merged in |
 | `make top-eco-place`, `top-eco-route` | timing repair on the routed top's extracted parasitics and legalization of the changed cells (`eco_placed.odb`), and the route of the changed nets in scratch sessions that hold every other net (`eco_route.odb`); the final stage reads it only with `TOP_ECO=1`, since the route has not converged yet (T24) |
+| `make top-views`, `top-b0-views` | the routed top's LEF abstract and extracted SPEF, and its Liberty per corner, one corner a session, with the A0 or the B0 partition's views, in `build/lkf_top/views/` and `build/lkf_top_b0/views/` |
+| `make top-b0-gds` | revision B0's top: the A0 top's DEF with the B0 partition's layout merged in, `build/lkf_top_b0/final.gds` |
 | `make check-top-layers`, `check-top-layers-bad` | every top stage's routing-layer settings at or below M7, and the same check refusing a route stage on M8 |
 | `make early` | `signoff run --early` on the placed partition and the top's netlist |
+| `make synth` | synthesized netlists and area reports of both levels (`part-synth`, `top-synth`) |
+| `make place` | the partition through global placement with its checks (`part-place`, `check-floorplan`) |
+| `make eco` | revision B0's partition (`part-b0-final`) |
+| `make views` | the hand-off views of both levels and both revisions in `build/views/a0/` and `build/views/b0/` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode) |
 | `make signoff` | both levels to GDS, `signoff run` on each, the own checks; fails if any step fails |
 | `make checks` | the project's own checks below, at both levels and both corners |
 
