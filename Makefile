@@ -210,14 +210,16 @@ ci: model-test check-vectors check-latency check-mcp-part bench-part bench-top p
     check-top-layers check-top-layers-bad early
 
 # ============================================================================
-# Sign-off: every level to GDS, the command and the own checks
+# Sign-off: every level of both revisions to GDS, the command and the own checks
 # ============================================================================
 
 # Every step runs even after one has failed, and the target fails if any did.
 # The top and the own checks take the routed partition. The partition's
 # sign-off runs beside the top's build (SIGNOFF_PART_JOBS jobs, so that it
 # and the top's router, TOP_ROUTE_THREADS, share the cores), and the top's
-# sign-off beside the own checks; each writes its own log, printed when it ends.
+# sign-off beside the own checks and the B0 ECO. B0's partition is signed
+# off before B0's top, whose levels check reads that run. Each run writes
+# its own log, printed when it ends.
 FINAL_PART_DB := build/lkf_part/final.odb
 FINAL_TOP_DB  := build/lkf_top/final.odb
 SIGNOFF_PART_JOBS ?= $(THREADS)
@@ -233,7 +235,12 @@ signoff:
 	  > build/signoff/lkf_top.log 2>&1 & top=$$!; \
 	$(MAKE) checks PART_DB=$(FINAL_PART_DB) TOP_DB=$(FINAL_TOP_DB) THREADS=$(THREADS) || status=1; \
 	$(MAKE) check-latency check-fourstate check-mcp THREADS=$(THREADS) || status=1; \
+	$(MAKE) part-b0-final part-b0-views top-b0-gds PART_DB=$(FINAL_PART_DB) THREADS=$(THREADS) || status=1; \
 	wait $$top || status=1; cat build/signoff/lkf_top.log; \
+	signoff run signoff/lkf_part_b0.toml -j $(THREADS) --out build/signoff/lkf_part_b0 \
+	  > build/signoff/lkf_part_b0.log 2>&1 || status=1; cat build/signoff/lkf_part_b0.log; \
+	signoff run signoff/lkf_top_b0.toml -j $(THREADS) --out build/signoff/lkf_top_b0 \
+	  > build/signoff/lkf_top_b0.log 2>&1 || status=1; cat build/signoff/lkf_top_b0.log; \
 	exit $$status
 
 clean:

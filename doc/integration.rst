@@ -171,7 +171,8 @@ Target             Result
 ``make place``     floorplan, scan swap, power grid and global placement of the partition,
                    with placed timing by stage and the floorplan and supply checks
 ``make signoff``   every level of both revisions rebuilt to GDS, the ECO included, then the
-                   ``signoff`` command and the project's own checks (hours, outside CI)
+                   ``signoff`` command on each, and the project's own checks on A0 (hours,
+                   outside CI)
 ``make views``     the views of section 1 for both revisions
 ``make eco``       the B0 partition, from the ``eco/`` patch applied to a copy of the RTL and
                    the ECO script run on the routed A0 partition database

@@ -463,7 +463,7 @@ the floorplan and scan check (and its failing case), the top's routing-layer set
 | `make place` | the partition through global placement with its checks (`part-place`, `check-floorplan`) |
 | `make eco` | revision B0's partition (`part-b0-final`) |
 | `make views` | the hand-off views of both levels and both revisions in `build/views/a0/` and `build/views/b0/` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode) |
-| `make signoff` | both levels to GDS, `signoff run` on each, the own checks; fails if any step fails |
+| `make signoff` | both levels of both revisions to GDS, B0 by its ECO, `signoff run` on `lkf_part`, `lkf_top`, `lkf_part_b0` and `lkf_top_b0`, the own checks on A0; fails if any step fails |
 | `make checks` | the project's own checks below, at both levels and both corners |
 
 ## Own checks
