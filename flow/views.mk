@@ -103,9 +103,6 @@ define top_views
 	$(call check_views,$(foreach corner,$(VIEW_CORNERS),$(3)/lkf_top_$(corner).lib))
 endef
 
-# The channel inputs run straight into the partitions' value ports, so the
-# top's arcs take the partition's own views, and B0's top is timed again
-# with B0's.
 $(TOP_VIEW_DIR)/views.stamp: $(TOP_DIR)/final.odb $(TOP_VIEW_DIR)/lkf_top.spef $(TOP_SDC) $(VIEW_LIBS) \
                              flow/top/top_views.tcl $(TOP_COMMON) FORCE
 	$(view_stamp)
