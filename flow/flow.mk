@@ -110,7 +110,7 @@ $(PART_DIR)/pdn.odb: $(PART_DIR)/pdn.stamp
 $(PART_DIR)/place.odb: $(PART_DIR)/place.stamp
 	$(call run_stage,place,$(OPENROAD) flow/part/place.tcl)
 
-$(PART_DIR)/scan_stitch.odb: $(PART_DIR)/scan_stitch.stamp
+$(PART_DIR)/scan_stitch.odb $(PART_DIR)/scan_chains.txt &: $(PART_DIR)/scan_stitch.stamp
 	$(call run_stage,scan_stitch,$(OPENROAD) flow/part/scan_stitch.tcl)
 
 $(PART_DIR)/placed.odb: $(PART_DIR)/resize.stamp
