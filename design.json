@@ -72,7 +72,8 @@
       "+test=reset_both +seed=2",
       "+test=workload",
       "+test=patterns",
-      "+test=tables"
+      "+test=tables",
+      "+test=short"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1211,8 +1211,20 @@ def conflict_free_words(rnd, count):
     return words
 
 
+SHORT_SECTION_WORDS = 60
+
+
+def short_segment(rnd, length):
+    """A segment of length words, each one row of 16 equal letters."""
+    words = []
+    for number in range(length):
+        data = bytes([rnd.choice(b"ab")]) * LANES
+        words.append((int.from_bytes(data, "little"), 1 << (LANES - 1), number == length - 1))
+    return words
+
+
 def build_workload(directory):
-    vectors = Vectors("workload", "conflict-free rate section, then mixed text for activity", seed=41)
+    vectors = Vectors("workload", "conflict-free rate sections, then mixed text for activity", seed=41)
     vectors.settings()
     text = Text(41)
     vectors.barrier(config=standard_config((), [0x65]), image=True)
@@ -1223,6 +1235,17 @@ def build_workload(directory):
         raise ValueError("rate section has a word that costs more than one cycle")
     vectors.measure_end(figure=True)
 
+    # segments of one to four words, one row of "a" or "b" to a word
+    vectors.barrier(config=standard_config([0x61], ()))
+    for length in range(1, 5):
+        vectors.measure()
+        for _ in range(SHORT_SECTION_WORDS // length):
+            costs = vectors.words(short_segment(vectors.random, length))
+            if any(cost.cost("A0") != 1 or cost.cost("B0") != 1 for cost in costs):
+                raise ValueError("short segment has a word that costs more than one cycle")
+        vectors.measure_end(figure=True)
+
+    vectors.barrier(config=standard_config((), [0x65]))
     for _ in range(6):
         vectors.segment(text.rows(40))
     vectors.write(directory)

@@ -449,6 +449,9 @@ def drifting_column(maker, lengths, which):
     return Column(segments)
 
 
+SHORT_SET_WORDS = 40
+
+
 def conflict_free_column(rng, words_per_channel, counter):
     """Balanced segments of exactly words_per_channel words, with at most
     END_SLOTS string ends per word and lookups of one word in distinct banks.
@@ -482,6 +485,26 @@ def conflict_free_column(rng, words_per_channel, counter):
             raise AssertionError("conflict-free segment has the wrong length")
         segments.append(words)
     return Column(segments)
+
+
+def short_column(rng, words_per_channel):
+    """A segment of words_per_channel words on every channel, each word one
+    row of sixteen equal letters."""
+    segments = []
+    for _ in range(model.CHANNELS):
+        words = []
+        for number in range(words_per_channel):
+            data = bytes([rng.choice(b"ab")]) * model.LANES
+            words.append((int.from_bytes(data, "little"), 1 << (model.LANES - 1), number == words_per_channel - 1))
+        segments.append(words)
+    return Column(segments)
+
+
+def short_set(rng, config, words_per_channel):
+    columns = [short_column(rng, words_per_channel) for _ in range(SHORT_SET_WORDS // words_per_channel)]
+    test_set = TestSet(columns, [(config, 0)])
+    check_conflict_free(test_set)
+    return test_set
 
 
 def check_conflict_free(test_set):
@@ -859,7 +882,13 @@ def test_workload(rng):
     check_conflict_free(steady_set)
     mixed = [random_column(maker, 500, longest=14, match_rate=0.3) for _ in range(3)]
     mixed_set = TestSet(mixed, [(configs[0], 0)])
-    return [steady_set, mixed_set], configs, [0]
+    return [steady_set, mixed_set, short_set(rng, configs[0], 1)], configs, [0]
+
+
+def test_short(rng):
+    configs = [make_config("a", "")]
+    sets = [short_set(rng, configs[0], words) for words in range(1, 5)]
+    return sets, configs, [0]
 
 
 def test_patterns(rng):
@@ -962,6 +991,7 @@ TESTS = {
     "workload":  test_workload,
     "patterns":  test_patterns,
     "tables":    test_tables,
+    "short":     test_short,
 }
 
 

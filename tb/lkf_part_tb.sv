@@ -26,6 +26,7 @@ module lkf_part_tb;
 
   localparam int RECORDS        = 16384;
   localparam int PHASES         = 8;
+  localparam int SECTIONS       = 8;
   localparam int TABLE_WORDS    = 2048;
   localparam int RESET_CYCLES   = 48;
   localparam int COOLDOWN       = 3;
@@ -133,11 +134,12 @@ module lkf_part_tb;
   int beat_count;
   int phase_total;
 
-  // timed section
-  int          measure_start;
-  int          measure_end;
-  logic [63:0] measure_extra;
-  logic        measure_figure;
+  // timed sections
+  int          section_count;
+  int          section_start  [SECTIONS];
+  int          section_end    [SECTIONS];
+  logic [63:0] section_extra  [SECTIONS];
+  logic        section_figure [SECTIONS];
 
   // final phase totals
   int          total_conflict_a0;
@@ -203,8 +205,11 @@ module lkf_part_tb;
   logic stop_low_long;
   int   stop_low_cycles;
 
-  // timed section
-  int   first_accept_cycle;
+  // timed sections
+  int    section_first [SECTIONS];
+  int    section_misses;
+  string first_miss;
+  int    lowest_rate;
   int   drain_step;
   int   drain_wait;
 
@@ -252,10 +257,7 @@ module lkf_part_tb;
     phase_total       = 1;
     phase_first[0]    = 0;
     phase_count[0]    = 0;
-    measure_start     = -1;
-    measure_end       = -1;
-    measure_extra     = '0;
-    measure_figure    = 1'b0;
+    section_count     = 0;
     total_words       = -1;
     source_gap        = 0;
     sink_stall        = 0;
@@ -288,12 +290,15 @@ module lkf_part_tb;
           phase_count[phase_total - 1]++;
         end
         TAG_MEASURE: begin
-          measure_start = word_count;
+          if (section_count == SECTIONS)
+            fail($sformatf("%s: more than %0d timed sections", path, SECTIONS));
+          section_start[section_count] = word_count;
         end
         TAG_MEASURE_END: begin
-          measure_end    = word_count;
-          measure_extra  = records[line][63:0];
-          measure_figure = records[line][64];
+          section_end[section_count]    = word_count;
+          section_extra[section_count]  = records[line][63:0];
+          section_figure[section_count] = records[line][64];
+          section_count++;
         end
         TAG_TOTALS: begin
           total_conflict_a0 = int'(records[line][31:0]);
@@ -341,8 +346,42 @@ module lkf_part_tb;
   // ==========================================================================
 
   function automatic logic measuring();
-    return measure_start >= 0 && next_word >= measure_start && next_word < measure_end;
+    for (int s = 0; s < section_count; s++)
+      if (next_word >= section_start[s] && next_word < section_end[s])
+        return 1'b1;
+    return 1'b0;
   endfunction
+
+  // Every timed section is reported before a miss fails the run, and the
+  // figure is the lowest rate of the sections that carry it.
+  task automatic close_section(input int s);
+    int words;
+    int span;
+    int bound;
+    int rate;
+
+    words = section_end[s] - section_start[s];
+    span  = cycle - section_first[s] + 1;
+    bound = words + int'((revision == "B0") ? section_extra[s][63:32] : section_extra[s][31:0]);
+    rate  = (words * 1000) / span;
+    $display("lkf_part_tb: timed section %0d of %0d words took %0d cycles, bound %0d",
+             s, words, span, bound);
+    if (section_figure[s] && (lowest_rate < 0 || rate < lowest_rate))
+      lowest_rate = rate;
+    if (span > bound) begin
+      if (section_misses == 0)
+        first_miss = $sformatf("timed section %0d took %0d cycles for %0d words, the word costs allow %0d",
+                               s, span, words, bound);
+      section_misses++;
+    end
+    if (s == section_count - 1) begin
+      if (lowest_rate >= 0)
+        $display("FIGURE lane_words_per_kcycle %0d", lowest_rate);
+      if (section_misses > 0)
+        fail($sformatf("%0d of %0d timed sections over their bound, first: %s",
+                       section_misses, section_count, first_miss));
+    end
+  endtask
 
   task automatic sample();
     logic        accepted;
@@ -350,9 +389,6 @@ module lkf_part_tb;
     logic        status_match;
     logic [65:0] payload;
     logic [65:0] expected;
-    int          span;
-    int          bound;
-    int          extra;
 
     payload = {bitmap_empty, bitmap_last, bitmap_data};
 
@@ -440,19 +476,12 @@ module lkf_part_tb;
         expected_in_column = 1'b1;
       end
 
-      // timed section
-      if (next_word == measure_start)
-        first_accept_cycle = cycle;
-      if (measure_end > measure_start && next_word == measure_end - 1) begin
-        span  = cycle - first_accept_cycle;
-        extra = (revision == "B0") ? int'(measure_extra[63:32]) : int'(measure_extra[31:0]);
-        bound = (measure_end - measure_start - 1) + extra;
-        $display("lkf_part_tb: timed section of %0d words took %0d cycles, bound %0d",
-                 measure_end - measure_start, span + 1, bound + 1);
-        if (measure_figure)
-          $display("FIGURE lane_words_per_kcycle %0d", ((measure_end - measure_start) * 1000) / (span + 1));
-        if (span > bound)
-          fail($sformatf("timed section took %0d cycles, the word costs allow %0d", span + 1, bound + 1));
+      // timed sections
+      for (int s = 0; s < section_count; s++) begin
+        if (next_word == section_start[s])
+          section_first[s] = cycle;
+        if (section_end[s] > section_start[s] && next_word == section_end[s] - 1)
+          close_section(s);
       end
 
       next_word++;
@@ -812,7 +841,9 @@ module lkf_part_tb;
     held_at_target      = 1'b0;
     stop_low_long       = 1'b0;
     stop_low_cycles     = 0;
-    first_accept_cycle  = 0;
+    section_misses      = 0;
+    first_miss          = "";
+    lowest_rate         = -1;
     drain_step          = 0;
     drain_wait          = 0;
 

@@ -284,6 +284,8 @@ module lkf_top_tb;
   int  accepted_words   [CHANNELS];
   int  accepted_columns [CHANNELS];
   bit  in_column        [CHANNELS];
+  longint first_accept  [CHANNELS];
+  longint last_accept   [CHANNELS];
   bit  hold_after_reset = 1'b0;
   bit  hold_paused      = 1'b0;
   int unsigned source_state [CHANNELS];
@@ -311,6 +313,9 @@ module lkf_top_tb;
         if (hold_after_reset || hold_paused)
           fail($sformatf("channel %0d accepted a word while the partitions must be held", c));
         accepted_words[c]++;
+        if (accepted_words[c] == 1)
+          first_accept[c] = clk_cycles;
+        last_accept[c] = clk_cycles;
         in_column[c] = !ch_tlast[c];
         if (ch_tlast[c])
           accepted_columns[c]++;
@@ -1182,8 +1187,9 @@ module lkf_top_tb;
     int window_end;
     int start_words [CHANNELS];
     int end_words   [CHANNELS];
-    int rate;
-    int lowest;
+    int    rate;
+    int    lowest;
+    string miss;
 
     power_on();
     configure(0, 0);
@@ -1219,9 +1225,16 @@ module lkf_top_tb;
       if (rate < lowest)
         lowest = rate;
     end
-    $display("FIGURE lane_words_per_kcycle %0d", lowest);
     wait_results(100000);
     check_counters(0, 0, passes);
+
+    // one-word columns
+    timed_columns(2, rate, miss);
+    if (rate < lowest)
+      lowest = rate;
+    $display("FIGURE lane_words_per_kcycle %0d", lowest);
+    if (miss != "")
+      fail(miss);
 
     // mixed text for activity
     clear_counters();
@@ -1229,6 +1242,57 @@ module lkf_top_tb;
     expect_results(1, 0, 1);
     wait_results(100000);
     check_counters(1, 0, 1);
+  endtask
+
+  // Every source always valid and the sink always ready. Each channel is
+  // timed from its first word to its last, against one word a cycle.
+  task automatic timed_columns(input int set, output int lowest, output string miss);
+    int span;
+    int rate;
+
+    ready_percent  = 100;
+    stop_per_mille = 0;
+    start_traffic(set, 1, 100);
+    expect_results(set, 0, 1);
+    wait_results(20000);
+    lowest = 1 << 30;
+    miss   = "";
+    for (int c = 0; c < CHANNELS; c++) begin
+      span = int'(last_accept[c] - first_accept[c]) + 1;
+      rate = accepted_words[c] * 1000 / span;
+      $display("channel %0d: %0d columns of %0d words in %0d cycles", c, set_columns[set],
+               accepted_words[c] / set_columns[set], span);
+      if (rate < lowest)
+        lowest = rate;
+      if (span > accepted_words[c] && miss == "")
+        miss = $sformatf("channel %0d took %0d cycles for %0d columns of %0d words, one word a cycle allows %0d",
+                         c, span, set_columns[set], accepted_words[c] / set_columns[set], accepted_words[c]);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: short columns
+  // ==========================================================================
+
+  task automatic test_short();
+    int    rate;
+    string miss;
+    int    misses;
+    string first_miss;
+
+    power_on();
+    configure(0, 0);
+    misses = 0;
+    for (int set = 0; set < set_count; set++) begin
+      timed_columns(set, rate, miss);
+      if (miss != "") begin
+        if (misses == 0)
+          first_miss = miss;
+        misses++;
+      end
+    end
+    if (misses > 0)
+      fail($sformatf("%0d of %0d sets slower than one word a cycle, first: %s", misses, set_count, first_miss));
   endtask
 
   // ==========================================================================
@@ -1555,20 +1619,24 @@ module lkf_top_tb;
     join_none
 
     case (test_name)
-      "registers":  test_registers();
-      "commit":     test_commit();
-      "merge":      test_merge();
-      "workload":   test_workload();
-      "patterns":   test_sweep();
-      "tables":     test_sweep();
-      "reset_core": test_reset_core();
-      "reset_reg":  test_reset_reg();
-      "reset_both": test_reset_both();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "registers":   test_registers();
+      "commit":      test_commit();
+      "merge":       test_merge();
+      "workload":    test_workload();
+      "patterns":    test_sweep();
+      "tables":      test_sweep();
+      "short":       test_short();
+      "reset_core":  test_reset_core();
+      "reset_reg":   test_reset_reg();
+      "reset_both":  test_reset_both();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
-    $display("test %s: %0d result words, %0d clk cycles", test_name, results_seen, clk_cycles);
-    $display("BENCH PASS");
+    // a failure in this thread lets the thread run on to its end
+    if (!failed) begin
+      $display("test %s: %0d result words, %0d clk cycles", test_name, results_seen, clk_cycles);
+      $display("BENCH PASS");
+    end
     $finish;
   end
 
