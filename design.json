@@ -73,7 +73,9 @@
       "+test=workload",
       "+test=patterns",
       "+test=tables",
-      "+test=short"
+      "+test=short",
+      "+test=late_commit",
+      "+test=late_pause"
     ]
   },
   "spec": "doc/spec.rst",

@@ -487,6 +487,12 @@ def conflict_free_column(rng, words_per_channel, counter):
     return Column(segments)
 
 
+def one_byte_column(rng, rows):
+    """rows one-byte rows on every channel, sixteen to a word."""
+    return Column([segment_words([bytes([rng.choice(b"aAbBz.")]) for _ in range(rows)])
+                   for _ in range(model.CHANNELS)])
+
+
 def short_column(rng, words_per_channel):
     """A segment of words_per_channel words on every channel, each word one
     row of sixteen equal letters."""
@@ -885,6 +891,14 @@ def test_workload(rng):
     return [steady_set, mixed_set, short_set(rng, configs[0], 1)], configs, [0]
 
 
+def test_late(rng):
+    configs = [make_config("a", ""), make_config("b", "")]
+    columns = [one_byte_column(rng, 3000), one_byte_column(rng, 1000)]
+    alternatives = [(configs[0], 0), (configs[1], 0)]
+    sets = [TestSet(columns, alternatives, distinct=((0, 1),))]
+    return sets, configs, [0]
+
+
 def test_short(rng):
     configs = [make_config("a", "")]
     sets = [short_set(rng, configs[0], words) for words in range(1, 5)]
@@ -991,6 +1005,7 @@ TESTS = {
     "workload":  test_workload,
     "patterns":  test_patterns,
     "tables":    test_tables,
+    "late":      test_late,
     "short":     test_short,
 }
 

@@ -284,19 +284,22 @@ module lkf_top_tb;
   int  accepted_words   [CHANNELS];
   int  accepted_columns [CHANNELS];
   bit  in_column        [CHANNELS];
+  bit  source_held      [CHANNELS];
   longint first_accept  [CHANNELS];
   longint last_accept   [CHANNELS];
   bit  hold_after_reset = 1'b0;
   bit  hold_paused      = 1'b0;
+  int  hold_column      = -1;
   int unsigned source_state [CHANNELS];
   longint clk_cycles = 0;
 
   initial begin
     foreach (ch_tvalid[c]) begin
-      ch_tvalid[c] = 1'b0;
-      ch_tdata[c]  = '0;
-      ch_tuser[c]  = '0;
-      ch_tlast[c]  = 1'b0;
+      ch_tvalid[c]   = 1'b0;
+      ch_tdata[c]    = '0;
+      ch_tuser[c]    = '0;
+      ch_tlast[c]    = 1'b0;
+      source_held[c] = 1'b0;
     end
   end
 
@@ -305,13 +308,18 @@ module lkf_top_tb;
     bit           keep;
     bit           present;
     logic [127:0] noise;
+    int           finished;
 
     clk_cycles++;
+    finished = completed_columns_min();
     for (int c = 0; c < CHANNELS; c++) begin
       taken = ch_tvalid[c] && ch_tready[c] && !traffic_fresh[c];
       if (taken) begin
         if (hold_after_reset || hold_paused)
           fail($sformatf("channel %0d accepted a word while the partitions must be held", c));
+        if (!in_column[c] && accepted_columns[c] == hold_column && finished < hold_column)
+          fail($sformatf("channel %0d began column %0d before every channel had finished column %0d",
+                         c, hold_column, hold_column - 1));
         accepted_words[c]++;
         if (accepted_words[c] == 1)
           first_accept[c] = clk_cycles;
@@ -328,7 +336,7 @@ module lkf_top_tb;
 
       keep    = ch_tvalid[c] && !taken && !traffic_fresh[c];
       present = 1'b0;
-      if (traffic_running && word_pass[c] < traffic_passes) begin
+      if (traffic_running && word_pass[c] < traffic_passes && !source_held[c]) begin
         if (traffic_fresh[c]) begin
           present = 1'b1;
         end else begin
@@ -1296,6 +1304,116 @@ module lkf_top_tb;
   endtask
 
   // ==========================================================================
+  // Test: column barrier with a late channel
+  // ==========================================================================
+
+  localparam int LATE_CYCLES   = 500;
+  localparam int BARRIER_LIMIT = 20000;
+  localparam int STALL_CYCLES  = 100;
+  localparam int STALL_LIMIT   = 2500;
+
+  function automatic int accepted_total();
+    int total;
+
+    total = 0;
+    foreach (accepted_words[c])
+      total += accepted_words[c];
+    return total;
+  endfunction
+
+  function automatic string channel_words();
+    string text;
+
+    text = "";
+    foreach (accepted_words[c])
+      text = {text, $sformatf(" %0d", accepted_words[c])};
+    return text;
+  endfunction
+
+  // Channel 0 holds tvalid at 0 while the others run into column 0, and
+  // raises it LATE_CYCLES after the COMMIT or PAUSE write is raised. Every
+  // channel must finish column 0 and be held there before the release.
+  task automatic test_late(input bit pause);
+    string name;
+    bit    done;
+    int    cycles;
+    int    stalled;
+    int    words;
+
+    name = pause ? "PAUSE" : "COMMIT";
+    power_on();
+    configure(0, 0);
+    write_shadow(1);
+    ready_percent  = 100;
+    stop_per_mille = 0;
+
+    source_held[0] = 1'b1;
+    hold_column    = 1;
+    start_traffic(0, 1, 100);
+    expect_results(0, 0, 1);
+
+    // channels 1 to 7 back up behind channel 0's first block
+    stalled = 0;
+    for (cycles = 0; cycles < STALL_LIMIT && stalled < STALL_CYCLES; cycles++) begin
+      words = accepted_total();
+      @(posedge clk);
+      stalled = accepted_total() == words ? stalled + 1 : 0;
+    end
+    if (accepted_words[0] != 0 || completed_columns_max() != 0)
+      fail($sformatf("channel 0 is not behind the others in column 0; words accepted:%s", channel_words()));
+    $display("%s with channel 0 late, after %0d cycles, %0d of them without a word; words accepted:%s",
+             name, cycles, stalled, channel_words());
+
+    done = 1'b0;
+    fork
+      begin
+        if (pause)
+          set_pause(1'b1);
+        else
+          commit_checked(1);
+        done = 1'b1;
+      end
+      begin
+        @(posedge reg_req);
+        wait_clk(LATE_CYCLES);
+        source_held[0] = 1'b0;
+        for (cycles = 0; !done; cycles++) begin
+          if (cycles == BARRIER_LIMIT)
+            fail($sformatf("%s with channel 0 late: no reg_ack %0d cycles after channel 0 raised tvalid; words accepted:%s",
+                           name, BARRIER_LIMIT, channel_words()));
+          @(posedge clk);
+        end
+      end
+    join
+    $display("%s acknowledged, words accepted:%s", name, channel_words());
+
+    if (completed_columns_min() < 1)
+      fail($sformatf("%s acknowledged before every channel had finished column 0; words accepted:%s",
+                     name, channel_words()));
+    if (pause) begin
+      foreach (accepted_columns[c])
+        if (accepted_columns[c] != 1 || in_column[c])
+          fail($sformatf("paused with channel %0d at column %0d (in column %0b)", c, accepted_columns[c], in_column[c]));
+      reg_expect(REG_STATUS, 32'h3, 32'h3);
+      for (cycles = 0; check_column < 1; cycles++) begin
+        if (cycles == BARRIER_LIMIT)
+          fail("results of column 0 stopped while paused");
+        @(posedge clk);
+      end
+      wait_clk(200);
+      commit_checked(1);
+      set_pause(1'b0);
+    end
+    reg_expect(REG_STATUS, 32'h2, 32'h3);
+
+    wait_results(BARRIER_LIMIT);
+    check_counters(0, 0, 1);
+    if (switch_columns.size() != 1 || switch_columns[0] != 1)
+      fail($sformatf("configuration 1 began at column %0d, expected column 1",
+                     switch_columns.size() > 0 ? switch_columns[0] : -1));
+  endtask
+
+  // ==========================================================================
   // Resets
   // ==========================================================================
 
@@ -1594,7 +1712,11 @@ module lkf_top_tb;
     watchdog_us  = 2000.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
 
-    vectors = test_name.substr(0, 4) == "reset" ? "reset" : test_name;
+    vectors = test_name;
+    if (test_name.substr(0, 4) == "reset")
+      vectors = "reset";
+    if (test_name.substr(0, 3) == "late")
+      vectors = "late";
     load_vectors(vectors);
     $display("test %s, seed %0d, clk %0.4f ns, reg_clk %0.1f ns, reset %0.3f ns",
              test_name, seed, clk_period, reg_period, reset_length);
@@ -1626,6 +1748,8 @@ module lkf_top_tb;
       "patterns":    test_sweep();
       "tables":      test_sweep();
       "short":       test_short();
+      "late_commit": test_late(1'b0);
+      "late_pause":  test_late(1'b1);
       "reset_core":  test_reset_core();
       "reset_reg":   test_reset_reg();
       "reset_both":  test_reset_both();
