@@ -72,7 +72,10 @@
       "+test=reset_both +seed=2",
       "+test=workload",
       "+test=patterns",
-      "+test=tables"
+      "+test=tables",
+      "+test=short",
+      "+test=late_commit",
+      "+test=late_pause"
     ]
   },
   "spec": "doc/spec.rst",
