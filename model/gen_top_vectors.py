@@ -24,7 +24,7 @@ KIND_SPAN    = 0x01
 KIND_RESULT  = 0x02
 KIND_CONFIG  = 0x03
 KIND_TABLE   = 0x04
-KIND_COUNT   = 0x05
+KIND_COUNT   = 0x05   # [31:0] conflict A0, [63:32] extra end, [95:64] conflict B0
 KIND_END     = 0xFF
 
 MAX_SETS     = 48
@@ -324,7 +324,8 @@ class TestSet:
                     partition.word(*word)
             partitions.append(partition)
         words = model.merge([partition.beats for partition in partitions])
-        counts = [partition.totals("A0") for partition in partitions]
+        counts = [{revision: partition.totals(revision) for revision in model.REVISIONS}
+                  for partition in partitions]
         return words, counts
 
     def check_distinct(self, first, second):
@@ -393,7 +394,9 @@ def write_test(directory, name, sets, configs, tables):
                 items.append(item(KIND_RESULT, set_number, alt, 0, int(last), data))
             for channel, counts in enumerate(test_set.counts[alt]):
                 items.append(item(KIND_COUNT, set_number, alt, channel, 0,
-                                  counts["conflict"] | (counts["extra_end"] << 32)))
+                                  counts["A0"]["conflict"]
+                                  | (counts["A0"]["extra_end"] << 32)
+                                  | (counts["B0"]["conflict"] << 64)))
 
     for alt, writes in enumerate(register_writes(configs)):
         if len(writes) > MAX_CONFIG:
@@ -521,7 +524,7 @@ def check_conflict_free(test_set):
         for column in test_set.columns:
             for word in column.segments[channel]:
                 cost = partition.word(*word)
-                if cost.cost("A0") != 1:
+                if any(cost.cost(revision) != 1 for revision in model.REVISIONS):
                     raise AssertionError("conflict-free section has a word costing more than one cycle")
 
 

@@ -68,6 +68,7 @@ module lkf_top_tb;
   real   reset_length;
   int    seed         = 1;
   string test_name    = "registers";
+  string revision     = "A0";
 
   logic clk       = 1'b0;
   logic reg_clk   = 1'b0;
@@ -257,7 +258,7 @@ module lkf_top_tb;
           table_count[number]++;
         end
         KIND_COUNT: begin
-          model_conflict[number][alt][channel] = longint'(record[31:0]);
+          model_conflict[number][alt][channel] = longint'((revision == "B0") ? record[95:64] : record[31:0]);
           model_extra[number][alt][channel]    = longint'(record[63:32]);
         end
         KIND_END:
@@ -1704,6 +1705,7 @@ module lkf_top_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("rev=%s", revision));
     void'($urandom(seed));
     foreach (source_state[c])
       source_state[c] = 32'h9E37_79B9 * (seed + 1) + 32'(c) * 32'h85EB_CA6B + 1;
@@ -1717,9 +1719,11 @@ module lkf_top_tb;
       vectors = "reset";
     if (test_name.substr(0, 3) == "late")
       vectors = "late";
+    if (revision != "A0" && revision != "B0")
+      fail($sformatf("unknown revision %s", revision));
     load_vectors(vectors);
-    $display("test %s, seed %0d, clk %0.4f ns, reg_clk %0.1f ns, reset %0.3f ns",
-             test_name, seed, clk_period, reg_period, reset_length);
+    $display("test %s, revision %s, seed %0d, clk %0.4f ns, reg_clk %0.1f ns, reset %0.3f ns",
+             test_name, revision, seed, clk_period, reg_period, reset_length);
 
     fork
       forever begin
