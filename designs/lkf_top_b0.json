@@ -64,15 +64,18 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=registers",
-      "+test=commit",
-      "+test=merge +seed=1",
-      "+test=reset_core +seed=1",
-      "+test=reset_reg +seed=1",
-      "+test=reset_both +seed=2",
-      "+test=workload",
-      "+test=patterns",
-      "+test=tables"
+      "+test=registers +rev=B0",
+      "+test=commit +rev=B0",
+      "+test=merge +seed=1 +rev=B0",
+      "+test=reset_core +seed=1 +rev=B0",
+      "+test=reset_reg +seed=1 +rev=B0",
+      "+test=reset_both +seed=2 +rev=B0",
+      "+test=workload +rev=B0",
+      "+test=patterns +rev=B0",
+      "+test=tables +rev=B0",
+      "+test=short +rev=B0",
+      "+test=late_commit +rev=B0",
+      "+test=late_pause +rev=B0"
     ]
   },
   "spec": "doc/spec.rst",
