@@ -44,7 +44,7 @@ bench-top:
 # Revision B0
 # ============================================================================
 
-.PHONY: b0-rtl bench-part-b0
+.PHONY: b0-rtl bench-part-b0 bench-top-b0
 
 B0_DIR := build/b0
 
@@ -58,6 +58,9 @@ b0-rtl:
 
 bench-part-b0: b0-rtl
 	signoff run signoff/lkf_part_b0.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench_part_b0
+
+bench-top-b0: b0-rtl
+	signoff run signoff/lkf_top_b0.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench_top_b0
 
 # ============================================================================
 # Own checks
