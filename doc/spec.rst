@@ -297,7 +297,7 @@ Direction    Make-up                                                           S
 ============ ================================================================= ========
 East-west    4 um channel, 187.8 um partition, 30 um spine, 187.8 um            413.5 um
              partition, 4 um channel
-North-south  4 um channel, four 143.6 um partitions with three 4 um channels,   620.5 um
+North-south  4 um channel, four 143.6 um partitions with three 4 um channels,   620.7 um
              30 um north band
 ============ ================================================================= ========
 

@@ -570,3 +570,43 @@ and fix for the runs that decided something.
      - 0, 748,421 um after repair
      - not routed
      - not measured
+   * - B8 (bench)
+     - RTL of ``eff01a2`` against the mends of ``6132693`` and
+       ``e724e1c``; benches of ``7518bf6``, ``d33dfc7`` and ``a6a73f6``
+     - ``signoff run --only lock,design,bench`` (mutants and coverage) at
+       both levels and in B0
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 57,033 partition cells from synthesis (54,199 before)
+   * - P15
+     - RTL of ``e724e1c``, outline of ``fbd6d8f`` (524 rows of 3,437
+       sites); ``make part-gds part-views THREADS=8`` from an empty build
+       folder, the detailed route as ``make part-route THREADS=12``
+     - synthesis, floorplan, placement, tree, global route, detailed
+       route (in progress)
+     - -2.6 placed; -24.8 after the tree; -45.6 after the global-route
+       stage (SS)
+     - -11.3 placed; -270.0 after the tree; -3,167.5 after the
+       global-route stage
+     - +26.4 SS, -8.9 FF after the tree (556 hold buffers, TNS -118.7);
+       +10.3 SS, +6.0 FF after the global-route stage
+     - 0 after 16 rounds, 786,325 um
+     - 32,749 after pass 0
+     - 8,034.4 (cells with scan flops, floorplan figure), 51.99%
+   * - T26 (top)
+     - RTL of ``e724e1c``, top floorplan from P15's outline (413.532 x
+       620.730 um); ``make top-global-route THREADS=8
+       PART_DB=build/lkf_part/cts.odb`` of ``fbd6d8f``
+     - synthesis to global route and the stage's repairs; detailed route
+       not started
+     - -11.0 after the tree; -25.7 after the global-route stage (SS,
+       merge ``closed`` flag into a merge buffer)
+     - -142.5 after the tree; -448.6 after the global-route stage
+     - +6.4 after the tree (6 hold buffers); -11.7 FF after the
+       global-route stage
+     - 0 after 21 rounds, 769,603 um
+     - not routed
+     - 23,216 top cells from synthesis

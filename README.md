@@ -10,7 +10,8 @@ bitmaps in row order onto a 512-bit stream.
 
 ![lkf_part routed](runs/lkf_part_route.png)
 
-The partition routed and filled (run P10): eight `fakeram_256x64` in facing
+The partition of run P10 routed and filled (RTL before the bitmap FIFO of
+18 entries, in the outline of 516 rows): eight `fakeram_256x64` in facing
 pairs on the north and south edges, logic between them, `value_` pins on
 the west edge and all other pins on the east (spine) edge. The placement
 of run P8 is in `runs/lkf_part_place.png`.
@@ -18,263 +19,124 @@ of run P8 is in `runs/lkf_part_place.png`.
 ![lkf_top routed](runs/lkf_top_route.png)
 
 The top after the full detailed route of run R2 (20 passes, 13 router
-violations left, all in the north band's top two microns) and fill: eight partitions
-in two columns of four, the spine between them and the 30 um north band,
-with the top's nets on M2 to M8, under the top's supply straps. Its M8
-wiring breaks the top's M7 limit (see Status), so this layout is not kept.
+violations left, all in the north band's top two microns) and fill: eight
+partitions in two columns of four, the spine between them and the 30 um
+north band, with the top's nets on M2 to M8, under the top's supply straps.
+Its M8 wiring breaks the top's M7 limit, so this layout is not kept.
 
 ## Status
 
-Closed: the RTL is frozen with both outlines fixed (section RTL freeze);
-`make signoff` has taken both levels to GDS (partition in R1, top in R2 of
-`7422b2d`) and `signoff run` has given a verdict on each, the partition
-SIGNOFF OPEN and the top SIGNOFF FAIL (R2), with every miss in
-`signoff/pending`; flat timing, the scan shift of both levels, SLVT,
-utilization, latency, four-state, the range multicycle check and the
-IR-drop split have run on R2's databases. Open: nothing is signed off;
-R2's top puts 1,583 nets on M8 above its M7 limit, and the flow, now on
-M2 to M7 with the result pins beside `clk` (`1d62301`), has reached global
-route only (T25C, T25E); the top's setup, hold, port skew, spine balance and
-slew misses; the partition's setup, hold, slew, skew and DRC misses (P14);
-B0's route. The paragraphs below give the history and the figures.
+Nothing is signed off. The RTL at `e724e1c` has two mends that change
+the layout: the column barrier no longer waits for every partition to be
+held before it forms its target (a channel that starts a column late hung
+COMMIT and PAUSE), and the bitmap FIFO has 18 entries, so that segments
+of one to four words run at one word a cycle. The partition grew by 941
+flops, and its outline was sized again at 52% (187.758 x 143.640 um, 524
+rows), which makes the top 413.532 x 620.730 um. Both levels are being
+laid out again from synthesis on that RTL (runs P15 and T26, below), and
+no level of it has reached GDS or sign-off yet. The sign-off verdicts,
+pending rows and most layout figures in the table below are still those
+of the last complete runs, P14 and R1 for the partition and R2 for the top,
+on the RTL and outline before the mends; the table says which.
 
-The partition is routed to GDS from committed files by make (run P10).
-Global routing derates M2 and M3 and keeps one free site beside each cell,
-and the detailed route then converged to 0 violations in eight passes
-(3 h 11 min on eight threads). The GDS and the first `signoff run` of the
-partition come from the router's database without the ECO
-(`FINAL_FROM=detail_route`). That run gave SIGNOFF FAIL: DRC, LVS,
-equivalence, gate-level simulation, IR drop and 20 further checks pass, and
-setup (-152.6 ps at SS), data slew, port-register skew and clock slew at TT
-fail, each with its row in `signoff/pending`. Hold passes there. The RTL is
-frozen (see below) and the partition's outline is fixed. The paths from
-the range registers take two cycles from the ECO stage on and in sign-off
-(`constraints/lkf_part_func_config.sdc`), which `make check-mcp` backs with
-a checker in both benches (run B4).
+Closed at `918c06c`:
 
-The ECO stage times the routed database as sign-off does (run P11) and
-repairs setup, hold and slew, moves port registers into the skew window
-and legalizes only the changed cells. It extracts in a session of its own,
-which keeps the router's patches, and routes the changed nets in scratch
-sessions read from DEF, repeating the release of held nets until the
-router is clean. Its clock hops land only on leaf nets and only where the
-hopped registers' hold slack covers them. The scratch sessions hold the
-unchanged nets with their patches, read from the DEF. Run P14 (`make
-part-gds` of `ebed13c` on P13's ECO) routed the 1,263 changed nets to 0
-router violations, and its sign-off passes LVS and leaves two DRC rules
-(corner-to-corner spacing on M2 and M3, 344 markers) and four routing
-rules, all corner spacing between ECO-routed and held nets (P13: 1 short,
-4 DRC rules, 15 routing rules). Hold misses by 2.7 ps at FF on 2
-endpoints and clock slew by 3.6 ps at 4 pins, and setup reads -118.2 ps
-at SS (-152.6 ps without the ECO), since the ECO times its changed nets
-without parasitics. The scan shift passed on P13's database.
+* The function of both mends, in both benches at both levels and in
+  revision B0 (run B8): `signoff run --only lock,design,bench` passes the
+  partition's 15 runs, the top's 16 and B0's at both levels (the top bench
+  now takes `+rev=B0`), `bench_lane_words_per_kcycle` is 1000 at both
+  levels, and mutants and coverage pass at both levels.
+* The lookup latency (10 cycles), the four-state reset simulation and the
+  range multicycle check on the mended RTL.
+* The build: `make synth`, `place`, `eco`, `views` (GDS, LEF, Liberty per
+  corner, netlist, SPEF and SDC of both levels and both revisions) and a
+  `make signoff` that also builds the B0 ECO and signs off `lkf_part_b0`
+  and `lkf_top_b0`. None of these has run end to end, since no routed
+  database of the mended RTL exists yet.
+* `signoff/pending` keys each row to the items that its reason names.
 
-The top is pipelined (run T2) and placed at +0.5 ps (run T5). Its timing
-views now come from the routed partition of run P10, one corner per
-session (run T8), and a new view only re-times the top. The scan enable is a
-buffer tree of 125 buffers (T8). The clock tree (runs T8 to T10) fixed the
-late reset synchronizer leaf of T6 and cut back every gated branch, and its
-spine registers stand within -21.1..+4.2 ps (SS) and -8.0..+23.0 ps (FF)
-of the partitions' mean arrival (run T13). After the tree, setup at SS is
--55.4 ps and hold -29.1 ps with placement parasitics (T13; -22.5 ps setup at
-the denser placement of T10). Run T14 traced the north band's overflow to
-its horizontal capacity (700 to 760 nets cross it between x 140 and 180 um
-against about 770 tracks at a flat 0.25 adjustment). With M4 at 0.05, M6 at
-0 and the band's gated clock branches without the double-spacing rule, the
-global-route stage reached zero overflow, and rows in the edge channels
-took the channel inputs' hold delay (+9.5 ps after the tree). Setup after
-global-route repair is -75.4 ps at SS. Run T15 routed it in detail: the
-router did not converge (28,513, 12,271 and 11,877 violations after passes
-0 to 2, about an hour a pass, all in the north band and the spine's north
-end, where T14's adjustments planned nearly every track) and was stopped.
-A one-pass route (`TOP_ROUTE_ITERS=1`, 12,271 violations) was filled,
-streamed to GDS with the partition's layout and signed off: SIGNOFF FAIL
-with setup -198.4 ps at SS, hold -15.8 ps at TT, 452 LVS shorts, the
-routing rules, slew, port buffers and the partition scan inputs in
-equivalence failing (see the table and `signoff/pending`). Flat timing
-ran at both corners on that route and shows boundary misses that the
-partition's views hide (hold -105.6 ps at SS into the partitions' pattern
-registers against -13.4 ps in the views).
+Open: the layout and sign-off of the mended RTL at both levels and in
+both revisions; the misses of the last complete runs, which the new
+layout may or may not repeat (partition setup, hold, slew, skew and
+corner spacing, P14; the top's setup, hold, port skew, LVS shorts, M8
+wiring, spine balance and flat timing, R2); B0's route, which has never
+converged; the `tool:` rows (the top's IR analysis, and equivalence on
+the partitions' scan inputs).
 
-Run T16 took T15's causes into the flow and ran the top again from the
-floorplan. The north band is now 30 um high (die 405.432 x 611.820 um),
-cells are placed with a free site on either side, every port has a
-buffer, and the channel ports' buffers stand fixed in the edge channel
-rows beside their ports. The partition's views had been written without
-wire parasitics (`extract_parasitics` alone gives the timer none), so
-their hold values were 32 to 51 ps short and their mean register arrival
-about 100 ps early at SS, to which every top tree since T8 was balanced.
-The views now read their SPEF back, and T16's tree puts the spine
-registers within -35.7..+18.6 ps of the partitions' arrival at SS, with
-setup -21.2 ps and hold -18.1 ps (one endpoint) after the tree. Global
-route with M2 at 0.40, M3 at 0.35, M4 at 0.10 and M6, M7 at 0.05 reached
-zero overflow after 100 rounds of rip-up (794 at 0.20, see the record).
-Setup on global-route parasitics is -265.6 ps at SS after the stage's
-repair, on the enables of the output slice's clock gates from
-`res_tready`, so the detailed route was not started.
+## Layout of the mended RTL
 
-Run T17 repeated T16's global-route stage to take it to the detailed
-route. Its global route and setup repair gave T16's figures again, but
-hold repair on global-route parasitics rerouted its nets over the whole
-grid for every buffer and had not ended after an hour, so hold is now
-repaired on placement parasitics with the clock on M5, as in the tree
-stage. Run T18 built the top again from synthesis with the one RTL change
-since freeze (the load broadcast's one-hot configuration select, below).
-Its tree gave setup -38.8 ps and hold +9.9 ps, but on global-route
-parasitics setup read -5,677.9 ps and hold -887.4 ps at SS before repair.
-Run T19 found the cause: with the partitions blocking M1 to M6, the
-router cleared the north band's last overflow by sending 116 nets, among
-them the output slice's `spare_valid` select tree and three clock nets,
-700 to 860 um around through the channels between partition rows. The
-top's signal nets now also take M8, which the top's grid leaves free and
-the partitions do not block. Run T20 then reached zero overflow without
-a rip-up round in 1 min 19 s (799,422 um), with setup -71.7 ps and hold
--3.2 ps (SS) and -26.9 ps (FF) before repair, and -69.5 ps setup, +11.9 ps
-(SS) and -19.0 ps (FF) hold after the stage's repair. The incremental
-route after the hold buffers crashed (signal 11 in the global router), so
-the stage now routes every net again after the repairs. T20's detailed
-route did not converge: 28,172 and 17,208 violations after passes 0 and 1
-(T15: 28,513 and 12,271), mostly end-of-line keep-out and spacing on M2
-to M5, and new ones on M8 (min step 332, shorts 320); it was stopped in
-pass 2. Run T21 repeated its passes 0 and 1 to a database (17,208
-violations), filled it and streamed it to GDS with P10's partition
-layout: 94% of the violations lie in the north band between x 75 and
-250 um, around and west of the spine's north end, and the rest in the
-spine's north end, while global route sees no crowding there.
+Run P15 (`make part-gds part-views THREADS=8` of `fbd6d8f` in an empty
+build folder, its detailed route restarted with `THREADS=12`) synthesized
+57,033 cells (54,199 before), placed them at 51.99% with setup -2.6 ps at
+SS, built the tree at -24.8 ps setup and +26.4 ps (SS) and -8.9 ps (FF)
+hold, and reached zero overflow in global route after 16 rip-up rounds
+(786,325 um) with -45.6 ps setup and +10.3 ps (SS) and +6.0 ps (FF) hold
+after the stage's repair. Its detailed route was in its second pass when this README was written (32,749 violations after pass 0, 27 min on 12 threads).
 
-Run T22 found what filled that stretch: the register file's flops and,
-among T21's 3,527 hold buffers, about 2,700 on scan inputs, because the
-stitch's nearest-neighbour walk crossed from one clock gate's flops to
-another's in 82% of the band's links, and such a link needed a hold
-buffer 2,203 times in 3,756 (one inside a gate 6 times in 799,
-`scripts/layout/scan_link_hold.tcl`). The stitch now finishes one
-gate's flops before the next (links between gates 4,534 to 490), the
-placer pads two sites a side, and global route keeps 0.25 of M4 and 0.20
-of M6, so that the band's horizontal wiring moves up to M6 and M8 (guide
-length on M4 at the band's peak 88% of its tracks in T21, 74% in T22,
-`scripts/layout/band_guides.tcl`). The global-route stage then left 377
-hold buffers (T20: 1,774), zero overflow, setup -51.1 ps and hold +18.8
-ps (SS) and -15.6 ps (FF) after repair, and for the first time the top's
-detailed route converges: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219,
-952, 793, 709, 616, 431, 209 and 139 violations after passes 0 to 12. That run was still
-routing when the session landed, so no converged top route has reached
-GDS or sign-off yet. Run T22R took the same global route through two
-passes (8,468 violations), fill and GDS for the own checks on the new
-chains. A band-only layer adjustment (`set_global_routing_region_adjustment`)
-was tried and left out: the router's resource table read M6 at -2,566%
-and it went into rip-up rounds (see the T22 record).
+Run T26 (`make top-global-route THREADS=8 PART_DB=build/lkf_part/cts.odb`
+of `fbd6d8f`, with views of P15's tree) took the top from synthesis to its
+global route on M2 to M7: after the tree -11.0 ps setup and +6.4 ps hold,
+zero overflow after 21 rip-up rounds (769,603 um), and -25.7 ps setup
+(SS, `u_bitmap_merge.closed[5]` into a merge buffer) and -11.7 ps hold (FF)
+after the stage's repair, against -69.0 ps and -6.7 ps for T25E. Its
+detailed route is not started: R2's took 4 h 56 min, longer than this
+run could keep its cores (`runs/t26_top_mended_rtl.rst`).
 
-Run T23 took T22R's two-pass route through a first top ECO stage (`make
-top-eco-place`, `flow/top/eco.tcl`). On extracted parasitics it reads
-T22R's figures (setup -146.8 ps at SS, hold -27.5 ps at FF). The register
-file's read select `read_offset[1]` reaches 557 pins through a chain of
-seven buffers with 622 ps from the flop to the first mux gate, 270 ps of
-it wire in the north band. Setup repair without SLVT and hold repair on
-the extracted wiring, with the changed nets on Steiner estimates, gave
-+0.2 ps setup at SS and -24.4 ps hold at FF, the hold misses left on the
-channel inputs of channels 0, 1, 4 and 5 and on `res_tready`. The stage
-changed 421 cells, 189 of them in the north band, and left 946 nets
-unrouted. On global-route parasitics for every net the same repair reads
--68.3 ps against -57.1 ps before it, so the gain is not shown until the
-changed nets are routed and extracted. The final stage still reads
-`route.odb`.
+## Earlier layout
 
-Run R2 (`make signoff`) took T22's variant B global route through the
-full detailed route for the first time. The router's counts were T22's
-pass for pass with 11 threads in place of 8, and after pass 12 (139) they
-fell to 133, 116, 88, 55, 69, 14 and 13 after pass 19. The 13 left are
-end-of-line, spacing and three shorts (one of them to `VDD`) on M2 to M4
-in the band's top two microns between x 91 and 157 um, under the straps.
-The stage took 4 h 56 min. The final stage and GDS followed, and the
-partition's sign-off, run beside the route, gave R1's result again
-(SIGNOFF OPEN, 24 checks pass). The top's sign-off on that route, run
-again to its end on the same database, gives SIGNOFF FAIL with 19 checks
-passing. It fails on IR drop (2.13% on VDD and 2.29% on VSS against
-1.0%, estimates, now a `tool:` row, see below), DRC (the partition's own corner
-spacing in each copy, the router's end-of-line violation and 551 M8
-spacing markers in the north band), clocks (port-register skew 50.1 ps at
-TT and 54.1 ps at FF on the output slice's `res_tdata` registers) and
-record (no row for the top in `runs/signoff.csv`, written since). Slack
-(setup -140.7 ps at SS, 327 endpoints, the load broadcast's `cfg_data`
-select; output setup -59.5 ps; hold -28.2 ps at FF, 82 endpoints), data
-slew (758 pins at SS), LVS (exactly the router's three shorts), routing,
-equivalence and rtl (`tool:` rows) and the partition's level are open
-with their rows. The own checks on the same databases pass the scan shift
-of both levels (9 top chains, 72,736 flops), SLVT (0%), utilization and
-the IR-drop split, and fail the spine balance (spine registers up to
-126.4 ps early at SS against the partitions' mean register arrival) and
-flat timing (setup -140.7 ps top, -67.0 ps top to partition, -118.2 ps
-inside the partitions at SS).
+The partition was first routed to GDS by make in run P10 (0 router
+violations after eight passes). Its ECO stage times the routed database
+as sign-off does, repairs setup, hold and slew, moves port registers into
+the skew window and routes the changed nets in scratch sessions that hold
+every other net (runs P11 to P14). Run R1, the first `make signoff` from a
+clean checkout, reproduced P10 and gave the partition SIGNOFF OPEN with
+P14's figures.
 
-R2's routing check also found 1,583 nets on M8. The specification gives
-the top M1 to M7, and from run T20 on the top's global-route, route and
-ECO stages let signal nets take M8 to clear the north band's overflow.
-No run before R2 reached that check, so R2's top breaks the layer limit
-and cannot be kept. The flow is back on M2 to M7 (`adbfb6c`), and CI now
-holds every top stage's layer settings to M7. On M2 to M7, run T25
-global-routed R2's tree to zero overflow only after 60 rip-up rounds,
-with 853,125 um of wire (789,904 um with M8) and setup -3,608.4 ps and
-hold -1,206.8 ps at SS before repair, T19's detours again. A 40 um band
-(T25B) still had overflow after 30 rounds. With the 512 result pins in two
-blocks beside `clk` instead of along the whole north edge (T25C, now in
-the flow, `1d62301`, outline unchanged), the output slice stays at the
-spine's north end, and the global route reaches zero overflow after three
-rounds in 1 min 39 s with 742,448 um of wire, less than R2's with M8.
-Its stage ends at setup -113.7 ps (SS) and hold -30.8 ps (FF) after
-repair: the register file's address registers are clocked 151 ps after
-its write strobes, through a 198.7 ps wire buffer on the capture gate's
-branch, and the hold repair put three delay cells (403 ps) on the
-decode between them. With the tree stage pulling leaves fed through more
-than 100 um of wire onto near-fed leaves (`9edca97`, run T25E), the same
-placement ends the stage at setup -69.0 ps (SS) and hold -6.7 ps (FF), with
-the channel `tvalid` inputs leading. The detailed route was not started
-on either (`runs/t25_top_m7_layers.rst`).
+The top took its views from the routed partition one corner a session,
+built its tree against the partitions' mean arrival (runs T8 to T16), and
+reached zero overflow with a 30 um north band (T16). Its detailed route
+first converged with the scan chains walked one clock gate at a time and
+signal nets on M2 to M8 (runs T19 to T22), and run R2 (`make signoff`)
+routed it through 20 passes to 13 violations, filled it, streamed it with
+the partitions' layout and signed it off: SIGNOFF FAIL with 19 checks
+passing. That route put 1,583 nets on M8, above the top's M7, so it cannot
+be kept. The flow is back on M2 to M7 (`adbfb6c`), and CI holds every top
+stage's layer settings to M7. On M2 to M7, placing the 512 result pins
+beside `clk` (`1d62301`) took global route to zero overflow in three
+rounds (T25C), and pulling far clock leaves onto near-fed ones (`9edca97`)
+took its repair to -69.0 ps setup and -6.7 ps hold (T25E).
 
 The sign-off IR analysis ties a macro's supply to the centre of each of
-its pin shapes and draws the macro's whole current there, so each
-partition M6 strap carries 2.5 mA each way from its middle through 4.1 um
-of M6 to the nearest M7 strap (13.8 mV of the 14.9 mV). The partition
-draws that current through its M5 straps every 5.4 um. `make
-check-ir-top` now places the partitions' power on sinks there and reads
+its pin shapes and draws the macro's whole current there, which reads the
+top at 2.13% and 2.29% (estimates). `make check-ir-top` places the
+partitions' power on sinks every 5.4 um along their M6 pin straps and reads
 0.69% (VDD) and 0.64% (VSS) on R2's final top, 1.38% and 1.49% with the
-partition's own drop (all estimates, since the SRAMs' power rests on their
-typical view), so the top's grid meets its share; the sign-off row
-stays open as a `tool:` row with this check standing in.
+partition's own drop (estimates), so the sign-off row is a `tool:` row with
+this check standing in. The run records in `runs/` give each run's cause,
+fix and figures.
 
-Run R1 is the first `make signoff THREADS=8` from a clean checkout. Its
-partition reproduced P10 exactly up to the detailed route (global-route
-and detailed-route databases byte-identical to P10's), then ran the ECO,
-final, GDS and view stages from its stamps, and its partition sign-off
-gave SIGNOFF OPEN with P14's figures (24 checks pass; open: routing, DRC,
-slack, clocks, electrical). Its top stopped twice on the way, and each
-stop is now fixed in the flow: the tree stage's hold repair stopped on a
-channel port net (RSZ-3009), and the global-route stage crashed as in
-T20. With both fixes it reached the global route with zero overflow and
--63.6 ps setup, +34.3 ps (SS) and -30.9 ps (FF) hold after repair, and its
-detailed route was stopped at its start to give the cores to T21. So
-`make signoff` did not route the top until run R2. Nothing is signed off.
+Revision B0's RTL is the patch `eco/lkf_part_b0.patch`, which `make b0-rtl`
+applies to a copy of the RTL. A lookup whose table address equals that of
+the slot before it shares its read. B0's ECO inserts the share logic ahead
+of A0's 28 M5 conflict registers in A0's routed partition (run B7: 1,049
+cells, none of A0's moved or resized, within the 1,236 that the `[frozen]`
+limit allows), and `signoff run --only equiv` proves it equal to the B0
+RTL. Its changed nets have not been routed: the scratch route grew to
+14.1 GB at 80% of its first pass, and a second run left 17,955 violations
+after four passes (`signoff/pending`, rows `b0_share_size` and `b0_eco`).
 
-Revision B0's RTL is the patch `eco/lkf_part_b0.patch`, which `make
-b0-rtl` applies to a copy of the frozen RTL. The share passes over request
-slots that make no request, as the interface specification gives it. As
-built in run B7, M5 drops the pair term of two slots when the later one
-and every requesting slot between them share the earlier one's bank and
-row, from the pair's own address compares and the request bits, so B0 adds
-no flop and nothing to the stall loop. `make bench-part-b0` passes all 12
-partition bench runs with `+rev=B0` (conflicts timed section 699 of 700
-cycles, as B5), and the A0 bench is unchanged. B0's ECO inserts the new
-logic ahead of A0's 28 M5 conflict registers in A0's routed partition
-(1,049 cells, none of A0's moved or resized, within the 1,236 that the
-`[frozen]` limit allows), and `signoff run --only equiv` proves it equal
-to the B0 RTL. With placement parasitics at SS the pair terms keep
-+41.2 ps, the gather +78.4 ps and the stall loop A0's +205.6 ps (B6's
-share flags behind M4's index adder missed by 153.1 ps). Its changed nets
-are not routed: the scratch route grew to 14.1 GB at 80% of its first pass
-and was stopped, and a second run with more room left 17,955 violations
-after four passes (16.0 GB, 2 h 25 min) and was stopped too (`signoff/pending`, rows `b0_share_size` and `b0_eco`).
+## Figure sources
 
 Figures come from the commits and runs named in the table. `runs/runs.rst`
-lists every run. R2's top sign-off verdict comes from `signoff run
+lists every run. Run P15 ran `make part-gds part-views THREADS=8` of
+`fbd6d8f` in an empty build folder through the global route, and the
+detailed route as `make part-route THREADS=12 -o
+build/lkf_part/global_route.odb` of the same commit (the router's result
+does not depend on its thread count). Run T26 ran `make top-global-route
+THREADS=8 PART_DB=build/lkf_part/cts.odb` of `fbd6d8f` in the same build
+folder. Run B8's bench figures come from `signoff run --only
+lock,design,bench` (with mutants and coverage) of the helper branches
+merged at `d3c6399` and `6109b83`, and on `918c06c` by `make ci`. R2's top sign-off verdict comes from `signoff run
 signoff/lkf_top.toml -j 10` on R2's final database, its own checks from
 `make checks THREADS=8 TOP_ROUTE_THREADS=11` of `1022feb` and `make
 check-latency check-fourstate check-mcp` of `adbfb6c` on R2's databases,
@@ -355,16 +217,26 @@ A one-hot copy of the broadcast position now selects the word. `make
 bench-top` passed on it (bench, mutants and coverage); it has not yet been
 routed (run T18 stopped at global route).
 
-The outlines are fixed at freeze, from the frozen RTL's synthesized area
-(run P10, `build/lkf_part/floorplan_outline.rpt`):
+Two RTL changes followed failing bench runs written for them (run B8):
+the column barrier's target no longer waits for every partition to be
+held (`e724e1c`), and the bitmap FIFO and V0's credits have 18 entries
+(`6132693`). The second adds 941 flops, so the partition's outline was
+sized again from the mended RTL's synthesized area, by the same rule
+(`fbd6d8f`, run P15, `build/lkf_part/floorplan_outline.rpt`), and the
+top's follows from it (run T26):
 
 | Level | Die (um) | Die area (um2) | Core (um) | Basis |
 |---|---|---|---|---|
-| `lkf_part` | 183.708 x 141.480 | 25,991 | 181.548 x 139.320, 516 rows | 7,535.2 um2 of cells with scan flops and 5,617.9 um2 of SRAMs at 52.00%, 1.303:1 |
-| `lkf_top` | 405.432 x 611.820 | 248,051 | die less one row at the south edge | two columns of four partitions, a 30.024 um spine, a 29.892 um north band (19.902 um up to run T15) |
+| `lkf_part` | 187.758 x 143.640 | 26,970 | 185.598 x 141.480, 524 rows of 3,437 sites | 8,034.4 um2 of cells with scan flops and 5,617.9 um2 of SRAMs at 51.99%, 1.312:1 |
+| `lkf_top` | 413.532 x 620.730 | 256,692 | die less one row at the south edge | two columns of four partitions, a 30.024 um spine, a 30.114 um north band |
+
+Until then the partition was 183.708 x 141.480 um (516 rows of 3,362
+sites, 52.00% of the first frozen RTL's area) and the top 405.432 x
+611.820 um. The layout figures of runs before P15 are of those outlines.
 
 The following table gives each target against what has been measured.
-The SRAM has a typical view only, so every figure that rests on it is an
+Rows of runs B8, P15 and T26 are of the mended RTL, the others of the RTL
+and outlines before it. The SRAM has a typical view only, so every figure that rests on it is an
 estimate and is marked so: the slack of paths into and out of the SRAMs
 at every corner (none of the worst paths quoted below is such a path),
 the SRAMs' power and the IR drop near them.
@@ -387,19 +259,19 @@ the SRAMs' power and the IR drop near them.
 | Top routing layers | M1 to M7 | R2's full route: 1,583 nets on M8 (sign-off routing check), from the flow of T20 to R2, which gave signal nets M2 to M8; the flow is back on M2 to M7 from `adbfb6c` and CI holds its settings (`make check-top-layers`). On M2 to M7: R2's tree needed 60 rip-up rounds and detours (T25, 853,125 um, setup -3,608.4 ps at SS before repair); with the result pins beside `clk` 3 rounds, 742,448 um, setup -113.7 ps and hold -30.8 ps (FF) after the stage's repair (T25C), -69.0 ps and -6.7 ps with far clock leaves pulled (T25E); no detailed route yet | R2, T25, T25C, T25E |
 | Static IR drop | 1.5% partition, 1.0% top, 2.5% both, each rail | estimates throughout: own check (`make check-ir`, partitions as sinks along their M6 pin straps) on R2's final databases: partition 0.69% VDD, 0.85% VSS; top 0.69% VDD, 0.64% VSS; both 1.38% and 1.49%. Sign-off reads the top at 2.13% and 2.29%, drawing each partition's current at the middle of its pin straps (a `tool:` row) | R2 |
 | Flat timing (eight partition netlists with the top) | no negative slack | R2 (full route; the same with the top's own extraction and with sign-off's parasitics) at SS: setup -140.7 ps top internal (the load broadcast's select), -67.0 ps top to partition (views -33.6 ps), -118.2 ps inside the partitions; hold passes (+19.7 ps). At FF hold -28.2 ps top internal, -5.4 ps top to partition (views +3.2 ps), -7.9 ps partition to top (views +3.3 ps), -2.7 ps inside the partitions. T22R (two-pass route, R1's partition after its ECO) at SS: setup -146.8 ps top internal (the register file's read select, as the views), -68.2 ps top to partition (views -34.8 ps, `ch7_tvalid` into `u_part7`'s value_in entry), -118.2 ps inside the partitions; hold +18.1 ps top internal, +37.4 ps top to partition (views +46.8 ps), +44.3 ps partition to top (views +64.4 ps); at FF hold -27.5 ps top internal, -5.9 ps top to partition (views +2.7 ps), -9.7 ps partition to top (views +1.6 ps), -2.7 ps inside the partitions. T21 at SS: setup -142.4 ps top internal (as the views), -54.5 ps top to partition (views -51.6 ps), -152.6 ps inside the partitions (P10 without its ECO); hold -13.9 ps top internal, top to partition +34.3 ps (views +63.4 ps), partition to top +31.7 ps. FF: hold -31.5 ps top internal, -2.8 ps top to partition (views +23.0 ps), -10.2 ps partition to top (views +1.4 ps); setup +69.5 ps. T15 at SS: setup -198.4 ps (top internal), -129.3 ps top to partition; hold -105.6 ps top to partition (views -13.4 ps). FF: hold -66.1 ps top to partition (views -15.2 ps) | R2, T22R, T21, T15 |
-| Lane words per 1,000 cycles, partition bench | >= 1000 | 1000 | `make bench-part` on `14db41b` |
-| Lane words per 1,000 cycles, partition bench, B0 | >= 1000 | 1000; all 12 runs pass with `+rev=B0`, conflicts timed section 699 of 700 cycles | B5 (`make bench-part-b0` on `015901b`) |
-| Lane words per 1,000 cycles, top bench (lowest channel) | >= 1000 | 1000 | `make bench-top` on `ec3a473` |
-| Lookup latency, input slice to folded text | <= 10 cycles | 10 cycles (no spare cycle); B0 10 cycles (B7) | `make check-latency` on `14db41b` and `adbfb6c`, B7 |
+| Lane words per 1,000 cycles, partition bench | >= 1000 | 1000, the lowest of the conflict-free section and sections of one- to four-word segments (60 cycles for 60 words each; 256 for one-word segments before the mend) | B8 |
+| Lane words per 1,000 cycles, partition bench, B0 | >= 1000 | 1000; all 12 runs pass with `+rev=B0` | B8 (`make bench-part-b0`) |
+| Lane words per 1,000 cycles, top bench (lowest channel) | >= 1000 | 1000, with 40 one-word columns on every channel in 40 cycles (166 before the mend); B0 1000, all runs pass with `+rev=B0` | B8 |
+| Lookup latency, input slice to folded text | <= 10 cycles | 10 cycles (no spare cycle); B0 10 cycles (B7) | `make check-latency` on `6132693`, B7 |
 | SLVT share | <= 28% of cells | 0 of 61,466 cells after the partition's tree; 0 of 30,188 after the top's tree; 0% at both levels on R2's final databases (`make checks`) | P10, T6, R2 |
 | Scan shift through every chain | every chain, both levels | partition routed: 8 chains, 8,224 flops, every bit right, each chain on its own clock (`make check-scan LEVEL=part` on P10's and on P13's `final.odb`); top routed: 9 chains, 72,715 flops, every bit right, each chain on its own clock (`make check-scan-top` on T15's one-pass route and P10's partition); with the chains walked one clock gate at a time: 9 chains, 72,736 flops, every bit right (`make check-scan-top` on T22R's two-pass route and R1's partition, and again on R2's full route) | P10, P13, T15, T22R, R2 |
-| No unknown control output after reset (Icarus) | none | none at either level | `make check-fourstate` on `ec3a473` and on `adbfb6c` |
-| Partition outline | 1.3:1 at 52% | 183.708 x 141.480 um die (25,991 um2), core 181.548 x 139.320 um, 52.00%; fixed at RTL freeze | P10 |
-| Top outline | two columns of four, channels <= 12 um | 405.432 x 611.820 um die (248,051 um2), north band raised from 20 to 30 um after run T15 | T16 |
-| Partition cells | plan 28,000 | 48,027 after buffer removal (54,199 from synthesis) | P8 |
-| Top cells | plan 16,000 | 24,302 standard cells from synthesis (T1: 22,379 by the same count) | T4 |
-| Mutants and coverage (partition) | mutants 85%, control 70%, coverage 90% | 30 of 30, 20 of 20; coverage 100% of lines and branches | `make bench-part` on `bc9c5dd` (B3) |
-| Mutants and coverage (top) | mutants 85%, control 70%, coverage 90% | 27 of 30, 20 of 20, the three survivors not observable at a specified port (B2); 100% of lines, 99.6% of branches | mutants on `bc9c5dd` (B2); coverage `make bench-top` on `ec3a473` |
+| No unknown control output after reset (Icarus) | none | none at either level | `make check-fourstate` on `e724e1c` |
+| Partition outline | 1.3:1 at 52% | 187.758 x 143.640 um die (26,970 um2), core 185.598 x 141.480 um, 51.99%, 1.312:1 | P15 |
+| Top outline | two columns of four, channels <= 12 um | 413.532 x 620.730 um die (256,692 um2), 4 um channels, 30.114 um north band | T26 |
+| Partition cells | plan 28,000 | 50,715 after buffer removal (57,033 from synthesis) | P15 |
+| Top cells | plan 16,000 | 23,216 from synthesis (`synth_stat.rpt`) | T26 |
+| Mutants and coverage (partition) | mutants 85%, control 70%, coverage 90% | 30 of 30, 20 of 20; coverage 100% of lines and branches | B8 |
+| Mutants and coverage (top) | mutants 85%, control 70%, coverage 90% | 27 of 30, 20 of 20, the three survivors of B2, which are not observable at a specified port; 100% of lines, 99.58% of branches | B8 |
 | Partition sign-off (`signoff run signoff/lkf_part.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run R2 (`make signoff`, beside the top's route): SIGNOFF OPEN, item for item as R1. Run R1, from a clean checkout by make: SIGNOFF OPEN with P14's figures (24 checks pass; open: routing, DRC, slack, clocks, electrical). Run P14, after the ECO: SIGNOFF FAIL only on the LVS pending row, which no longer matches a miss and is now removed (so OPEN); 22 checks pass, LVS among them; open with rows in `signoff/pending`: slack (setup -118.2 ps, hold -2.7 ps at FF), clocks (port skew 73.4 ps at SS, clock slew 63.6 ps at TT), electrical (86 slew pins at SS), DRC (M2.S.6 93, M3.S.6 251), routing rules (corner spacing). Run P13: SIGNOFF OPEN, 22 checks pass, LVS 1 short. Run P10, SIGNOFF FAIL on the database without the ECO: 25 checks pass (DRC, LVS, equivalence, gatesim, IR, power, crossings, routing, bench, coverage, mutants among them); slack fails in setup/func/SS (-152.6 ps, 266 endpoints), electrical in slew (103 pins at SS), clocks in port skew (73.1 ps at SS against 46.9) and clock slew at TT (85.4 ps against 60); hold passes (+2.5 ps). Figures in `runs/signoff.csv`. | R2, R1, P14, P13, P10 |
 | Top sign-off (`signoff run signoff/lkf_top.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run R2 on the full route (13 router violations, 1,583 nets on M8), run to its end: SIGNOFF FAIL, 19 checks pass (lock, size, structure, design, crossings, bench, placement, coverage, gatesim, grid, parasitics, corners, macros, power, mutants, exceptions, constrained, sdc, goals). Fail: IR drop (2.13% VDD, 2.29% VSS against 1.0%, estimates, a `tool:` row), DRC (M2.S.6 293 and M3.S.6 805 inside the partitions, M4.S.1 2 at the router's violation, M8.S.4/S.5 551 in the north band), clocks (port skew 50.1 ps at TT, 54.1 ps at FF, 16 and 24 of 521 port registers), record (no top row in `runs/signoff.csv` then; written since). Open with rows: slack (setup -140.7 ps at SS, 327 endpoints; output setup -59.5 ps; hold -28.2 ps at FF, 82 endpoints), electrical (758 slew pins at SS), LVS (the router's 3 shorts), routing (the router's violations and the M8 nets), equivalence and rtl (`tool:` rows), levels (the partition's OPEN). Run T21 on the two-pass route on M2 to M8 (17,208 router violations left): `signoff run -j 10` had not ended when the session landed (routing and DRC still running), so it gave no verdict. Of its finished checks, 19 pass (lock, size, structure, design, crossings, placement, bench, coverage, gatesim, parasitics, grid, corners, macros, power, mutants, constrained, exceptions, sdc, IR drop); slack is open (setup -142.4 ps at SS, 328 endpoints, the register file's read select; output setup -23.8 ps; hold -13.9 ps SS, -31.5 ps FF, 16 endpoints), clocks open (clock slew 182.9 ps at TT, 17 pins), LVS open (528 shorts from the route's violations), equivalence and rtl open on their `tool:` rows, and electrical fails (data slew, 728 pins at SS) because a pending row for port buffers no longer matched a miss; that row is removed. Run T15 on the one-pass route: SIGNOFF FAIL, 18 checks pass (IR drop, power, grid, gatesim, bench, mutants and coverage among them). Fail: slack (setup -198.4 ps at SS, 950 endpoints; output setup -84.1 ps; hold -15.8 ps at TT), electrical (963 slew pins at SS, 770 ports without a buffer), LVS (452 shorts), routing rules (34 of 38), clock slew (82.7 ps at TT, 1 pin); DRC had not finished when the figures were taken; equivalence and rtl fail on the 56 partition scan inputs that the top's stitch relinks, which `[[inserted]]` cannot name (a `tool:` row); crossings failed for want of entries, which now stand in the toml and pass | R2, T21, T15 |
 
@@ -530,23 +402,21 @@ their inputs changes.
 
 ## Open items
 
-Open items stand in `signoff/pending`, each with its figure. The main ones
-are the top's routing layers (R2's route puts 1,583 nets on M8, above the
-top's M7; the flow is back on M2 to M7 and its north band has no route on
-those layers yet), the partition's sign-off misses in setup (-118.2 ps at
-SS), hold (-2.7 ps at FF), slew, port-register skew, clock slew, DRC corner
-spacing and routing rules (run P14, again in R2), the 13 router violations
-left by the top's full route in the north band (run R2), the top's
-sign-off misses (setup, hold, slew, port skew, LVS shorts) and its spine
-balance and boundary timing in flat analysis, the top's ECO route (T24:
-1,298 violations left, not in the default flow), the sign-off IR analysis
-of the top (`tool:` row, own check standing in), the top's equivalence on
-the partitions' scan inputs (`tool:` rows), the cell counts against the
-plan, a `make signoff` that starts from a clean checkout and runs to its
-end (R1 took the partition through sign-off, R2 the top from T22's global
-route through route, GDS and sign-off), and revision B0, whose ECO is
-placed, meets setup with placement parasitics and is proved equal to the
-B0 RTL, but is not routed (`b0_eco`, run B7). The locked cell counts (56,000 and 32,000) are twice
-the specification's plan, which `signoff/pending` notes. The documents are
-in `doc/`: the design specification, the interface specification, the
-integration notes and the design review table.
+Open items stand in `signoff/pending`, each with its figure. The main
+ones are the layout of the mended RTL (run P15 for the partition, T26 for
+the top through global route), and with it every sign-off figure, which
+the table still gives for the RTL and outlines before the mends; the
+partition's sign-off misses of P14 (setup -118.2 ps at SS, hold -2.7 ps
+at FF, slew, port-register skew, clock slew, DRC corner spacing and the
+router's corner spacing between ECO-routed and held nets); the top's
+misses of R2 (setup, hold, slew, port skew, LVS shorts, M8 wiring, spine
+balance and flat timing); the top's ECO route (T24, not in the default
+flow); the sign-off IR analysis of the top and the top's equivalence on
+the partitions' scan inputs (`tool:` rows with own checks standing in);
+the cell counts against the plan; and revision B0, whose ECO is placed,
+meets setup with placement parasitics and is proved equal to the B0 RTL,
+but has never been routed (`b0_eco`). The own checks of `make signoff`
+run on revision A0 only. The locked cell counts (56,000 and 32,000) are
+twice the specification's plan, which `signoff/pending` notes. The
+documents are in `doc/`: the design specification, the interface
+specification, the integration notes and the design review table.
