@@ -64,9 +64,12 @@ come from reading the top's register stages (Design Specification, section
        some partitions and the old one in others, or deadlocked the merge.
      - serious
      - A common column barrier at the newest column that any partition has
-       begun, finished by all eight before they are held (Halibut-LKF
-       Interface Specification, section 3.3).
-     - partition testbench run ``barrier`` and top testbench run ``commit``
+       begun, taken once the stop has reached every partition and without
+       waiting for any to be held, so that one waiting at its column edge
+       is let in, and finished by all eight before they are held
+       (Halibut-LKF Interface Specification, section 3.3).
+     - partition testbench run ``barrier``, top testbench runs ``commit``,
+       ``late_commit`` and ``late_pause``
    * - R5
      - A pattern takes several register writes, so applied one at a time a
        column could run with prefix "xbc" while "abc" was being changed to
