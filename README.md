@@ -10,11 +10,12 @@ bitmaps in row order onto a 512-bit stream.
 
 ![lkf_part routed](runs/lkf_part_route.png)
 
-The partition of run P10 routed and filled (RTL before the bitmap FIFO of
-18 entries, in the outline of 516 rows): eight `fakeram_256x64` in facing
-pairs on the north and south edges, logic between them, `value_` pins on
-the west edge and all other pins on the east (spine) edge. The placement
-of run P8 is in `runs/lkf_part_place.png`.
+The partition of run P15 (the mended RTL, 187.758 x 143.640 um) routed,
+after its ECO, and filled: eight `fakeram_256x64` in facing pairs on the
+north and south edges, logic between them, `value_` pins on the west edge
+and all other pins on the east (spine) edge. The placement of run P8 is
+in `runs/lkf_part_place.png`, the top's placement of run T26 in
+`runs/lkf_top_place.png`.
 
 ![lkf_top routed](runs/lkf_top_route.png)
 
