@@ -585,17 +585,19 @@ and fix for the runs that decided something.
      - RTL of ``e724e1c``, outline of ``fbd6d8f`` (524 rows of 3,437
        sites); ``make part-gds part-views THREADS=8`` from an empty build
        folder, the detailed route as ``make part-route THREADS=12``
-     - synthesis, floorplan, placement, tree, global route, detailed
-       route (in progress)
+     - synthesis to GDS with the ECO and its route, views, ``signoff
+       run`` (SIGNOFF FAIL on two stale pending rows and the record, 23
+       checks pass, LVS among them)
      - -2.6 placed; -24.8 after the tree; -45.6 after the global-route
-       stage (SS)
-     - -11.3 placed; -270.0 after the tree; -3,167.5 after the
-       global-route stage
-     - +26.4 SS, -8.9 FF after the tree (556 hold buffers, TNS -118.7);
-       +10.3 SS, +6.0 FF after the global-route stage
+       stage; -57.1 in sign-off (SS, 90 endpoints)
+     - -11.3 placed; -3,167.5 after the global-route stage; -2,628 in
+       sign-off
+     - +26.4 SS, -8.9 FF after the tree (556 hold buffers); -7.0 FF in
+       sign-off (1 endpoint)
      - 0 after 16 rounds, 786,325 um
-     - 32,749 after pass 0
-     - 8,034.4 (cells with scan flops, floorplan figure), 51.99%
+     - 0 after 8 passes (6,380 s on 12 threads); ECO route 0 after two
+       sessions; sign-off DRC M2.S.6 14, M3.S.6 55, corner spacing 239
+     - 9,595.8 (standard cells, sign-off figure); 51.99% at the start
    * - T26 (top)
      - RTL of ``e724e1c``, top floorplan from P15's outline (413.532 x
        620.730 um); ``make top-global-route THREADS=8

@@ -35,10 +35,10 @@ of one to four words run at one word a cycle. The partition grew by 941
 flops, and its outline was sized again at 52% (187.758 x 143.640 um, 524
 rows), which makes the top 413.532 x 620.730 um. Both levels are being
 laid out again from synthesis on that RTL (runs P15 and T26, below), and
-no level of it has reached GDS or sign-off yet. The sign-off verdicts,
-pending rows and most layout figures in the table below are still those
-of the last complete runs, P14 and R1 for the partition and R2 for the top,
-on the RTL and outline before the mends; the table says which.
+the partition has reached GDS and sign-off (P15), the top its global
+route (T26). The top's sign-off figures in the table below are still
+those of run R2, on the RTL and outline before the mends; the table says
+which run each figure comes from.
 
 Closed at `918c06c`:
 
@@ -56,12 +56,12 @@ Closed at `918c06c`:
   database of the mended RTL exists yet.
 * `signoff/pending` keys each row to the items that its reason names.
 
-Open: the layout and sign-off of the mended RTL at both levels and in
-both revisions; the misses of the last complete runs, which the new
-layout may or may not repeat (partition setup, hold, slew, skew and
-corner spacing, P14; the top's setup, hold, port skew, LVS shorts, M8
-wiring, spine balance and flat timing, R2); B0's route, which has never
-converged; the `tool:` rows (the top's IR analysis, and equivalence on
+Open: the partition's sign-off misses (P15: setup -57.1 ps, hold
+-7.0 ps, one slew pin, port skew, corner spacing); the top's detailed
+route, GDS and sign-off on the mended RTL, and R2's misses, which the new
+layout may or may not repeat (setup, hold, port skew, LVS shorts, M8
+wiring, spine balance and flat timing); B0's route, which has never
+converged (its ECO on P15 is placed, 1,056 cells); the `tool:` rows (the top's IR analysis, and equivalence on
 the partitions' scan inputs).
 
 ## Layout of the mended RTL
@@ -72,7 +72,18 @@ build folder, its detailed route restarted with `THREADS=12`) synthesized
 SS, built the tree at -24.8 ps setup and +26.4 ps (SS) and -8.9 ps (FF)
 hold, and reached zero overflow in global route after 16 rip-up rounds
 (786,325 um) with -45.6 ps setup and +10.3 ps (SS) and +6.0 ps (FF) hold
-after the stage's repair. Its detailed route was in its second pass when this README was written (32,749 violations after pass 0, 27 min on 12 threads).
+after the stage's repair. The detailed route converged to zero violations
+in eight passes (1 h 46 min on 12 threads), the ECO stage changed 4,297
+cells and routed its 715 nets to zero violations in two scratch sessions,
+and the final stage, GDS and views followed. Its sign-off (`signoff run
+signoff/lkf_part.toml -j 6`) gave SIGNOFF FAIL with 23 checks passing,
+LVS, equivalence, IR drop and gate-level simulation among them: setup
+-57.1 ps at SS (P14: -118.2 ps), hold -7.0 ps at FF on one scan input,
+one slew pin at SS, port-register skew 100.5 ps at SS (P14: 73.4 ps),
+DRC corner spacing 14 and 55 markers and the router's corner spacing on
+M2 to M4, all between ECO-routed and held nets. It failed outright only on
+two pending rows under which nothing failed any more and on the record of
+P14's figures, which are now mended (`runs/p15_partition_mended_rtl.rst`).
 
 Run T26 (`make top-global-route THREADS=8 PART_DB=build/lkf_part/cts.odb`
 of `fbd6d8f`, with views of P15's tree) took the top from synthesis to its
@@ -245,10 +256,10 @@ the SRAMs' power and the IR drop near them.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, placed setup at SS with OCV and uncertainty (partition) | WNS >= -47 ps before RTL freeze, 0 at sign-off | WNS -2.7 ps, TNS -5.4 ps | P8 |
-| Core clock, routed setup at SS (partition) | 0 at sign-off | -118.2 ps in sign-off after the ECO (148 endpoints); -115.5 ps in P13; -152.6 ps without it | P14, P13, P10 |
-| Routed hold (partition) | 0 at sign-off | -2.7 ps at FF in sign-off after the ECO (2 endpoints), SS and TT pass; +2.5 ps at FF without it | P14, P10 |
-| Partition ECO after routing | repaired, routed, DRC clean | 1,263 nets routed to 0 router violations in two DEF sessions against the held nets with their patches; LVS passes, sign-off DRC 2 corner-spacing rules (344 markers), 4 routing rules | P14 |
-| Partition global route and detailed route | no overflow, DRC clean | 0 overflow, 45.1% of resources; detailed route 0 violations after 8 passes, 0 antenna violations | P10 |
+| Core clock, routed setup at SS (partition) | 0 at sign-off | -57.1 ps in sign-off after the ECO (90 endpoints); P14 -118.2 ps | P15, P14 |
+| Routed hold (partition) | 0 at sign-off | -7.0 ps at FF in sign-off after the ECO (1 endpoint, a scan input), SS and TT pass; P14 -2.7 ps | P15, P14 |
+| Partition ECO after routing | repaired, routed, DRC clean | 715 nets routed to 0 router violations in two DEF sessions against the held nets with their patches; LVS passes, sign-off DRC 2 corner-spacing rules (69 markers), router corner spacing on M2 to M4 (239) | P15 |
+| Partition global route and detailed route | no overflow, DRC clean | 0 overflow after 16 rounds, 786,325 um; detailed route 0 violations after 8 passes, 0 antenna violations | P15 |
 | Stall loop reserve for B0 (M5 to the hold) | >= 160 ps | routed, extracted at SS: 367.1 ps at the clock gates of V0 to A6, 433.6 ps at the V0 registers | P10, review row C1 |
 | Core clock, placed setup at SS (top) | 0 at sign-off | WNS +0.5 ps, TNS 0.0 ps | T5 |
 | Top setup after the tree | 0 at sign-off | -21.2 ps, TNS -265.7 ps (placement parasitics, views with parasitics) | T16 |
@@ -273,7 +284,7 @@ the SRAMs' power and the IR drop near them.
 | Top cells | plan 16,000 | 23,216 from synthesis (`synth_stat.rpt`) | T26 |
 | Mutants and coverage (partition) | mutants 85%, control 70%, coverage 90% | 30 of 30, 20 of 20; coverage 100% of lines and branches | B8 |
 | Mutants and coverage (top) | mutants 85%, control 70%, coverage 90% | 27 of 30, 20 of 20, the three survivors of B2, which are not observable at a specified port; 100% of lines, 99.58% of branches | B8 |
-| Partition sign-off (`signoff run signoff/lkf_part.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run R2 (`make signoff`, beside the top's route): SIGNOFF OPEN, item for item as R1. Run R1, from a clean checkout by make: SIGNOFF OPEN with P14's figures (24 checks pass; open: routing, DRC, slack, clocks, electrical). Run P14, after the ECO: SIGNOFF FAIL only on the LVS pending row, which no longer matches a miss and is now removed (so OPEN); 22 checks pass, LVS among them; open with rows in `signoff/pending`: slack (setup -118.2 ps, hold -2.7 ps at FF), clocks (port skew 73.4 ps at SS, clock slew 63.6 ps at TT), electrical (86 slew pins at SS), DRC (M2.S.6 93, M3.S.6 251), routing rules (corner spacing). Run P13: SIGNOFF OPEN, 22 checks pass, LVS 1 short. Run P10, SIGNOFF FAIL on the database without the ECO: 25 checks pass (DRC, LVS, equivalence, gatesim, IR, power, crossings, routing, bench, coverage, mutants among them); slack fails in setup/func/SS (-152.6 ps, 266 endpoints), electrical in slew (103 pins at SS), clocks in port skew (73.1 ps at SS against 46.9) and clock slew at TT (85.4 ps against 60); hold passes (+2.5 ps). Figures in `runs/signoff.csv`. | R2, R1, P14, P13, P10 |
+| Partition sign-off (`signoff run signoff/lkf_part.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run P15 (mended RTL): SIGNOFF FAIL, 23 checks pass (LVS, equivalence, rtl, gate-level simulation, IR drop, power, mutants and coverage among them); failed on two stale pending rows (routing, clocks) and the record, since mended; open: slack (setup -57.1 ps at SS, hold -7.0 ps at FF), electrical (1 slew pin at SS), DRC (M2.S.6 14, M3.S.6 55), and in the failed checks port skew (100.5 ps at SS) and corner spacing (M2 66, M3 172, M4 1). Run R2 (`make signoff`, beside the top's route): SIGNOFF OPEN, item for item as R1. Run R1, from a clean checkout by make: SIGNOFF OPEN with P14's figures (24 checks pass; open: routing, DRC, slack, clocks, electrical). Run P14, after the ECO: SIGNOFF FAIL only on the LVS pending row, which no longer matches a miss and is now removed (so OPEN); 22 checks pass, LVS among them; open with rows in `signoff/pending`: slack (setup -118.2 ps, hold -2.7 ps at FF), clocks (port skew 73.4 ps at SS, clock slew 63.6 ps at TT), electrical (86 slew pins at SS), DRC (M2.S.6 93, M3.S.6 251), routing rules (corner spacing). Run P13: SIGNOFF OPEN, 22 checks pass, LVS 1 short. Run P10, SIGNOFF FAIL on the database without the ECO: 25 checks pass (DRC, LVS, equivalence, gatesim, IR, power, crossings, routing, bench, coverage, mutants among them); slack fails in setup/func/SS (-152.6 ps, 266 endpoints), electrical in slew (103 pins at SS), clocks in port skew (73.1 ps at SS against 46.9) and clock slew at TT (85.4 ps against 60); hold passes (+2.5 ps). Figures in `runs/signoff.csv`. | R2, R1, P14, P13, P10 |
 | Top sign-off (`signoff run signoff/lkf_top.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run R2 on the full route (13 router violations, 1,583 nets on M8), run to its end: SIGNOFF FAIL, 19 checks pass (lock, size, structure, design, crossings, bench, placement, coverage, gatesim, grid, parasitics, corners, macros, power, mutants, exceptions, constrained, sdc, goals). Fail: IR drop (2.13% VDD, 2.29% VSS against 1.0%, estimates, a `tool:` row), DRC (M2.S.6 293 and M3.S.6 805 inside the partitions, M4.S.1 2 at the router's violation, M8.S.4/S.5 551 in the north band), clocks (port skew 50.1 ps at TT, 54.1 ps at FF, 16 and 24 of 521 port registers), record (no top row in `runs/signoff.csv` then; written since). Open with rows: slack (setup -140.7 ps at SS, 327 endpoints; output setup -59.5 ps; hold -28.2 ps at FF, 82 endpoints), electrical (758 slew pins at SS), LVS (the router's 3 shorts), routing (the router's violations and the M8 nets), equivalence and rtl (`tool:` rows), levels (the partition's OPEN). Run T21 on the two-pass route on M2 to M8 (17,208 router violations left): `signoff run -j 10` had not ended when the session landed (routing and DRC still running), so it gave no verdict. Of its finished checks, 19 pass (lock, size, structure, design, crossings, placement, bench, coverage, gatesim, parasitics, grid, corners, macros, power, mutants, constrained, exceptions, sdc, IR drop); slack is open (setup -142.4 ps at SS, 328 endpoints, the register file's read select; output setup -23.8 ps; hold -13.9 ps SS, -31.5 ps FF, 16 endpoints), clocks open (clock slew 182.9 ps at TT, 17 pins), LVS open (528 shorts from the route's violations), equivalence and rtl open on their `tool:` rows, and electrical fails (data slew, 728 pins at SS) because a pending row for port buffers no longer matched a miss; that row is removed. Run T15 on the one-pass route: SIGNOFF FAIL, 18 checks pass (IR drop, power, grid, gatesim, bench, mutants and coverage among them). Fail: slack (setup -198.4 ps at SS, 950 endpoints; output setup -84.1 ps; hold -15.8 ps at TT), electrical (963 slew pins at SS, 770 ports without a buffer), LVS (452 shorts), routing rules (34 of 38), clock slew (82.7 ps at TT, 1 pin); DRC had not finished when the figures were taken; equivalence and rtl fail on the 56 partition scan inputs that the top's stitch relinks, which `[[inserted]]` cannot name (a `tool:` row); crossings failed for want of entries, which now stand in the toml and pass | R2, T21, T15 |
 
 ## END_SLOTS
