@@ -63,11 +63,25 @@ the second route. Hold repair found 1,957 endpoints and met its margin
 with one resize and no buffer on the first route's parasitics; the
 second route left -11.7 ps at FF.
 
-3 Not run
-=========
+3 Detailed route, a first look
+==============================
 
-The detailed route was not started. R2's took 4 h 56 min on 11 threads,
-and P15's detailed route held 12 of the machine's 15 cores. The views of
-this run come from P15's tree, not its routed database, so the tree's
-balance and the boundary hold must be judged again on the routed
-partition's views, which re-time the top without rebuilding it.
+R2's detailed route took 4 h 56 min on 11 threads, longer than this run
+could keep the machine, so the route (``make build/lkf_top/route.odb
+THREADS=8 TOP_ROUTE_THREADS=4 PART_DB=build/lkf_part/cts.odb -o
+build/lkf_top/global_route.odb``) ran on four threads beside P15's route,
+ECO and sign-off, only to see whether it converges on M2 to M7. It was
+stopped in its third pass, when the session ended, and wrote no database.
+
+======= ================ ======================
+Pass    T26 (M2 to M7)   R2 (M2 to M8)
+======= ================ ======================
+0       17,922           20,428
+1       5,107            8,468
+2       not ended        7,984
+======= ================ ======================
+
+Pass 0 took 43 min and pass 1 59 min on four threads. The views of this
+run come from P15's tree, not its routed database, so the tree's balance
+and the boundary hold must be judged again on the routed partition's
+views, which re-time the top without rebuilding it.

@@ -91,8 +91,16 @@ global route on M2 to M7: after the tree -11.0 ps setup and +6.4 ps hold,
 zero overflow after 21 rip-up rounds (769,603 um), and -25.7 ps setup
 (SS, `u_bitmap_merge.closed[5]` into a merge buffer) and -11.7 ps hold (FF)
 after the stage's repair, against -69.0 ps and -6.7 ps for T25E. Its
-detailed route is not started: R2's took 4 h 56 min, longer than this
-run could keep its cores (`runs/t26_top_mended_rtl.rst`).
+detailed route ran on four threads beside P15 only to see whether it
+converges on M2 to M7: 17,922 and 5,107 violations after passes 0 and 1
+(R2 on M2 to M8: 20,428 and 8,468). It was stopped in its third pass when
+the session ended, so the top has no routed database of the mended RTL
+(`runs/t26_top_mended_rtl.rst`).
+
+Revision B0's ECO ran on P15's routed database: it added 1,056 cells and
+moved, resized or removed none (1,322 allowed), changed 1,380 nets, and
+left 2,644 nets without a wire after its incremental global route. It was
+not routed, and its equivalence was not checked on this database.
 
 ## Earlier layout
 
@@ -144,9 +152,21 @@ lists every run. Run P15 ran `make part-gds part-views THREADS=8` of
 `fbd6d8f` in an empty build folder through the global route, and the
 detailed route as `make part-route THREADS=12 -o
 build/lkf_part/global_route.odb` of the same commit (the router's result
-does not depend on its thread count). Run T26 ran `make top-global-route
-THREADS=8 PART_DB=build/lkf_part/cts.odb` of `fbd6d8f` in the same build
-folder. Run B8's bench figures come from `signoff run --only
+does not depend on its thread count). Its ECO, final, GDS and view stages ran as
+`make part-gds part-views THREADS=8 -o build/lkf_part/detail_route.odb`
+and `make part-abstract PART_DB=build/lkf_part/final.odb THREADS=8 -o
+build/lkf_part/final.odb` of `c2c76a3`, its sign-off as `signoff run
+signoff/lkf_part.toml -j 6` of `c2c76a3`, and its rows in
+`runs/signoff.csv` came from `signoff run --record` with `--only
+size,bench,placement,parasitics,power,slack,exceptions,routing,goals` and
+with `--only constrained`, on the pending rows of `3faac54`, on the same
+database. Run T26 ran `make top-global-route THREADS=8
+PART_DB=build/lkf_part/cts.odb` of `fbd6d8f` in the same build folder, and
+its trial detailed route `make build/lkf_top/route.odb THREADS=8
+TOP_ROUTE_THREADS=4 PART_DB=build/lkf_part/cts.odb -o
+build/lkf_top/global_route.odb` of `fbd6d8f`. Revision B0's ECO on P15
+ran as `make part-b0-synth THREADS=8` and `make -o build/lkf_part/eco.odb
+part-b0-eco THREADS=8` of `c2c76a3`. Run B8's bench figures come from `signoff run --only
 lock,design,bench` (with mutants and coverage) of the helper branches
 merged at `d3c6399` and `6109b83`, and on `918c06c` by `make ci`. R2's top sign-off verdict comes from `signoff run
 signoff/lkf_top.toml -j 10` on R2's final database, its own checks from
