@@ -116,8 +116,14 @@ simulation, IR drop, power, mutants and coverage among them:
 Routing and clocks failed only on pending rows under which nothing failed
 any more (corner spacing on M5, clock slew at TT), and record on the
 figures of P14 in ``runs/signoff.csv``. The rows were keyed again to these
-items, and ``signoff run --record`` wrote the new figures. The table
-compares the run with P14.
+items (``3faac54``), and ``signoff run --record`` wrote the new figures.
+On the same database with those rows, ``--only
+size,bench,placement,parasitics,power,slack,exceptions,routing,goals``
+gave routing and slack OPEN, and ``--only clocks,electrical,constrained,record``
+gave clocks and electrical OPEN and record PASS. DRC's rows were not
+changed and matched in the first run, so every miss of the partition now
+stands on a pending row (SIGNOFF OPEN); the whole run was not repeated.
+The table compares the run with P14.
 
 ======================= ================== ==================
 Figure                  P14                P15

@@ -1,18 +1,18 @@
 name,figure,value
 lkf_part,bench_lane_words_per_kcycle,1000
-lkf_part,cell_area_um2,8965.99
-lkf_part,core_area_um2,25293.3
-lkf_part,die_area_um2,25991
+lkf_part,cell_area_um2,9595.75
+lkf_part,core_area_um2,26258.4
+lkf_part,die_area_um2,26969.6
 lkf_part,excepted_endpoints,1136
 lkf_part,exceptions,4
-lkf_part,hold_slack_ns,-0.00267
+lkf_part,hold_slack_ns,-0.007018
 lkf_part,multicycles,3
 lkf_part,period_ns,0.9375
-lkf_part,power_mw,66.5794
-lkf_part,setup_slack_ns,-0.118163
-lkf_part,synth_cells,54191
-lkf_part,timed_endpoints,34654
-lkf_part,wire_length_um,633192
+lkf_part,power_mw,66.7205
+lkf_part,setup_slack_ns,-0.057104
+lkf_part,synth_cells,57025
+lkf_part,timed_endpoints,38502
+lkf_part,wire_length_um,643052
 lkf_top,bench_lane_words_per_kcycle,1000
 lkf_top,cell_area_um2,5554.91
 lkf_top,core_area_um2,247942

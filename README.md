@@ -83,7 +83,9 @@ one slew pin at SS, port-register skew 100.5 ps at SS (P14: 73.4 ps),
 DRC corner spacing 14 and 55 markers and the router's corner spacing on
 M2 to M4, all between ECO-routed and held nets. It failed outright only on
 two pending rows under which nothing failed any more and on the record of
-P14's figures, which are now mended (`runs/p15_partition_mended_rtl.rst`).
+P14's figures. With the rows keyed again and the figures recorded, the
+checks that failed give OPEN and PASS on the same database, so every miss
+of the partition stands on a pending row (`runs/p15_partition_mended_rtl.rst`).
 
 Run T26 (`make top-global-route THREADS=8 PART_DB=build/lkf_part/cts.odb`
 of `fbd6d8f`, with views of P15's tree) took the top from synthesis to its
@@ -92,8 +94,9 @@ zero overflow after 21 rip-up rounds (769,603 um), and -25.7 ps setup
 (SS, `u_bitmap_merge.closed[5]` into a merge buffer) and -11.7 ps hold (FF)
 after the stage's repair, against -69.0 ps and -6.7 ps for T25E. Its
 detailed route ran on four threads beside P15 only to see whether it
-converges on M2 to M7: 17,922 and 5,107 violations after passes 0 and 1
-(R2 on M2 to M8: 20,428 and 8,468). It was stopped in its third pass when
+converges on M2 to M7: 17,922, 5,107 and 4,833 violations after passes 0
+to 2 (R2 on M2 to M8: 20,428, 8,468 and 7,984). It was stopped in its
+fourth pass when
 the session ended, so the top has no routed database of the mended RTL
 (`runs/t26_top_mended_rtl.rst`).
 
