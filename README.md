@@ -52,8 +52,9 @@ Closed at `918c06c`:
 * The build: `make synth`, `place`, `eco`, `views` (GDS, LEF, Liberty per
   corner, netlist, SPEF and SDC of both levels and both revisions) and a
   `make signoff` that also builds the B0 ECO and signs off `lkf_part_b0`
-  and `lkf_top_b0`. None of these has run end to end, since no routed
-  database of the mended RTL exists yet.
+  and `lkf_top_b0`. The stages of `make synth` and `make place` ran in
+  P15 and T26. `make views`, `make eco` and `make signoff` have not run
+  end to end, since the top and B0 have no routed database yet.
 * `signoff/pending` keys each row to the items that its reason names.
 
 Open: the partition's sign-off misses (P15: setup -57.1 ps, hold
@@ -61,8 +62,8 @@ Open: the partition's sign-off misses (P15: setup -57.1 ps, hold
 route, GDS and sign-off on the mended RTL, and R2's misses, which the new
 layout may or may not repeat (setup, hold, port skew, LVS shorts, M8
 wiring, spine balance and flat timing); B0's route, which has never
-converged (its ECO on P15 is placed, 1,056 cells); the `tool:` rows (the top's IR analysis, and equivalence on
-the partitions' scan inputs).
+converged (its ECO on P15 is placed, 1,056 cells); the `tool:` rows
+(the top's IR analysis, and equivalence on the partitions' scan inputs).
 
 ## Layout of the mended RTL
 
@@ -102,8 +103,10 @@ the session ended, so the top has no routed database of the mended RTL
 
 Revision B0's ECO ran on P15's routed database: it added 1,056 cells and
 moved, resized or removed none (1,322 allowed), changed 1,380 nets, and
-left 2,644 nets without a wire after its incremental global route. It was
-not routed, and its equivalence was not checked on this database.
+left 2,644 nets without a wire after its incremental global route.
+`signoff run --only equiv` with a copy of `signoff/lkf_part_b0.toml`
+pointed at the ECO's placed database (not committed) proves it equal to
+the B0 RTL. It was not routed.
 
 ## Earlier layout
 
