@@ -603,13 +603,13 @@ and fix for the runs that decided something.
        620.730 um); ``make top-global-route THREADS=8
        PART_DB=build/lkf_part/cts.odb`` of ``fbd6d8f``
      - synthesis to global route and the stage's repairs; detailed route
-       on four threads stopped in pass 5
+       on four threads stopped in pass 8
      - -11.0 after the tree; -25.7 after the global-route stage (SS,
        merge ``closed`` flag into a merge buffer)
      - -142.5 after the tree; -448.6 after the global-route stage
      - +6.4 after the tree (6 hold buffers); -11.7 FF after the
        global-route stage
      - 0 after 21 rounds, 769,603 um
-     - 17,922, 5,107, 4,833, 455 and 112 after passes 0 to 4 (R2:
-       20,428, 8,468, 7,984, 2,781 and 1,606)
+     - 17,922, 5,107, 4,833, 455, 112, 50, 32 and 22 after passes 0 to 7
+       (R2: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952 and 793)
      - 23,216 top cells from synthesis

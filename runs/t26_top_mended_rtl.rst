@@ -71,7 +71,7 @@ could keep the machine, so the route (``make build/lkf_top/route.odb
 THREADS=8 TOP_ROUTE_THREADS=4 PART_DB=build/lkf_part/cts.odb -o
 build/lkf_top/global_route.odb``) ran on four threads beside P15's route,
 ECO and sign-off, only to see whether it converges on M2 to M7. It was
-stopped in its sixth pass, when the session ended, and wrote no database.
+stopped in its ninth pass, when the session ended, and wrote no database.
 
 ======= ================ ======================
 Pass    T26 (M2 to M7)   R2 (M2 to M8)
@@ -81,11 +81,14 @@ Pass    T26 (M2 to M7)   R2 (M2 to M8)
 2       4,833            7,984
 3       455              2,781
 4       112              1,606
-5       not ended        1,219
+5       50               1,219
+6       32               952
+7       22               793
+8       not ended        709
 ======= ================ ======================
 
-Pass 0 took 43 min, pass 1 59 min, pass 2 40 min, pass 3 22 min and pass 4
-8 min on four threads, at a peak of 11.4 GB. The views of this run come
-from P15's tree, not its routed database, so the tree's balance and the
-boundary hold must be judged again on the routed partition's views, which
-re-time the top without rebuilding it.
+Pass 0 took 43 min, pass 1 59 min, pass 2 40 min, pass 3 22 min, pass 4 8
+min and passes 5 to 7 4 to 8 min each on four threads, at a peak of 11.4
+GB. The views of this run come from P15's tree, not its routed database,
+so the tree's balance and the boundary hold must be judged again on the
+routed partition's views, which re-time the top without rebuilding it.

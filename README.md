@@ -95,9 +95,9 @@ zero overflow after 21 rip-up rounds (769,603 um), and -25.7 ps setup
 (SS, `u_bitmap_merge.closed[5]` into a merge buffer) and -11.7 ps hold (FF)
 after the stage's repair, against -69.0 ps and -6.7 ps for T25E. Its
 detailed route ran on four threads beside P15 only to see whether it
-converges on M2 to M7: 17,922, 5,107, 4,833, 455 and 112 violations
-after passes 0 to 4 (R2 on M2 to M8: 20,428, 8,468, 7,984, 2,781 and
-1,606). It was stopped in its sixth pass when
+converges on M2 to M7: 17,922, 5,107, 4,833, 455, 112, 50, 32 and 22
+violations after passes 0 to 7 (R2 on M2 to M8: 20,428, 8,468, 7,984,
+2,781, 1,606, 1,219, 952 and 793). It was stopped in its ninth pass when
 the session ended, so the top has no routed database of the mended RTL
 (`runs/t26_top_mended_rtl.rst`).
 
