@@ -225,8 +225,7 @@ $(B0_PART_DIR)/eco.stamp: $(PART_DIR)/eco.odb $(PART_DIR)/scan_chains.txt $(B0_P
                           constraints/lkf_part_func_config.sdc flow/part/b0_eco.tcl $(FLOW_COMMON) FORCE
 	$(b0_stamp)
 
-$(B0_PART_DIR)/eco_route.stamp: $(B0_PART_DIR)/eco_placed.odb flow/part/eco_route.tcl flow/part/eco_route_scratch.tcl \
-                                $(FLOW_COMMON) FORCE
+$(B0_PART_DIR)/eco_route.stamp: $(B0_PART_DIR)/eco_placed.odb flow/part/b0_route.tcl $(FLOW_COMMON) FORCE
 	$(b0_stamp)
 
 $(B0_PART_DIR)/final.stamp: $(B0_PART_DIR)/eco.odb flow/part/final.tcl $(PART_SDC) constraints/lkf_part_func_config.sdc \
@@ -247,10 +246,10 @@ $(B0_PART_DIR)/delta.done: $(B0_PART_DIR)/delta.stamp
 $(B0_PART_DIR)/eco_placed.odb: $(B0_PART_DIR)/eco.stamp
 	$(call b0_stage,eco,$(OPENROAD) flow/part/b0_eco.tcl)
 
-# A0's route of the changed nets serves B0 as it is, from B0's folder.
-$(B0_PART_DIR)/eco.odb: STAGE_LIMIT = 10800
+# B0 is routed whole from the guides of the ECO's incremental global route.
+$(B0_PART_DIR)/eco.odb: STAGE_LIMIT = 21600
 $(B0_PART_DIR)/eco.odb: $(B0_PART_DIR)/eco_route.stamp
-	$(call b0_stage,eco_route,$(OPENROAD) flow/part/eco_route.tcl)
+	$(call b0_stage,eco_route,$(OPENROAD) flow/part/b0_route.tcl)
 
 $(B0_PART_DIR)/final.odb $(B0_PART_DIR)/final.def &: $(B0_PART_DIR)/final.stamp
 	$(call b0_stage,final,$(OPENROAD) flow/part/final.tcl)
