@@ -138,7 +138,30 @@ Corner spacing M2 to M5 257/721/20/2       66/172/1/0
 LVS                     passes             passes
 ======================= ================== ==================
 
-5 Not done
+5 Own checks
+============
+
+The partition's own checks ran on P15's final database and sign-off
+folder, one make a check (``make check-scan-part``,
+``check-cells-part``, ``check-utilization-part``, ``check-ir-part
+CORNER=TT``, ``check-clocks-part CORNER=SS`` and ``CORNER=FF``, each with
+``PART_DB=build/lkf_part/final.odb THREADS=4``, of ``6b4880b``). All pass:
+
+.. code-block:: text
+
+   PASS scan shift lkf_part: 8 chains, 9165 flops, at least 301 bits a
+        chain, each chain shifted by its own clock (clk)
+   PASS cells lkf_part: SLVT share lkf_part 0.00%, standard-cell
+        utilization 47.06%
+   PASS utilization lkf_part: starting utilization 51.99%, now 57.94%
+        (+5.95 points, no bar)
+   PASS ir lkf_part: VDD 0.62%, VSS 0.66% of 0.70 V, share 1.5%
+   PASS clocks lkf_part SS: port registers 343.3 to 470.1 ps after clk,
+        all registers 369.6 ps on average (plan about 250 ps)
+   PASS clocks lkf_part FF: port registers 202.8 to 300.7 ps after clk,
+        all registers 219.3 ps on average (plan about 250 ps)
+
+6 Not done
 ==========
 
 The hold miss of 7.0 ps at one scan input and the port-register skew were

@@ -364,7 +364,7 @@ the floorplan and scan check (and its failing case), the top's routing-layer set
 | `make part-synth`, `part-floorplan`, `part-place` | partition flow stages, checkpoints in `build/lkf_part/` |
 | `make part-cts`, `part-route`, `part-eco`, `part-gds`, `part-views` | partition clock tree, global and detailed route, ECO on the routed database, final database and GDS, hand-off views (LEF, Liberty per corner) |
 | `make b0-rtl`, `bench-part-b0`, `bench-top-b0` | revision B0's RTL: the patch in `eco/` applied to a copy of `rtl/` in `build/b0`, and `signoff run --only lock,design,bench` of the partition and of the top on it with `+rev=B0` |
-| `make part-b0-synth`, `part-b0-eco`, `part-b0-route`, `part-b0-final` | revision B0: the patched RTL synthesized for the equivalence check, the ECO on A0's routed partition, the route of its changed nets, final database and GDS, in `build/lkf_part_b0/` |
+| `make part-b0-synth`, `part-b0-eco`, `part-b0-route`, `part-b0-final` | revision B0: the patched RTL synthesized for the equivalence check, the ECO on A0's routed partition, its detailed route from the ECO's global-route guides, final database and GDS, in `build/lkf_part_b0/` |
 | `make part-b0-views` | revision B0's partition LEF and Liberty per corner, by the A0 partition's view scripts, in `build/lkf_part_b0/views/` |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan-chain targets of the placed partition |
 | `make top-synth`, `part-abstract`, `top-floorplan`, `top-scan`, `top-place` | top flow stages through placement, checkpoints in `build/lkf_top/` |
