@@ -613,3 +613,35 @@ and fix for the runs that decided something.
      - 17,922, 5,107, 4,833, 455, 112, 50, 32 and 22 after passes 0 to 7
        (R2: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952 and 793)
      - 23,216 top cells from synthesis
+   * - P16
+     - RTL of ``e724e1c``, flow of ``6b4880b``; P15's stages by make in
+       an empty build folder on a new machine, the detailed route on
+       seven threads
+     - synthesis to GDS with the ECO and its route, views, ``signoff
+       run`` (SIGNOFF OPEN, 24 checks pass)
+     - as P15: -2.6 placed; -24.8 after the tree; -45.6 after the
+       global-route stage; -57.1 in sign-off (SS, 90 endpoints)
+     - as P15: -11.3 placed; -2,628 in sign-off
+     - as P15: +26.4 SS, -8.9 FF after the tree; -7.0 FF in sign-off
+     - as P15: 0 after 16 rounds, 786,325 um
+     - as P15: 0 after 8 passes (6,986 s on 7 threads); sign-off DRC
+       M2.S.6 14, M3.S.6 55, corner spacing 239
+     - 9,595.8 (standard cells, sign-off figure)
+   * - T27 (top)
+     - RTL of ``e724e1c``, flow of ``6b4880b``; synthesis to GDS by make
+       in an empty build folder, on P16's views after its tree
+     - synthesis to the final top, GDS with P16's layout, LEF, SPEF and
+       Liberty per corner, ``signoff run`` (SIGNOFF FAIL, 18 checks
+       pass, LVS clean)
+     - -17.9 after the tree; -50.2 after the global-route stage; -95.8 in
+       sign-off (SS, 262 endpoints)
+     - -122.5 after the tree; -1,247.4 after the global-route stage;
+       -7,479 in sign-off
+     - +10.1 after the tree (46 hold buffers); -10.8 FF after the
+       global-route stage (1,714 hold buffers); -25.6 FF and -12.3 TT in
+       sign-off
+     - 0 after 5 and 4 rounds, 752,673 um
+     - 3 after 21 passes on M2 to M7 (16,613 after pass 0), 675,561 um;
+       sign-off DRC M2.S.6 75 and M3.S.6 202 inside the partitions,
+       routing 1 (M3 spacing)
+     - 5,263.7 (top cells, sign-off figure)

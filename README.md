@@ -19,26 +19,43 @@ in `runs/lkf_part_place.png`, the top's placement of run T26 in
 
 ![lkf_top routed](runs/lkf_top_route.png)
 
-The top after the full detailed route of run R2 (20 passes, 13 router
-violations left, all in the north band's top two microns) and fill: eight
-partitions in two columns of four, the spine between them and the 30 um
-north band, with the top's nets on M2 to M8, under the top's supply straps.
-Its M8 wiring breaks the top's M7 limit, so this layout is not kept.
+The top of run T27 (413.532 x 620.730 um) after its detailed route (21
+passes, 3 router violations left, all spacing to VSS in the spine) and
+fill: eight partitions in two columns of four, the spine between them and
+the 30 um north band, with the top's nets on M2 to M7 under the top's
+supply straps, which run north to south over the whole die.
 
 ## Status
 
-Nothing is signed off. The RTL at `e724e1c` has two mends that change
-the layout: the column barrier no longer waits for every partition to be
-held before it forms its target (a channel that starts a column late hung
-COMMIT and PAUSE), and the bitmap FIFO has 18 entries, so that segments
-of one to four words run at one word a cycle. The partition grew by 941
-flops, and its outline was sized again at 52% (187.758 x 143.640 um, 524
-rows), which makes the top 413.532 x 620.730 um. Both levels are being
-laid out again from synthesis on that RTL (runs P15 and T26, below), and
-the partition has reached GDS and sign-off (P15), the top its global
-route (T26). The top's sign-off figures in the table below are still
-those of run R2, on the RTL and outline before the mends; the table says
-which run each figure comes from.
+Nothing is signed off. The figures of this section come from runs P16
+and T27 of `6b4880b`, which built both levels of the mended RTL (`e724e1c`)
+again by make from synthesis in an empty build folder, and from run P15
+where P16 repeats it.
+
+* The partition (run P16) repeats run P15 figure for figure, from
+  synthesis (57,033 cells) through the detailed route (0 violations after
+  eight passes) and the ECO (4,297 cells), and its sign-off gives SIGNOFF
+  OPEN with 24 checks passing: every miss stands on a pending row (setup
+  -57.1 ps at SS, hold -7.0 ps at FF, one slew pin, port skew 100.5 ps,
+  corner spacing).
+* The top (run T27) is routed on the mended RTL for the first time: 3
+  router violations (spacing to VSS in the spine) after 21 passes on M2
+  to M7, no wire on M8, 0 antenna violations, LVS clean, then filled,
+  streamed with P16's layout and written out as LEF, SPEF and Liberty per
+  corner. Its sign-off gives SIGNOFF FAIL with 18 checks passing: setup
+  -95.8 ps, output setup -73.4 ps, hold -25.6 ps at FF and -12.3 ps at
+  TT, 695 slew pins, the router's one M3 spacing marker, the partitions'
+  corner spacing (DRC), the partition LEF (the top was laid out on the
+  partition's views after its tree, sign-off reads those of its final
+  database), a 4.90% VDD drop on the north band's bottom rail, which the
+  top's M5 straps do not reach, and the `tool:` rows of equivalence on
+  the partitions' scan inputs. Its levels check failed only because the
+  top's run started while the partition's was still writing its folder.
+* The A0 hand-off views (`build/views/a0`: GDS, LEF, Liberty per corner,
+  netlist, SPEF and SDC of both levels) were built by make from these
+  databases. The B0 ECO ran again on P16 (1,056 cells, none of A0's
+  moved); its whole-partition route was started and had not ended when
+  this was written, so B0 has no routed database, views or sign-off.
 
 Closed at `918c06c`:
 
@@ -52,20 +69,29 @@ Closed at `918c06c`:
 * The build: `make synth`, `place`, `eco`, `views` (GDS, LEF, Liberty per
   corner, netlist, SPEF and SDC of both levels and both revisions) and a
   `make signoff` that also builds the B0 ECO and signs off `lkf_part_b0`
-  and `lkf_top_b0`. The stages of `make synth` and `make place` ran in
-  P15 and T26. `make views`, `make eco` and `make signoff` have not run
-  end to end, since the top and B0 have no routed database yet.
-* `signoff/pending` keys each row to the items that its reason names.
+  and `lkf_top_b0`. `make views` for A0 and every stage of `make signoff`
+  up to the B0 route have run (P16, T27); `make views` for B0, `make eco`
+  and `make signoff` have not run end to end.
 
-Open: the partition's sign-off misses (P15: setup -57.1 ps, hold
--7.0 ps, one slew pin, port skew, corner spacing); the top's detailed
-route, GDS and sign-off on the mended RTL, and R2's misses, which the new
-layout may or may not repeat (setup, hold, port skew, LVS shorts, M8
-wiring, spine balance and flat timing); B0's route, which has never
-converged (its ECO on P15 is placed, 1,056 cells); the `tool:` rows
-(the top's IR analysis, and equivalence on the partitions' scan inputs).
+Open: the partition's misses above; the top's misses above, of which the
+partition LEF, the hold misses at the channel inputs and the band rail
+call for a new top layout on the final partition's views, and the setup
+and slew misses for the top's ECO (its placement stage estimates -6.8 ps
+setup after repair; its route has not run); B0's route, views and
+sign-off at both levels; the `tool:` rows (equivalence and RTL on the
+partitions' scan inputs).
 
 ## Layout of the mended RTL
+
+Runs P16 and T27 built both levels again by make from synthesis in an
+empty build folder (`runs/p16_partition_clean_build.rst`,
+`runs/t27_top_route_clean_build.rst`). P16 gives every figure of P15
+below. T27 differs from T26 from its placement on, with the same flow
+and RTL; T26's top was placed in a build folder whose earlier views are
+not recorded, and the cause is not traced further. After
+its tree -17.9 ps setup and +10.1 ps hold, after its global route (zero
+overflow, 752,673 um) -50.2 ps setup and -10.8 ps hold at FF, and its
+detailed route ended with 3 violations after 21 passes.
 
 Run P15 (`make part-gds part-views THREADS=8` of `fbd6d8f` in an empty
 build folder, its detailed route restarted with `THREADS=12`) synthesized
@@ -153,6 +179,25 @@ after four passes (`signoff/pending`, rows `b0_share_size` and `b0_eco`).
 
 ## Figure sources
 
+Runs P16 and T27 ran `6b4880b` in an empty build folder: `make
+build/lkf_part/global_route.odb THREADS=8`, `make part-route THREADS=7 -o
+build/lkf_part/global_route.odb`, `make part-gds THREADS=8 -o
+build/lkf_part/detail_route.odb` and `make part-abstract
+PART_DB=build/lkf_part/final.odb THREADS=8 -o build/lkf_part/final.odb`
+for the partition; `make top-synth THREADS=8`, `make top-global-route
+THREADS=8 PART_DB=build/lkf_part/cts.odb -o build/lkf_part/cts.odb`,
+`make top-route THREADS=8 TOP_ROUTE_THREADS=8
+PART_DB=build/lkf_part/cts.odb -o build/lkf_top/global_route.odb -o
+build/lkf_part/cts.odb`, `make top-gds` and `make top-views` (`THREADS=8
+PART_DB=build/lkf_part/final.odb`, with `-o` on both levels' final
+databases and the partition's GDS) for the top; then `signoff run
+signoff/lkf_part.toml -j 6`, `signoff run signoff/lkf_top.toml -j 8
+--record` beside it, and `signoff run signoff/lkf_top.toml --only
+levels,power,ir -j 3 --record` after the partition's run had ended.
+The top's ECO placement ran as `make top-eco-place TOP_ECO_THREADS=2
+THREADS=8 PART_DB=build/lkf_part/final.odb -o build/lkf_top/route.odb -o
+build/lkf_part/final.odb -o build/lkf_part/final.gds`, B0's ECO as `make
+part-b0-eco THREADS=8 -o build/lkf_part/eco.odb`, all of the same commit.
 Figures come from the commits and runs named in the table. `runs/runs.rst`
 lists every run. Run P15 ran `make part-gds part-views THREADS=8` of
 `fbd6d8f` in an empty build folder through the global route, and the
@@ -288,14 +333,14 @@ the SRAMs' power and the IR drop near them.
 | Partition global route and detailed route | no overflow, DRC clean | 0 overflow after 16 rounds, 786,325 um; detailed route 0 violations after 8 passes, 0 antenna violations | P15 |
 | Stall loop reserve for B0 (M5 to the hold) | >= 160 ps | routed, extracted at SS: 367.1 ps at the clock gates of V0 to A6, 433.6 ps at the V0 registers | P10, review row C1 |
 | Core clock, placed setup at SS (top) | 0 at sign-off | WNS +0.5 ps, TNS 0.0 ps | T5 |
-| Top setup after the tree | 0 at sign-off | -21.2 ps, TNS -265.7 ps (placement parasitics, views with parasitics) | T16 |
-| Top hold after the tree | 0 at sign-off | -18.1 ps at one endpoint (`u_reg_file.count_value[1]/SI`) after the stage's repair | T16 |
+| Top setup after the tree | 0 at sign-off | -17.9 ps, TNS -122.5 ps at SS (placement parasitics, the partition's views after its tree); T16: -21.2 ps | T27, T16 |
+| Top hold after the tree | 0 at sign-off | +10.1 ps after the stage's repair (46 hold buffers); T16: -18.1 ps | T27, T16 |
 | Spine balance (review row R11) | within 30 ps | R2's final top with its sign-off parasitics (`make checks`): FAIL, 1,241 spine registers early by more than 30 ps at SS (worst -126.4 ps, `u_spine3.send_valid`), 537 at FF (-64.4 ps); in the stage -21.1..+4.2 ps (SS), -8.0..+23.0 ps (FF); `make check-clocks LEVEL=top ESTIMATE=1` fails at SS with -185.6..-136.2 ps on T10 (its partition session reads another arrival, see `signoff/pending`) | R2, T13, T10 |
 | Top global route | no overflow | 0 overflow at M2 0.40, M3 0.35, M4 0.10, M5 0.20, M6 and M7 0.05 after 100 rounds; setup -265.6 ps at SS after the stage's setup repair (output slice clock-gate enables from `res_tready`) | T16 |
 | Top global route, one-hot broadcast select | no overflow, timing nearly met | M2 to M7: 0 overflow after 72 rounds, but 116 nets detoured 300 to 860 um through the partition-row channels, setup -5,677.9 ps and hold -887.4 ps at SS before repair (T18, T19). M2 to M8: 0 overflow without a rip-up round; after the stage's repair setup -69.5 ps at SS (TNS -1,030.3 ps), hold +11.9 ps SS and -19.0 ps FF on global-route parasitics (T20); from a clean checkout -63.6 ps, +34.3 ps SS, -30.9 ps FF (R1). M4 0.25, M6 0.20 and scan walk by clock gate: 0 overflow without a rip-up round, setup -51.1 ps (TNS -1,566.4 ps), hold +18.8 ps SS and -15.6 ps FF after repair, 377 hold buffers in the stage (T22) | T18, T19, T20, R1, T22 |
-| Top detailed route | 0 violations | `make signoff` (20 passes): 13 after pass 19 (end-of-line, spacing and 3 shorts on M2 to M4 in the band's top two microns), 4 h 56 min; the counts of passes 0 to 12 as T22 (R2). Scan walk by clock gate, M4 0.25 and M6 0.20: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709, 616, 431, 209, 139 after passes 0 to 12 (T22); 8,468 in the two-pass database of T22R. M2 to M8: 28,172 and 17,208 after passes 0 and 1, stopped in pass 2; 94% in the north band between x 75 and 250 um (T20, T21). M2 to M7 on the 20 um band: 11,877 after pass 2, 12,271 in the one-pass database that was signed off (T15) | R2, T22, T22R, T20, T21, T15 |
-| Top routing layers | M1 to M7 | R2's full route: 1,583 nets on M8 (sign-off routing check), from the flow of T20 to R2, which gave signal nets M2 to M8; the flow is back on M2 to M7 from `adbfb6c` and CI holds its settings (`make check-top-layers`). On M2 to M7: R2's tree needed 60 rip-up rounds and detours (T25, 853,125 um, setup -3,608.4 ps at SS before repair); with the result pins beside `clk` 3 rounds, 742,448 um, setup -113.7 ps and hold -30.8 ps (FF) after the stage's repair (T25C), -69.0 ps and -6.7 ps with far clock leaves pulled (T25E); no detailed route yet | R2, T25, T25C, T25E |
-| Static IR drop | 1.5% partition, 1.0% top, 2.5% both, each rail | estimates throughout: own check (`make check-ir`, partitions as sinks along their M6 pin straps) on R2's final databases: partition 0.69% VDD, 0.85% VSS; top 0.69% VDD, 0.64% VSS; both 1.38% and 1.49%. Sign-off reads the top at 2.13% and 2.29%, drawing each partition's current at the middle of its pin straps (a `tool:` row) | R2 |
+| Top detailed route | 0 violations | M2 to M7 (`make top-route`, 21 passes, 2 h 11 min on eight threads): 16,613, 4,552, 3,908, 600, 184 after passes 0 to 4, 1 after passes 12 to 16, 3 at the end, all spacing to VSS on M2 and M3 in the spine; LVS clean, 0 antenna violations (T27). `make signoff` (20 passes): 13 after pass 19 (end-of-line, spacing and 3 shorts on M2 to M4 in the band's top two microns), 4 h 56 min; the counts of passes 0 to 12 as T22 (R2). Scan walk by clock gate, M4 0.25 and M6 0.20: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709, 616, 431, 209, 139 after passes 0 to 12 (T22); 8,468 in the two-pass database of T22R. M2 to M8: 28,172 and 17,208 after passes 0 and 1, stopped in pass 2; 94% in the north band between x 75 and 250 um (T20, T21). M2 to M7 on the 20 um band: 11,877 after pass 2, 12,271 in the one-pass database that was signed off (T15) | T27, R2, T22, T22R, T20, T21, T15 |
+| Top routing layers | M1 to M7 | T27's full route: no net on M8 (sign-off routing check). R2's full route: 1,583 nets on M8 (sign-off routing check), from the flow of T20 to R2, which gave signal nets M2 to M8; the flow is back on M2 to M7 from `adbfb6c` and CI holds its settings (`make check-top-layers`). On M2 to M7: R2's tree needed 60 rip-up rounds and detours (T25, 853,125 um, setup -3,608.4 ps at SS before repair); with the result pins beside `clk` 3 rounds, 742,448 um, setup -113.7 ps and hold -30.8 ps (FF) after the stage's repair (T25C), -69.0 ps and -6.7 ps with far clock leaves pulled (T25E); detailed route in T27 | T27, R2, T25, T25C, T25E |
+| Static IR drop | 1.5% partition, 1.0% top, 2.5% both, each rail | estimates throughout. Sign-off on T27 with each partition at 66.72 mW: VDD 4.90% on the north band's bottom rail (y 592.65 um), which the top's M5 straps do not reach (a design miss), VSS 1.04% at the middle of `u_part3`'s pin straps (a `tool:` row); partition P16: passes. Own check (`make check-ir`, partitions as sinks along their M6 pin straps) on P15's final partition: 0.62% VDD, 0.66% VSS; on R2's final databases: partition 0.69% VDD, 0.85% VSS; top 0.69% VDD, 0.64% VSS; both 1.38% and 1.49%. Sign-off read R2's top at 2.13% and 2.29% | T27, P16, P15, R2 |
 | Flat timing (eight partition netlists with the top) | no negative slack | R2 (full route; the same with the top's own extraction and with sign-off's parasitics) at SS: setup -140.7 ps top internal (the load broadcast's select), -67.0 ps top to partition (views -33.6 ps), -118.2 ps inside the partitions; hold passes (+19.7 ps). At FF hold -28.2 ps top internal, -5.4 ps top to partition (views +3.2 ps), -7.9 ps partition to top (views +3.3 ps), -2.7 ps inside the partitions. T22R (two-pass route, R1's partition after its ECO) at SS: setup -146.8 ps top internal (the register file's read select, as the views), -68.2 ps top to partition (views -34.8 ps, `ch7_tvalid` into `u_part7`'s value_in entry), -118.2 ps inside the partitions; hold +18.1 ps top internal, +37.4 ps top to partition (views +46.8 ps), +44.3 ps partition to top (views +64.4 ps); at FF hold -27.5 ps top internal, -5.9 ps top to partition (views +2.7 ps), -9.7 ps partition to top (views +1.6 ps), -2.7 ps inside the partitions. T21 at SS: setup -142.4 ps top internal (as the views), -54.5 ps top to partition (views -51.6 ps), -152.6 ps inside the partitions (P10 without its ECO); hold -13.9 ps top internal, top to partition +34.3 ps (views +63.4 ps), partition to top +31.7 ps. FF: hold -31.5 ps top internal, -2.8 ps top to partition (views +23.0 ps), -10.2 ps partition to top (views +1.4 ps); setup +69.5 ps. T15 at SS: setup -198.4 ps (top internal), -129.3 ps top to partition; hold -105.6 ps top to partition (views -13.4 ps). FF: hold -66.1 ps top to partition (views -15.2 ps) | R2, T22R, T21, T15 |
 | Lane words per 1,000 cycles, partition bench | >= 1000 | 1000, the lowest of the conflict-free section and sections of one- to four-word segments (60 cycles for 60 words each; 256 for one-word segments before the mend) | B8 |
 | Lane words per 1,000 cycles, partition bench, B0 | >= 1000 | 1000; all 12 runs pass with `+rev=B0` | B8 (`make bench-part-b0`) |
@@ -310,8 +355,8 @@ the SRAMs' power and the IR drop near them.
 | Top cells | plan 16,000 | 23,216 from synthesis (`synth_stat.rpt`) | T26 |
 | Mutants and coverage (partition) | mutants 85%, control 70%, coverage 90% | 30 of 30, 20 of 20; coverage 100% of lines and branches | B8 |
 | Mutants and coverage (top) | mutants 85%, control 70%, coverage 90% | 27 of 30, 20 of 20, the three survivors of B2, which are not observable at a specified port; 100% of lines, 99.58% of branches | B8 |
-| Partition sign-off (`signoff run signoff/lkf_part.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run P15 (mended RTL): SIGNOFF FAIL, 23 checks pass (LVS, equivalence, rtl, gate-level simulation, IR drop, power, mutants and coverage among them); failed on two stale pending rows (routing, clocks) and the record, since mended; open: slack (setup -57.1 ps at SS, hold -7.0 ps at FF), electrical (1 slew pin at SS), DRC (M2.S.6 14, M3.S.6 55), and in the failed checks port skew (100.5 ps at SS) and corner spacing (M2 66, M3 172, M4 1). Run R2 (`make signoff`, beside the top's route): SIGNOFF OPEN, item for item as R1. Run R1, from a clean checkout by make: SIGNOFF OPEN with P14's figures (24 checks pass; open: routing, DRC, slack, clocks, electrical). Run P14, after the ECO: SIGNOFF FAIL only on the LVS pending row, which no longer matches a miss and is now removed (so OPEN); 22 checks pass, LVS among them; open with rows in `signoff/pending`: slack (setup -118.2 ps, hold -2.7 ps at FF), clocks (port skew 73.4 ps at SS, clock slew 63.6 ps at TT), electrical (86 slew pins at SS), DRC (M2.S.6 93, M3.S.6 251), routing rules (corner spacing). Run P13: SIGNOFF OPEN, 22 checks pass, LVS 1 short. Run P10, SIGNOFF FAIL on the database without the ECO: 25 checks pass (DRC, LVS, equivalence, gatesim, IR, power, crossings, routing, bench, coverage, mutants among them); slack fails in setup/func/SS (-152.6 ps, 266 endpoints), electrical in slew (103 pins at SS), clocks in port skew (73.1 ps at SS against 46.9) and clock slew at TT (85.4 ps against 60); hold passes (+2.5 ps). Figures in `runs/signoff.csv`. | R2, R1, P14, P13, P10 |
-| Top sign-off (`signoff run signoff/lkf_top.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run R2 on the full route (13 router violations, 1,583 nets on M8), run to its end: SIGNOFF FAIL, 19 checks pass (lock, size, structure, design, crossings, bench, placement, coverage, gatesim, grid, parasitics, corners, macros, power, mutants, exceptions, constrained, sdc, goals). Fail: IR drop (2.13% VDD, 2.29% VSS against 1.0%, estimates, a `tool:` row), DRC (M2.S.6 293 and M3.S.6 805 inside the partitions, M4.S.1 2 at the router's violation, M8.S.4/S.5 551 in the north band), clocks (port skew 50.1 ps at TT, 54.1 ps at FF, 16 and 24 of 521 port registers), record (no top row in `runs/signoff.csv` then; written since). Open with rows: slack (setup -140.7 ps at SS, 327 endpoints; output setup -59.5 ps; hold -28.2 ps at FF, 82 endpoints), electrical (758 slew pins at SS), LVS (the router's 3 shorts), routing (the router's violations and the M8 nets), equivalence and rtl (`tool:` rows), levels (the partition's OPEN). Run T21 on the two-pass route on M2 to M8 (17,208 router violations left): `signoff run -j 10` had not ended when the session landed (routing and DRC still running), so it gave no verdict. Of its finished checks, 19 pass (lock, size, structure, design, crossings, placement, bench, coverage, gatesim, parasitics, grid, corners, macros, power, mutants, constrained, exceptions, sdc, IR drop); slack is open (setup -142.4 ps at SS, 328 endpoints, the register file's read select; output setup -23.8 ps; hold -13.9 ps SS, -31.5 ps FF, 16 endpoints), clocks open (clock slew 182.9 ps at TT, 17 pins), LVS open (528 shorts from the route's violations), equivalence and rtl open on their `tool:` rows, and electrical fails (data slew, 728 pins at SS) because a pending row for port buffers no longer matched a miss; that row is removed. Run T15 on the one-pass route: SIGNOFF FAIL, 18 checks pass (IR drop, power, grid, gatesim, bench, mutants and coverage among them). Fail: slack (setup -198.4 ps at SS, 950 endpoints; output setup -84.1 ps; hold -15.8 ps at TT), electrical (963 slew pins at SS, 770 ports without a buffer), LVS (452 shorts), routing rules (34 of 38), clock slew (82.7 ps at TT, 1 pin); DRC had not finished when the figures were taken; equivalence and rtl fail on the 56 partition scan inputs that the top's stitch relinks, which `[[inserted]]` cannot name (a `tool:` row); crossings failed for want of entries, which now stand in the toml and pass | R2, T21, T15 |
+| Partition sign-off (`signoff run signoff/lkf_part.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run P16 (P15 built again by make in an empty folder): SIGNOFF OPEN, 24 checks pass, every miss on its row, figures as P15's. Run P15 (mended RTL): SIGNOFF FAIL, 23 checks pass (LVS, equivalence, rtl, gate-level simulation, IR drop, power, mutants and coverage among them); failed on two stale pending rows (routing, clocks) and the record, since mended; open: slack (setup -57.1 ps at SS, hold -7.0 ps at FF), electrical (1 slew pin at SS), DRC (M2.S.6 14, M3.S.6 55), and in the failed checks port skew (100.5 ps at SS) and corner spacing (M2 66, M3 172, M4 1). Run R2 (`make signoff`, beside the top's route): SIGNOFF OPEN, item for item as R1. Run R1, from a clean checkout by make: SIGNOFF OPEN with P14's figures (24 checks pass; open: routing, DRC, slack, clocks, electrical). Run P14, after the ECO: SIGNOFF FAIL only on the LVS pending row, which no longer matches a miss and is now removed (so OPEN); 22 checks pass, LVS among them; open with rows in `signoff/pending`: slack (setup -118.2 ps, hold -2.7 ps at FF), clocks (port skew 73.4 ps at SS, clock slew 63.6 ps at TT), electrical (86 slew pins at SS), DRC (M2.S.6 93, M3.S.6 251), routing rules (corner spacing). Run P13: SIGNOFF OPEN, 22 checks pass, LVS 1 short. Run P10, SIGNOFF FAIL on the database without the ECO: 25 checks pass (DRC, LVS, equivalence, gatesim, IR, power, crossings, routing, bench, coverage, mutants among them); slack fails in setup/func/SS (-152.6 ps, 266 endpoints), electrical in slew (103 pins at SS), clocks in port skew (73.1 ps at SS against 46.9) and clock slew at TT (85.4 ps against 60); hold passes (+2.5 ps). Figures in `runs/signoff.csv`. | P16, P15, R2, R1, P14, P13, P10 |
+| Top sign-off (`signoff run signoff/lkf_top.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run T27 on the route on M2 to M7 (3 router violations), run to its end beside P16's partition sign-off: SIGNOFF FAIL, 18 checks pass (lock, size, design, structure, crossings, placement, coverage, bench, gatesim, grid, parasitics, corners, power, mutants, constrained, exceptions, sdc, goals), LVS and port skew among the checks that fail only on stale pending rows. Misses: setup -95.8 ps at SS (262 endpoints), output setup -73.4 ps, hold -25.6 ps at FF (248) and -12.3 ps at TT (9) at the channel inputs, slew (695 pins at SS), the partition LEF (10 differences: laid out on the tree's views), the router's M3 spacing marker, DRC M2.S.6 75 and M3.S.6 202 inside the partitions, IR (VDD 4.90%, VSS 1.04%), equivalence and rtl (`tool:` rows), levels (read before the partition's run had ended; OPEN when run again). The pending rows have since been keyed to these misses. Run R2 on the full route (13 router violations, 1,583 nets on M8), run to its end: SIGNOFF FAIL, 19 checks pass (lock, size, structure, design, crossings, bench, placement, coverage, gatesim, grid, parasitics, corners, macros, power, mutants, exceptions, constrained, sdc, goals). Fail: IR drop (2.13% VDD, 2.29% VSS against 1.0%, estimates, a `tool:` row), DRC (M2.S.6 293 and M3.S.6 805 inside the partitions, M4.S.1 2 at the router's violation, M8.S.4/S.5 551 in the north band), clocks (port skew 50.1 ps at TT, 54.1 ps at FF, 16 and 24 of 521 port registers), record (no top row in `runs/signoff.csv` then; written since). Open with rows: slack (setup -140.7 ps at SS, 327 endpoints; output setup -59.5 ps; hold -28.2 ps at FF, 82 endpoints), electrical (758 slew pins at SS), LVS (the router's 3 shorts), routing (the router's violations and the M8 nets), equivalence and rtl (`tool:` rows), levels (the partition's OPEN). Run T21 on the two-pass route on M2 to M8 (17,208 router violations left): `signoff run -j 10` had not ended when the session landed (routing and DRC still running), so it gave no verdict. Of its finished checks, 19 pass (lock, size, structure, design, crossings, placement, bench, coverage, gatesim, parasitics, grid, corners, macros, power, mutants, constrained, exceptions, sdc, IR drop); slack is open (setup -142.4 ps at SS, 328 endpoints, the register file's read select; output setup -23.8 ps; hold -13.9 ps SS, -31.5 ps FF, 16 endpoints), clocks open (clock slew 182.9 ps at TT, 17 pins), LVS open (528 shorts from the route's violations), equivalence and rtl open on their `tool:` rows, and electrical fails (data slew, 728 pins at SS) because a pending row for port buffers no longer matched a miss; that row is removed. Run T15 on the one-pass route: SIGNOFF FAIL, 18 checks pass (IR drop, power, grid, gatesim, bench, mutants and coverage among them). Fail: slack (setup -198.4 ps at SS, 950 endpoints; output setup -84.1 ps; hold -15.8 ps at TT), electrical (963 slew pins at SS, 770 ports without a buffer), LVS (452 shorts), routing rules (34 of 38), clock slew (82.7 ps at TT, 1 pin); DRC had not finished when the figures were taken; equivalence and rtl fail on the 56 partition scan inputs that the top's stitch relinks, which `[[inserted]]` cannot name (a `tool:` row); crossings failed for want of entries, which now stand in the toml and pass | T27, R2, T21, T15 |
 
 ## END_SLOTS
 
@@ -441,20 +486,20 @@ their inputs changes.
 ## Open items
 
 Open items stand in `signoff/pending`, each with its figure. The main
-ones are the layout of the mended RTL (run P15 for the partition, T26 for
-the top through global route), and with it every sign-off figure, which
-the table still gives for the RTL and outlines before the mends; the
-partition's sign-off misses of P14 (setup -118.2 ps at SS, hold -2.7 ps
-at FF, slew, port-register skew, clock slew, DRC corner spacing and the
-router's corner spacing between ECO-routed and held nets); the top's
-misses of R2 (setup, hold, slew, port skew, LVS shorts, M8 wiring, spine
-balance and flat timing); the top's ECO route (T24, not in the default
-flow); the sign-off IR analysis of the top and the top's equivalence on
-the partitions' scan inputs (`tool:` rows with own checks standing in);
-the cell counts against the plan; and revision B0, whose ECO is placed,
-meets setup with placement parasitics and is proved equal to the B0 RTL,
-but has never been routed (`b0_eco`). The own checks of `make signoff`
-run on revision A0 only. The locked cell counts (56,000 and 32,000) are
-twice the specification's plan, which `signoff/pending` notes. The
-documents are in `doc/`: the design specification, the interface
-specification, the integration notes and the design review table.
+ones are the partition's sign-off misses (P16, as P15: setup -57.1 ps at
+SS, hold -7.0 ps at FF, one slew pin, port-register skew, DRC corner
+spacing and the router's corner spacing between ECO-routed and held
+nets); the top's misses of T27 (setup, output setup, hold at FF and TT,
+slew, the router's three spacing violations, the partition LEF, the VDD
+drop on the north band's bottom rail) and the own checks that have not
+run on T27 yet (spine balance and flat timing quote R2); the top's ECO,
+whose placement stage ran on T27 and whose route has not; the top's
+equivalence on the partitions' scan inputs and its VSS drop under the
+tool's macro-pin model (`tool:` rows with own checks standing in); the
+cell counts against the plan; and revision B0, whose ECO is placed on
+P16 and proved equal to the B0 RTL (run P15's ECO), but has never been
+routed (`b0_eco`). The own checks of `make signoff` run on revision A0
+only. The locked cell counts (56,000 and 32,000) are twice the
+specification's plan, which `signoff/pending` notes. The documents are
+in `doc/`: the design specification, the interface specification, the
+integration notes and the design review table.
