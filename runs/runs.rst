@@ -645,3 +645,14 @@ and fix for the runs that decided something.
        sign-off DRC M2.S.6 75 and M3.S.6 202 inside the partitions,
        routing 1 (M3 spacing)
      - 5,263.7 (top cells, sign-off figure)
+   * - B9 (B0 route)
+     - B0 patch on P16's routed partition, flow of ``6b4880b``; the whole
+       partition routed from the ECO's global-route guides
+     - ECO (1,056 cells, none of A0's changed); route stopped by the OOM
+       killer in pass 1
+     - not timed
+     - not timed
+     - not timed
+     - 2,644 nets without a wire after the ECO's incremental route
+     - 43,499 after pass 0; 34,846 at the halfway mark of pass 1
+     - 1,056 cells added

@@ -198,10 +198,49 @@ current (R2: 2.29%).
 
 The top's rows were keyed again to this run's misses: the 14 rows under
 which nothing failed were removed, the rows for setup, output setup, hold
-at FF, slew, the M3 spacing marker, both DRC rules and the two `tool:`
+at FF, slew, the M3 spacing marker, both DRC rules and the two ``tool:``
 rows of equivalence and RTL now quote T27, and rows were added for hold at
-TT and the partition LEF. The IR row became two: VDD, which is the top's
-own grid and no longer a `tool:` row, and VSS, the `tool:` row of the
-macro-pin model. The free rows ``top_hold`` and ``top_tree_setup``, whose
+TT and the partition LEF. The IR row became two, VDD and VSS, neither a
+``tool:`` row any more: VDD is the top's own grid, and on VSS the own
+check that stood in for the tool's macro-pin model fails as well (section
+6). The free rows ``top_hold`` and ``top_tree_setup``, whose
 figures came from T13 to T16, were removed, since the keyed rows give the
 routed top's misses, and ``top_route`` now quotes T27.
+
+6 Own checks
+============
+
+The top's own checks ran one make a target on T27's final top, P16's
+final partition and both levels' sign-off folders (``PART_DB`` and
+``TOP_DB`` the final databases, ``THREADS=2``, with ``-o`` on both final
+databases and GDS files), of ``6b4880b``:
+
+.. code-block:: text
+
+   PASS scan shift lkf_top: 9 chains, 80264 flops, at least 301 bits a
+        chain, each chain shifted by its own clock (clk, reg_clk)
+   PASS cells lkf_top: SLVT share lkf_top 0.00%, whole design 0.00%,
+        standard-cell utilization 13.99%
+   PASS utilization lkf_top: utilization 86.14% (no target at this level)
+   FAIL ir lkf_top: VDD 8.39% is above the lkf_top share of 1.0%; VSS
+        7.16% is above the lkf_top share of 1.0%; VDD 9.01% in both levels
+        is above 2.5%; VSS 7.82% in both levels is above 2.5%
+   FAIL clocks lkf_top SS: 1360 spine registers beyond 30 ps of their
+        partition's mean arrival, worst u_spine6.part_cfg_addr[3]/CLK
+        (u_part6) -133.1 ps
+   FAIL clocks lkf_top FF: 1360 spine registers beyond 30 ps of their
+        partition's mean arrival, worst u_spine2.send_data[0]/CLK
+        (u_part2) -86.2 ps
+
+The IR check's worst nodes lie on the north band's edge rails: VDD at
+(132.813, 592.65) um on the bottom rail that the M5 straps do not reach,
+VSS at ``output4407`` (182.439, 620.46) um on the top rail, which 49 of the
+band's 71 VSS M5 straps reach and 22 stop 0.5 um short of. On R2 the same
+check passed (0.69% and 0.64%), so the sign-off VSS row is no longer a
+``tool:`` row: the top's grid misses on both rails.
+
+The spine registers are early at both corners: the partitions' clock pins
+arrive at 405.8 to 425.9 ps at SS, 29 to 49 ps later than at the tree
+stage, and sign-off's partition mean of 369.6 ps lies 40.4 ps above the
+tree view's 329.2 ps, which together move the partitions' port registers
+to 775 to 796 ps, against spine registers balanced to about 706 ps.

@@ -49,13 +49,17 @@ where P16 repeats it.
   partition's views after its tree, sign-off reads those of its final
   database), a 4.90% VDD drop on the north band's bottom rail, which the
   top's M5 straps do not reach, and the `tool:` rows of equivalence on
-  the partitions' scan inputs. Its levels check failed only because the
+  the partitions' scan inputs. Of the own checks, scan shift (9 chains,
+  80,264 flops), cells and utilization pass; IR (VDD 8.39%, VSS 7.16% on
+  the band's edge rails) and spine balance (1,360 registers early, worst
+  -133.1 ps at SS) fail. Its levels check failed only because the
   top's run started while the partition's was still writing its folder.
 * The A0 hand-off views (`build/views/a0`: GDS, LEF, Liberty per corner,
   netlist, SPEF and SDC of both levels) were built by make from these
   databases. The B0 ECO ran again on P16 (1,056 cells, none of A0's
-  moved); its whole-partition route was started and had not ended when
-  this was written, so B0 has no routed database, views or sign-off.
+  moved); its whole-partition route (run B9) read 43,499 violations after
+  pass 0 and was ended in pass 1 by the OOM killer at 26.8 GB beside the
+  top's sign-off, so B0 has no routed database, views or sign-off.
 
 Closed at `918c06c`:
 
@@ -69,9 +73,11 @@ Closed at `918c06c`:
 * The build: `make synth`, `place`, `eco`, `views` (GDS, LEF, Liberty per
   corner, netlist, SPEF and SDC of both levels and both revisions) and a
   `make signoff` that also builds the B0 ECO and signs off `lkf_part_b0`
-  and `lkf_top_b0`. `make views` for A0 and every stage of `make signoff`
-  up to the B0 route have run (P16, T27); `make views` for B0, `make eco`
-  and `make signoff` have not run end to end.
+  and `lkf_top_b0`. The stages that `make signoff` chains have each run up
+  to the B0 route (P16, T27), the top's on the partition's tree views
+  where `make signoff` takes its final views, and the A0 half of `make
+  views` has run; `make views` for B0, `make eco` and `make signoff` have
+  not run end to end.
 
 Open: the partition's misses above; the top's misses above, of which the
 partition LEF, the hold misses at the channel inputs and the band rail
@@ -163,7 +169,7 @@ its pin shapes and draws the macro's whole current there, which reads the
 top at 2.13% and 2.29% (estimates). `make check-ir-top` places the
 partitions' power on sinks every 5.4 um along their M6 pin straps and reads
 0.69% (VDD) and 0.64% (VSS) on R2's final top, 1.38% and 1.49% with the
-partition's own drop (estimates), so the sign-off row is a `tool:` row with
+partition's own drop (estimates), so R2's sign-off row was a `tool:` row with
 this check standing in. The run records in `runs/` give each run's cause,
 fix and figures.
 
@@ -335,19 +341,19 @@ the SRAMs' power and the IR drop near them.
 | Core clock, placed setup at SS (top) | 0 at sign-off | WNS +0.5 ps, TNS 0.0 ps | T5 |
 | Top setup after the tree | 0 at sign-off | -17.9 ps, TNS -122.5 ps at SS (placement parasitics, the partition's views after its tree); T16: -21.2 ps | T27, T16 |
 | Top hold after the tree | 0 at sign-off | +10.1 ps after the stage's repair (46 hold buffers); T16: -18.1 ps | T27, T16 |
-| Spine balance (review row R11) | within 30 ps | R2's final top with its sign-off parasitics (`make checks`): FAIL, 1,241 spine registers early by more than 30 ps at SS (worst -126.4 ps, `u_spine3.send_valid`), 537 at FF (-64.4 ps); in the stage -21.1..+4.2 ps (SS), -8.0..+23.0 ps (FF); `make check-clocks LEVEL=top ESTIMATE=1` fails at SS with -185.6..-136.2 ps on T10 (its partition session reads another arrival, see `signoff/pending`) | R2, T13, T10 |
+| Spine balance (review row R11) | within 30 ps | T27's final top with its sign-off parasitics: FAIL, 1,360 spine registers early by more than 30 ps at SS (worst -133.1 ps, `u_spine6.part_cfg_addr[3]`) and at FF (-86.2 ps); the tree stage's -23.3..+14.7 ps rests on the tree's partition views, 40.4 ps below sign-off's partition mean, and on pins 29 to 49 ps earlier than routed. R2's final top with its sign-off parasitics (`make checks`): FAIL, 1,241 spine registers early by more than 30 ps at SS (worst -126.4 ps, `u_spine3.send_valid`), 537 at FF (-64.4 ps); in the stage -21.1..+4.2 ps (SS), -8.0..+23.0 ps (FF); `make check-clocks LEVEL=top ESTIMATE=1` fails at SS with -185.6..-136.2 ps on T10 (its partition session reads another arrival, see `signoff/pending`) | T27, R2, T13, T10 |
 | Top global route | no overflow | 0 overflow at M2 0.40, M3 0.35, M4 0.10, M5 0.20, M6 and M7 0.05 after 100 rounds; setup -265.6 ps at SS after the stage's setup repair (output slice clock-gate enables from `res_tready`) | T16 |
 | Top global route, one-hot broadcast select | no overflow, timing nearly met | M2 to M7: 0 overflow after 72 rounds, but 116 nets detoured 300 to 860 um through the partition-row channels, setup -5,677.9 ps and hold -887.4 ps at SS before repair (T18, T19). M2 to M8: 0 overflow without a rip-up round; after the stage's repair setup -69.5 ps at SS (TNS -1,030.3 ps), hold +11.9 ps SS and -19.0 ps FF on global-route parasitics (T20); from a clean checkout -63.6 ps, +34.3 ps SS, -30.9 ps FF (R1). M4 0.25, M6 0.20 and scan walk by clock gate: 0 overflow without a rip-up round, setup -51.1 ps (TNS -1,566.4 ps), hold +18.8 ps SS and -15.6 ps FF after repair, 377 hold buffers in the stage (T22) | T18, T19, T20, R1, T22 |
 | Top detailed route | 0 violations | M2 to M7 (`make top-route`, 21 passes, 2 h 11 min on eight threads): 16,613, 4,552, 3,908, 600, 184 after passes 0 to 4, 1 after passes 12 to 16, 3 at the end, all spacing to VSS on M2 and M3 in the spine; LVS clean, 0 antenna violations (T27). `make signoff` (20 passes): 13 after pass 19 (end-of-line, spacing and 3 shorts on M2 to M4 in the band's top two microns), 4 h 56 min; the counts of passes 0 to 12 as T22 (R2). Scan walk by clock gate, M4 0.25 and M6 0.20: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709, 616, 431, 209, 139 after passes 0 to 12 (T22); 8,468 in the two-pass database of T22R. M2 to M8: 28,172 and 17,208 after passes 0 and 1, stopped in pass 2; 94% in the north band between x 75 and 250 um (T20, T21). M2 to M7 on the 20 um band: 11,877 after pass 2, 12,271 in the one-pass database that was signed off (T15) | T27, R2, T22, T22R, T20, T21, T15 |
 | Top routing layers | M1 to M7 | T27's full route: no net on M8 (sign-off routing check). R2's full route: 1,583 nets on M8 (sign-off routing check), from the flow of T20 to R2, which gave signal nets M2 to M8; the flow is back on M2 to M7 from `adbfb6c` and CI holds its settings (`make check-top-layers`). On M2 to M7: R2's tree needed 60 rip-up rounds and detours (T25, 853,125 um, setup -3,608.4 ps at SS before repair); with the result pins beside `clk` 3 rounds, 742,448 um, setup -113.7 ps and hold -30.8 ps (FF) after the stage's repair (T25C), -69.0 ps and -6.7 ps with far clock leaves pulled (T25E); detailed route in T27 | T27, R2, T25, T25C, T25E |
-| Static IR drop | 1.5% partition, 1.0% top, 2.5% both, each rail | estimates throughout. Sign-off on T27 with each partition at 66.72 mW: VDD 4.90% on the north band's bottom rail (y 592.65 um), which the top's M5 straps do not reach (a design miss), VSS 1.04% at the middle of `u_part3`'s pin straps (a `tool:` row); partition P16: passes. Own check (`make check-ir`, partitions as sinks along their M6 pin straps) on P15's final partition: 0.62% VDD, 0.66% VSS; on R2's final databases: partition 0.69% VDD, 0.85% VSS; top 0.69% VDD, 0.64% VSS; both 1.38% and 1.49%. Sign-off read R2's top at 2.13% and 2.29% | T27, P16, P15, R2 |
+| Static IR drop | 1.5% partition, 1.0% top, 2.5% both, each rail | estimates throughout. T27: sign-off with each partition at 66.72 mW reads VDD 4.90% on the north band's bottom rail (y 592.65 um), which the top's M5 straps do not reach, and VSS 1.04% at the middle of `u_part3`'s pin straps; the own check (`make check-ir`, partitions as sinks along their M6 pin straps) fails with VDD 8.39% on the same rail and VSS 7.16% on the band's top rail (both levels 9.01% and 7.82%). Partition: sign-off passes (P16); own check 0.62% VDD, 0.66% VSS (P15). R2: own check 0.69% VDD, 0.64% VSS at the top, sign-off 2.13% and 2.29% | T27, P16, P15, R2 |
 | Flat timing (eight partition netlists with the top) | no negative slack | R2 (full route; the same with the top's own extraction and with sign-off's parasitics) at SS: setup -140.7 ps top internal (the load broadcast's select), -67.0 ps top to partition (views -33.6 ps), -118.2 ps inside the partitions; hold passes (+19.7 ps). At FF hold -28.2 ps top internal, -5.4 ps top to partition (views +3.2 ps), -7.9 ps partition to top (views +3.3 ps), -2.7 ps inside the partitions. T22R (two-pass route, R1's partition after its ECO) at SS: setup -146.8 ps top internal (the register file's read select, as the views), -68.2 ps top to partition (views -34.8 ps, `ch7_tvalid` into `u_part7`'s value_in entry), -118.2 ps inside the partitions; hold +18.1 ps top internal, +37.4 ps top to partition (views +46.8 ps), +44.3 ps partition to top (views +64.4 ps); at FF hold -27.5 ps top internal, -5.9 ps top to partition (views +2.7 ps), -9.7 ps partition to top (views +1.6 ps), -2.7 ps inside the partitions. T21 at SS: setup -142.4 ps top internal (as the views), -54.5 ps top to partition (views -51.6 ps), -152.6 ps inside the partitions (P10 without its ECO); hold -13.9 ps top internal, top to partition +34.3 ps (views +63.4 ps), partition to top +31.7 ps. FF: hold -31.5 ps top internal, -2.8 ps top to partition (views +23.0 ps), -10.2 ps partition to top (views +1.4 ps); setup +69.5 ps. T15 at SS: setup -198.4 ps (top internal), -129.3 ps top to partition; hold -105.6 ps top to partition (views -13.4 ps). FF: hold -66.1 ps top to partition (views -15.2 ps) | R2, T22R, T21, T15 |
 | Lane words per 1,000 cycles, partition bench | >= 1000 | 1000, the lowest of the conflict-free section and sections of one- to four-word segments (60 cycles for 60 words each; 256 for one-word segments before the mend) | B8 |
 | Lane words per 1,000 cycles, partition bench, B0 | >= 1000 | 1000; all 12 runs pass with `+rev=B0` | B8 (`make bench-part-b0`) |
 | Lane words per 1,000 cycles, top bench (lowest channel) | >= 1000 | 1000, with 40 one-word columns on every channel in 40 cycles (166 before the mend); B0 1000, all runs pass with `+rev=B0` | B8 |
 | Lookup latency, input slice to folded text | <= 10 cycles | 10 cycles (no spare cycle); B0 10 cycles (B7) | `make check-latency` on `6132693`, B7 |
 | SLVT share | <= 28% of cells | 0 of 61,466 cells after the partition's tree; 0 of 30,188 after the top's tree; 0% at both levels on R2's final databases (`make checks`) | P10, T6, R2 |
-| Scan shift through every chain | every chain, both levels | partition routed: 8 chains, 8,224 flops, every bit right, each chain on its own clock (`make check-scan LEVEL=part` on P10's and on P13's `final.odb`); top routed: 9 chains, 72,715 flops, every bit right, each chain on its own clock (`make check-scan-top` on T15's one-pass route and P10's partition); with the chains walked one clock gate at a time: 9 chains, 72,736 flops, every bit right (`make check-scan-top` on T22R's two-pass route and R1's partition, and again on R2's full route) | P10, P13, T15, T22R, R2 |
+| Scan shift through every chain | every chain, both levels | mended RTL: partition 8 chains, 9,165 flops (P15's final partition), top 9 chains, 80,264 flops, every bit right, each chain on its own clock (`make check-scan-top` on T27's final top and P16's partition); before the mends: partition routed: 8 chains, 8,224 flops, every bit right, each chain on its own clock (`make check-scan LEVEL=part` on P10's and on P13's `final.odb`); top routed: 9 chains, 72,715 flops, every bit right, each chain on its own clock (`make check-scan-top` on T15's one-pass route and P10's partition); with the chains walked one clock gate at a time: 9 chains, 72,736 flops, every bit right (`make check-scan-top` on T22R's two-pass route and R1's partition, and again on R2's full route) | T27, P15, P10, P13, T15, T22R, R2 |
 | No unknown control output after reset (Icarus) | none | none at either level | `make check-fourstate` on `e724e1c` |
 | Partition outline | 1.3:1 at 52% | 187.758 x 143.640 um die (26,970 um2), core 185.598 x 141.480 um, 51.99%, 1.312:1 | P15 |
 | Top outline | two columns of four, channels <= 12 um | 413.532 x 620.730 um die (256,692 um2), 4 um channels, 30.114 um north band | T26 |
@@ -491,11 +497,11 @@ SS, hold -7.0 ps at FF, one slew pin, port-register skew, DRC corner
 spacing and the router's corner spacing between ECO-routed and held
 nets); the top's misses of T27 (setup, output setup, hold at FF and TT,
 slew, the router's three spacing violations, the partition LEF, the VDD
-drop on the north band's bottom rail) and the own checks that have not
-run on T27 yet (spine balance and flat timing quote R2); the top's ECO,
-whose placement stage ran on T27 and whose route has not; the top's
-equivalence on the partitions' scan inputs and its VSS drop under the
-tool's macro-pin model (`tool:` rows with own checks standing in); the
+drop on the north band's rails, which the own IR check also finds on
+VSS, and the spine balance, early by up to 133.1 ps at SS); the top's ECO,
+whose placement stage ran on T27 and whose route has not ended; the
+top's equivalence on the partitions' scan inputs (`tool:` rows with the
+scan shift standing in); the
 cell counts against the plan; and revision B0, whose ECO is placed on
 P16 and proved equal to the B0 RTL (run P15's ECO), but has never been
 routed (`b0_eco`). The own checks of `make signoff` run on revision A0
