@@ -207,6 +207,13 @@ check that stood in for the tool's macro-pin model fails as well (section
 figures came from T13 to T16, were removed, since the keyed rows give the
 routed top's misses, and ``top_route`` now quotes T27.
 
+With the new rows, ``signoff run signoff/lkf_top.toml --only
+macros,routing,lvs,slack,clocks,electrical,equiv,rtl,ir,levels,power -j 6``
+in a folder of its own on the same databases gave PASS for LVS, clocks
+and power and OPEN for the other eight, none FAIL (SIGNOFF PARTIAL, as
+``--only`` gives). DRC was not run again (65 min); its only failing items
+beyond the two keyed rules were the three rows since removed.
+
 6 Own checks
 ============
 

@@ -61,16 +61,16 @@ where P16 repeats it.
   pass 0 and was ended in pass 1 by the OOM killer at 26.8 GB beside the
   top's sign-off, so B0 has no routed database, views or sign-off.
 
-Closed at `918c06c`:
+Closed:
 
-* The function of both mends, in both benches at both levels and in
+* At `918c06c`, the function of both mends, in both benches at both levels and in
   revision B0 (run B8): `signoff run --only lock,design,bench` passes the
   partition's 15 runs, the top's 16 and B0's at both levels (the top bench
   now takes `+rev=B0`), `bench_lane_words_per_kcycle` is 1000 at both
   levels, and mutants and coverage pass at both levels.
-* The lookup latency (10 cycles), the four-state reset simulation and the
-  range multicycle check on the mended RTL.
-* The build: `make synth`, `place`, `eco`, `views` (GDS, LEF, Liberty per
+* At `918c06c`, the lookup latency (10 cycles), the four-state reset
+  simulation and the range multicycle check on the mended RTL.
+* At `918c06c`, the build: `make synth`, `place`, `eco`, `views` (GDS, LEF, Liberty per
   corner, netlist, SPEF and SDC of both levels and both revisions) and a
   `make signoff` that also builds the B0 ECO and signs off `lkf_part_b0`
   and `lkf_top_b0`. The stages that `make signoff` chains have each run up
@@ -78,14 +78,18 @@ Closed at `918c06c`:
   where `make signoff` takes its final views, and the A0 half of `make
   views` has run; `make views` for B0, `make eco` and `make signoff` have
   not run end to end.
+* `signoff/pending` keys each row to the items that its reason names: the
+  partition's rows on P15's report (confirmed by P16's whole run, SIGNOFF
+  OPEN), the top's on T27's (confirmed by a run of the changed checks,
+  each PASS or OPEN).
 
 Open: the partition's misses above; the top's misses above, of which the
-partition LEF, the hold misses at the channel inputs and the band rail
-call for a new top layout on the final partition's views, and the setup
-and slew misses for the top's ECO (its placement stage estimates -6.8 ps
-setup after repair; its route has not run); B0's route, views and
-sign-off at both levels; the `tool:` rows (equivalence and RTL on the
-partitions' scan inputs).
+partition LEF, the spine balance and the band's rails call for a new top
+layout (on the final partition's views, with a grid that reaches the
+band's edge rails), and the timing and slew misses for the top's ECO (its
+placement stage estimates -6.8 ps setup after repair; see run T27 for its
+route); B0's route, views and sign-off at both levels; the `tool:` rows
+(equivalence and RTL on the partitions' scan inputs).
 
 ## Layout of the mended RTL
 
