@@ -251,3 +251,26 @@ arrive at 405.8 to 425.9 ps at SS, 29 to 49 ps later than at the tree
 stage, and sign-off's partition mean of 369.6 ps lies 40.4 ps above the
 tree view's 329.2 ps, which together move the partitions' port registers
 to 775 to 796 ps, against spine registers balanced to about 706 ps.
+
+The flat timing check (``make check-flat-timing CORNER=SS`` and ``FF``)
+ran last, on the same netlists and sign-off parasitics:
+
+.. code-block:: text
+
+   corner SS, mode func
+   class                    flat_setup view_setup  flat_hold  view_hold
+   top_internal                  -95.8      -95.8       32.0       32.0
+   top_to_partition             -136.5      -19.1       17.1       18.1
+   partition_to_top              243.3      235.2       47.9       73.7
+   partition_internal            -57.1          -       25.6          -
+
+   corner FF, mode func
+   top_internal                  149.1      175.3       -4.6       -4.6
+   top_to_partition              146.5      235.3      -26.8      -25.7
+   partition_to_top              403.8      373.6       14.4       25.7
+   partition_internal            219.7          -       -7.0          -
+
+Both corners fail. The flat setup miss into the partitions at SS
+(``scan_in[7]`` into ``u_part0/u_value_in.column[5]/SI`` in func, -136.5
+ps) is far beyond the views' -19.1 ps; the flat hold miss at FF runs from
+``u_spine6.part_cfg_data[6]`` into ``u_part6``'s pattern registers.
