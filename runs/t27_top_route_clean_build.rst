@@ -274,3 +274,38 @@ Both corners fail. The flat setup miss into the partitions at SS
 (``scan_in[7]`` into ``u_part0/u_value_in.column[5]/SI`` in func, -136.5
 ps) is far beyond the views' -19.1 ps; the flat hold miss at FF runs from
 ``u_spine6.part_cfg_data[6]`` into ``u_part6``'s pattern registers.
+
+7 Top ECO
+=========
+
+The top's ECO stage ran on T27's route as ``make top-eco-place
+TOP_ECO_THREADS=2 THREADS=8 PART_DB=build/lkf_part/final.odb -o
+build/lkf_top/route.odb -o build/lkf_part/final.odb -o
+build/lkf_part/final.gds`` (271 s). On its own extraction of the route
+it read setup -95.8 ps at SS (TNS -8,170.8 ps) and hold -39.9 ps at FF
+(TNS -3,818.4 ps, worst at ``u_part2/value_tlast``); after its repair, with
+the changed nets on estimates, setup -6.8 ps and hold -39.9 ps at FF (TNS
+-416.8 ps), since the stage leaves the channel inputs' port nets as they
+are. It added 507 cells, resized 73 and removed 8 (71 of them in the
+north band), and left 1,225 nets to route again.
+
+Its route (``make top-eco-route TOP_ECO_THREADS=8``, same ``-o`` options
+and ``-o build/lkf_top/eco_placed.odb``) took those nets and the 2 nets
+of the route's violations, held the other 33,401 nets as special wiring
+with 60,699 patches, and counted these violations in its scratch
+sessions:
+
+======== ======== ================================================
+Session  Nets     Violations after each iteration
+======== ======== ================================================
+1        1,227    2,197, 636, 433, 171, 94, 79, 78 (71 nets; 43 held
+                  nets released)
+2        1,270    790, 437, 373, 264, 212, 183, 165, 157, 156, 149,
+                  116, 111, 86, 74, 68, 68, 45, 199, 127, 74, 66 (56
+                  nets; 34 held nets released)
+3        1,304    705, 471, 468, 339, 265, 246, 187, 172, 167, 154,
+                  108, 98, 96, 92, 80, 79, 79, 606, then stopped
+======== ======== ================================================
+
+It was stopped in its third session at landing, so it wrote no
+``eco_route.odb``, and the final stage still reads the route.

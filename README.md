@@ -206,8 +206,16 @@ signoff/lkf_part.toml -j 6`, `signoff run signoff/lkf_top.toml -j 8
 levels,power,ir -j 3 --record` after the partition's run had ended.
 The top's ECO placement ran as `make top-eco-place TOP_ECO_THREADS=2
 THREADS=8 PART_DB=build/lkf_part/final.odb -o build/lkf_top/route.odb -o
-build/lkf_part/final.odb -o build/lkf_part/final.gds`, B0's ECO as `make
-part-b0-eco THREADS=8 -o build/lkf_part/eco.odb`, all of the same commit.
+build/lkf_part/final.odb -o build/lkf_part/final.gds`, its route as `make
+top-eco-route TOP_ECO_THREADS=8` with the same settings and `-o
+build/lkf_top/eco_placed.odb` (stopped in its third session), B0's ECO as
+`make part-b0-eco THREADS=8 -o build/lkf_part/eco.odb` and its route (run
+B9) as `make part-b0-route THREADS=8 -o build/lkf_part_b0/eco_placed.odb
+-o build/lkf_part/eco.odb`, and the top's own checks one make a target
+(`check-scan-top`, `check-cells-top`, `check-utilization-top`,
+`check-ir-top CORNER=TT`, `check-clocks-top` and `check-flat-timing` at
+SS and FF, `PART_DB` and `TOP_DB` the final databases, `THREADS=2`), all
+of the same commit.
 Figures come from the commits and runs named in the table. `runs/runs.rst`
 lists every run. Run P15 ran `make part-gds part-views THREADS=8` of
 `fbd6d8f` in an empty build folder through the global route, and the
@@ -503,7 +511,8 @@ nets); the top's misses of T27 (setup, output setup, hold at FF and TT,
 slew, the router's three spacing violations, the partition LEF, the VDD
 drop on the north band's rails, which the own IR check also finds on
 VSS, and the spine balance, early by up to 133.1 ps at SS); the top's ECO,
-whose placement stage ran on T27 and whose route has not ended; the
+whose placement stage ran on T27 and whose route was stopped in its third
+scratch session (66 violations after the second); the
 top's equivalence on the partitions' scan inputs (`tool:` rows with the
 scan shift standing in); the
 cell counts against the plan; and revision B0, whose ECO is placed on
