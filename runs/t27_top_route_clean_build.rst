@@ -307,5 +307,5 @@ Session  Nets     Violations after each iteration
                   108, 98, 96, 92, 80, 79, 79, 606, then stopped
 ======== ======== ================================================
 
-It was stopped in its third session at landing, so it wrote no
+It was stopped in its third session, so it wrote no
 ``eco_route.odb``, and the final stage still reads the route.
