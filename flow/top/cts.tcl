@@ -938,8 +938,15 @@ set_dont_touch $channel_nets
 # repair works on the worst tenth of the failing endpoints. The misses that
 # remain need register stages that the RTL lacks. Working on half of them,
 # the first pass had not ended after seven minutes.
+# The clock gate clones above hang on their gate's scan enable net, which
+# the SDC holds at 0, and repair_design leaves a constant net alone: in run
+# T27 the output slice's clones read 0.78 ns of slew on their test enables
+# at sign-off. The case analysis is lifted for the slew repair only, as at
+# placement.
 set_dont_use $dont_use_cells
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 10
 
 # The repair cells are legalized and the nets repaired again from their

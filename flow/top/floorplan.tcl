@@ -294,12 +294,19 @@ proc ports_like {patterns} {
 set result_bits [ports_like {res_tdata*}]
 set scan_inputs  [ports_like {scan_in*}]
 set scan_outputs [ports_like {scan_out*}]
+#
+# Scan chains 0 to 7 enter the partitions at u_part0, the north-west one,
+# through its spine edge. Their inputs take the east end of the west outer
+# group, next to the result block and above that edge: from the east end of
+# the north edge, scan_in[7] missed setup into u_part0 by 75.5 ps at SS
+# after the tree on the routed partition's views (run T28).
 set west_outer [concat \
   [ports_like {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}] \
-  [ports_like {reg_clk reg_rst_n}] [lindex $scan_inputs 8] [lindex $scan_outputs 8]]
+  [ports_like {reg_clk reg_rst_n}] [lindex $scan_inputs 8] [lindex $scan_outputs 8] \
+  [lrange $scan_inputs 0 7]]
 set west_inner [lrange $result_bits 0 255]
 set east_inner [concat [ports_like res_tready] [lrange $result_bits 256 end] [ports_like {res_tlast res_tvalid}]]
-set east_outer [concat [ports_like {rst_n scan_en}] [lrange $scan_inputs 0 7] [lrange $scan_outputs 0 7]]
+set east_outer [concat [ports_like {rst_n scan_en}] [lrange $scan_outputs 0 7]]
 set north_count [expr {[llength $west_outer] + [llength $west_inner] + [llength $east_inner] + [llength $east_outer] + 1}]
 set total_count [expr {$north_count + [llength $channel_ports]}]
 if {$total_count != [llength [$block getBTerms]]} {
@@ -307,29 +314,109 @@ if {$total_count != [llength [$block getBTerms]]} {
 }
 
 set middle [expr {$die_width / 2.0}]
-proc place_north {name x} {
-  global die_height m5_offset m5_pitch
-  set x [expr {$m5_offset + round(($x - $m5_offset) / $m5_pitch) * $m5_pitch}]
-  place_pin -pin_name $name -layer M5 -location [list $x $die_height] \
-    -pin_size {0.024 0.240} -force_to_die_boundary
+
+# The band's M5 supply straps (flow/top/pdn.tcl: VSS at 0.3 um from the core
+# edge, VDD 0.192 um east of it, a pair every 5.4 um) run to the die's north
+# edge, where the band's top rails are. pdngen stops a strap one rail short
+# of the top wherever a pin stands within 0.17 um of its centre line, which
+# in run T27 cut 26 VSS and 25 VDD straps, most under the result pins, and
+# left the top rails to drop 7 to 8% (own IR check). North pins therefore keep
+# 0.24 um from every strap's centre line, on the M5 tracks that remain.
+set strap_offset 0.3
+set strap_pitch  5.4
+set strap_pair   0.192
+set strap_clear  0.24
+
+proc on_track {x} {
+  global m5_offset m5_pitch
+  return [expr {$m5_offset + round(($x - $m5_offset) / $m5_pitch) * $m5_pitch}]
 }
 
-# Result pins stand four M5 tracks apart.
+proc clear_of_straps {x} {
+  global strap_offset strap_pitch strap_pair strap_clear
+  set base [expr {$strap_offset + floor(($x - $strap_offset) / $strap_pitch) * $strap_pitch}]
+  foreach vss [list [expr {$base - $strap_pitch}] $base [expr {$base + $strap_pitch}]] {
+    foreach centre [list $vss [expr {$vss + $strap_pair}]] {
+      if {abs($x - $centre) < $strap_clear - 1e-6} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# The first free track at x or beyond it in the direction dir (+1 or -1)
+proc free_track {x dir} {
+  global m5_pitch
+  set x [on_track $x]
+  while {![clear_of_straps $x]} {
+    set x [expr {$x + $dir * $m5_pitch}]
+  }
+  return $x
+}
+
+# The free track nearest to x
+proc nearest_free_track {x} {
+  set east [free_track $x 1]
+  set west [free_track $x -1]
+  return [expr {$east - $x <= $x - $west ? $east : $west}]
+}
+
+set north_x [dict create]
+proc place_north {name x} {
+  global die_height north_x
+  place_pin -pin_name $name -layer M5 -location [list $x $die_height] \
+    -pin_size {0.024 0.240} -force_to_die_boundary
+  dict set north_x $name $x
+}
+
+# Result pins stand at least four M5 tracks apart, in two blocks that grow
+# outwards from 2 um beside clk.
 set result_pitch [expr {4 * $m5_pitch}]
-set west_edge    [expr {$middle - 2.0 - ([llength $west_inner] - 1) * $result_pitch}]
-set east_edge    [expr {$middle + 2.0 + ([llength $east_inner] - 1) * $result_pitch}]
-place_north clk $middle
+place_north clk [nearest_free_track $middle]
+set x [expr {$middle - 2.0}]
+foreach name [lreverse $west_inner] {
+  set x [free_track $x -1]
+  place_north $name $x
+  set x [expr {$x - $result_pitch}]
+}
+set west_edge [dict get $north_x [lindex $west_inner 0]]
+set x [expr {$middle + 2.0}]
+foreach name $east_inner {
+  set x [free_track $x 1]
+  place_north $name $x
+  set x [expr {$x + $result_pitch}]
+}
+set east_edge [dict get $north_x [lindex $east_inner end]]
+
+# The outer groups are spread evenly, each pin on the free track nearest to
+# its place.
 foreach {pins low high} [list \
     $west_outer $channel [expr {$west_edge - 2.0}] \
-    $west_inner $west_edge [expr {$middle - 2.0}] \
-    $east_inner [expr {$middle + 2.0}] $east_edge \
     $east_outer [expr {$east_edge + 2.0}] [expr {$die_width - $channel}]] {
   set step [expr {($high - $low) / ([llength $pins] - 1)}]
   set x    $low
   foreach name $pins {
-    place_north $name $x
+    place_north $name [nearest_free_track $x]
     set x [expr {$x + $step}]
   }
 }
+
+# Every north pin on its own track, clear of the straps and of its neighbours
+set placed [lsort -real [dict values $north_x]]
+if {[llength $placed] != $north_count} {
+  error "placed [llength $placed] north pins, expected $north_count"
+}
+for {set i 1} {$i < [llength $placed]} {incr i} {
+  if {[lindex $placed $i] - [lindex $placed [expr {$i - 1}]] < $result_pitch - 1e-6} {
+    error "north pins at [lindex $placed [expr {$i - 1}]] and [lindex $placed $i] um stand closer than $result_pitch um"
+  }
+}
+foreach x $placed {
+  if {![clear_of_straps $x]} {
+    error "north pin at $x um lies on a supply strap"
+  }
+}
+puts [format "north pins: %d, result blocks %.3f to %.3f um" $north_count $west_edge $east_edge]
 
 write_db $build_dir/floorplan.odb

@@ -169,8 +169,12 @@ set_dont_touch [get_nets $port_nets]
 # did not save the hold repair (see below).
 grt::set_congestion_iterations 5
 
+# The scan enable nets are repaired too, without their case analysis (see
+# the tree stage).
 set_dont_use $dont_use_cells
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 0 -max_passes 10
 
 # Hold is repaired with 20 ps to spare. With 6 ps, the spine's

@@ -41,9 +41,13 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 # ============================================================================
 
 # The partitions' supply pins are M6 straps. The top's M7 straps cross them
-# and are joined to them here.
+# and are joined to them here. The halo keeps the top's M5 and M6 straps
+# 1 um from the partitions. At 2 um (run T27) it reached past the band's
+# bottom rail, 2.03 um above the north partitions, whose M5 vias then fell
+# away, and that rail drew its supply from the spine alone (VDD drop 8.4%
+# in the own IR check).
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells lkf_part \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
@@ -54,6 +58,34 @@ pdngen
 
 foreach net {VDD VSS} {
   check_power_grid -net $net
+}
+
+# The band's M5 straps by their ends: each should run from the band's
+# bottom rail to its top rail.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set band_low 1e9
+set band_high 0
+foreach row [$block getRows] {
+  if {[string match band_row_* [$row getName]]} {
+    set box [$row getBBox]
+    set band_low  [expr {min($band_low, [$box yMin])}]
+    set band_high [expr {max($band_high, [$box yMax])}]
+  }
+}
+foreach net {VDD VSS} {
+  set ends [dict create]
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box yMax] < $band_low} {
+        continue
+      }
+      dict incr ends [format "%.3f to %.3f um" [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  dict for {span count} $ends {
+    puts [format "band M5 %s straps from %s: %d" $net $span $count]
+  }
 }
 
 write_db $build_dir/pdn.odb
