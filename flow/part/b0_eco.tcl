@@ -351,8 +351,17 @@ foreach inst $new_insts {
   }
 }
 
-# A0 cells are locked, so that only the new cells find sites.
+# A0 cells are locked, so that only the new cells find sites. Each new
+# cell keeps one site free on either side, as the A0 cells do from the
+# global-route stage on: the partition's route of run P9 left most of its
+# violations at M2 end-of-line keep-outs between abutting cells' pin
+# accesses, and B0's whole route of run B10, with the new cells abutting,
+# stood at 3,246 violations after nine passes. Only the new cells are
+# padded, since A0's own ECO placed its cells without padding.
 set_placement_padding -global -left 0 -right 0
+foreach inst $new_insts {
+  dpl::set_padding_inst $inst 1 1
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
