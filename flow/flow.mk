@@ -194,7 +194,7 @@ B0_ENV       = A0_BUILD_DIR=$(PART_DIR) BUILD_DIR=$(B0_PART_DIR) THREADS=$(THREA
                RTL_FILES="$(B0_RTL)" FINAL_FROM=eco
 B0_RUN       = $(B0_ENV) timeout $(STAGE_LIMIT) nice
 
-.PHONY: part-b0-synth part-b0-eco part-b0-route part-b0-final
+.PHONY: part-b0-synth part-b0-eco part-b0-global-route part-b0-route part-b0-final
 
 define b0_stamp
 	@mkdir -p $(B0_PART_DIR)/logs
@@ -225,7 +225,10 @@ $(B0_PART_DIR)/eco.stamp: $(PART_DIR)/eco.odb $(PART_DIR)/scan_chains.txt $(B0_P
                           constraints/lkf_part_func_config.sdc flow/part/b0_eco.tcl $(FLOW_COMMON) FORCE
 	$(b0_stamp)
 
-$(B0_PART_DIR)/eco_route.stamp: $(B0_PART_DIR)/eco_placed.odb flow/part/b0_route.tcl $(FLOW_COMMON) FORCE
+$(B0_PART_DIR)/eco_global_route.stamp: $(B0_PART_DIR)/eco_placed.odb flow/part/b0_global_route.tcl $(FLOW_COMMON) FORCE
+	$(b0_stamp)
+
+$(B0_PART_DIR)/eco_route.stamp: $(B0_PART_DIR)/eco_global_route.odb flow/part/b0_route.tcl $(FLOW_COMMON) FORCE
 	$(b0_stamp)
 
 $(B0_PART_DIR)/final.stamp: $(B0_PART_DIR)/eco.odb flow/part/final.tcl $(PART_SDC) constraints/lkf_part_func_config.sdc \
@@ -246,7 +249,12 @@ $(B0_PART_DIR)/delta.done: $(B0_PART_DIR)/delta.stamp
 $(B0_PART_DIR)/eco_placed.odb: $(B0_PART_DIR)/eco.stamp
 	$(call b0_stage,eco,$(OPENROAD) flow/part/b0_eco.tcl)
 
-# B0 is routed whole from the guides of the ECO's incremental global route.
+# B0 is routed whole: every wire is taken off, the partition routed
+# globally with the A0 stage's settings and then in detail.
+$(B0_PART_DIR)/eco_global_route.odb: STAGE_LIMIT = 7200
+$(B0_PART_DIR)/eco_global_route.odb: $(B0_PART_DIR)/eco_global_route.stamp
+	$(call b0_stage,eco_global_route,$(OPENROAD) flow/part/b0_global_route.tcl)
+
 $(B0_PART_DIR)/eco.odb: STAGE_LIMIT = 21600
 $(B0_PART_DIR)/eco.odb: $(B0_PART_DIR)/eco_route.stamp
 	$(call b0_stage,eco_route,$(OPENROAD) flow/part/b0_route.tcl)
@@ -261,6 +269,8 @@ $(B0_PART_DIR)/final.gds: $(B0_PART_DIR)/gds.stamp
 part-b0-synth: $(B0_PART_DIR)/synth.v
 
 part-b0-eco: $(B0_PART_DIR)/eco_placed.odb
+
+part-b0-global-route: $(B0_PART_DIR)/eco_global_route.odb
 
 part-b0-route: $(B0_PART_DIR)/eco.odb
 
