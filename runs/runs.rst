@@ -656,3 +656,43 @@ and fix for the runs that decided something.
      - 2,644 nets without a wire after the ECO's incremental route
      - 43,499 after pass 0; 34,846 at the halfway mark of pass 1
      - 1,056 cells added
+   * - T28 (top)
+     - RTL of ``e724e1c``, flow of ``8717447``: band grid halo 1 um,
+       north pins clear of the M5 straps, scan inputs beside u_part0,
+       scan enable slew repair; synthesis to GDS on P16's final views
+     - synthesis to the final top, GDS with P16's layout, LEF, SPEF and
+       Liberty per corner, ``signoff run`` (SIGNOFF FAIL)
+     - -28.2 after the tree; -104.4 after the global-route stage; -225.5
+       in sign-off (SS, 248 endpoints; TT -35.5)
+     - -378.3 after the tree; -5,817.0 after the global-route stage;
+       -10,620 in sign-off
+     - +10.0 after the tree (793 hold buffers); -8.1 FF after the
+       global-route stage (654 hold buffers); -20.4 FF (628 endpoints)
+       and -8.1 TT in sign-off
+     - 0, 756,707 um
+     - 1 after 21 passes on M2 to M7 (18,115 after pass 0), 676,734 um;
+       sign-off routing: 1 short on M4 (VSS), which LVS also finds
+     - top cells as T27
+   * - B10 (B0 route)
+     - B0 patch on P16's routed partition, flow of ``fda4c2f``: the whole
+       partition routed from the ECO's guides, as B9
+     - route on eight threads, stopped in pass 9 as not converging
+     - not timed
+     - not timed
+     - not timed
+     - 2,644 nets without a wire after the ECO's incremental route
+     - 43,499, 15,424, 13,693, 5,009, 4,076, 3,803, 3,484, 3,337 and
+       3,246 after passes 0 to 8 (P16: 0 after pass 7)
+     - 1,056 cells added
+   * - B11 (B0 route)
+     - flow of ``cd23d85``: ECO with a site of padding on each new cell,
+       then a full global route with the A0 stage's settings, then the
+       detailed route, on ten threads
+     - ECO (1,056 cells, none of A0's changed) and global route; detailed
+       route not ended at landing
+     - not timed
+     - not timed
+     - not timed
+     - 0 after 49 rounds, 844,734 um (P16: 16 rounds, 786,325 um)
+     - 35,956 after pass 0 (B10: 43,499; P16: 32,749); not ended
+     - 1,056 cells added

@@ -14,16 +14,16 @@ lkf_part,synth_cells,57025
 lkf_part,timed_endpoints,38502
 lkf_part,wire_length_um,643052
 lkf_top,bench_lane_words_per_kcycle,1000
-lkf_top,cell_area_um2,5263.69
+lkf_top,cell_area_um2,5222.06
 lkf_top,core_area_um2,256580
 lkf_top,die_area_um2,256692
 lkf_top,excepted_endpoints,348
 lkf_top,exceptions,34
-lkf_top,hold_slack_ns,-0.025591
+lkf_top,hold_slack_ns,-0.020436
 lkf_top,max_delays_ns,0.9375
 lkf_top,period_ns,0.9375
-lkf_top,power_mw,543.56
-lkf_top,setup_slack_ns,-0.095785
+lkf_top,power_mw,544.45
+lkf_top,setup_slack_ns,-0.225489
 lkf_top,synth_cells,23208
-lkf_top,timed_endpoints,33666
-lkf_top,wire_length_um,675561
+lkf_top,timed_endpoints,33648
+lkf_top,wire_length_um,676734

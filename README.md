@@ -19,18 +19,19 @@ in `runs/lkf_part_place.png`, the top's placement of run T26 in
 
 ![lkf_top routed](runs/lkf_top_route.png)
 
-The top of run T27 (413.532 x 620.730 um) after its detailed route (21
-passes, 3 router violations left, all spacing to VSS in the spine) and
-fill: eight partitions in two columns of four, the spine between them and
-the 30 um north band, with the top's nets on M2 to M7 under the top's
-supply straps, which run north to south over the whole die.
+The top of run T28 (413.532 x 620.730 um) after its detailed route (21
+passes, 1 router violation left, M2 spacing in the merge) and fill: eight
+partitions in two columns of four, the spine between them and the 30 um
+north band, with the top's nets on M2 to M7 under the top's supply straps,
+which run north to south over the whole die.
 
 ## Status
 
-Nothing is signed off. The figures of this section come from runs P16
-and T27 of `6b4880b`, which built both levels of the mended RTL (`e724e1c`)
-again by make from synthesis in an empty build folder, and from run P15
-where P16 repeats it.
+Nothing is signed off. The partition's figures come from run P16 of
+`6b4880b` (both levels of the mended RTL `e724e1c` built again by make
+from synthesis in an empty build folder), the top's from run T28 of
+`8717447`, laid out again from synthesis on P16's final views, and B0's
+from runs B10 and B11 of `fda4c2f` and `cd23d85`.
 
 * The partition (run P16) repeats run P15 figure for figure, from
   synthesis (57,033 cells) through the detailed route (0 violations after
@@ -38,28 +39,34 @@ where P16 repeats it.
   OPEN with 24 checks passing: every miss stands on a pending row (setup
   -57.1 ps at SS, hold -7.0 ps at FF, one slew pin, port skew 100.5 ps,
   corner spacing).
-* The top (run T27) is routed on the mended RTL for the first time: 3
-  router violations (spacing to VSS in the spine) after 21 passes on M2
-  to M7, no wire on M8, 0 antenna violations, LVS clean, then filled,
-  streamed with P16's layout and written out as LEF, SPEF and Liberty per
-  corner. Its sign-off gives SIGNOFF FAIL with 18 checks passing: setup
-  -95.8 ps, output setup -73.4 ps, hold -25.6 ps at FF and -12.3 ps at
-  TT, 695 slew pins, the router's one M3 spacing marker, the partitions'
-  corner spacing (DRC), the partition LEF (the top was laid out on the
-  partition's views after its tree, sign-off reads those of its final
-  database), a 4.90% VDD drop on the north band's bottom rail, which the
-  top's M5 straps do not reach, and the `tool:` rows of equivalence on
-  the partitions' scan inputs. Of the own checks, scan shift (9 chains,
-  80,264 flops), cells and utilization pass; IR (VDD 8.39%, VSS 7.16% on
-  the band's edge rails) and spine balance (1,360 registers early, worst
-  -133.1 ps at SS) fail. Its levels check failed only because the
-  top's run started while the partition's was still writing its folder.
-* The A0 hand-off views (`build/views/a0`: GDS, LEF, Liberty per corner,
-  netlist, SPEF and SDC of both levels) were built by make from these
-  databases. The B0 ECO ran again on P16 (1,056 cells, none of A0's
-  moved); its whole-partition route (run B9) read 43,499 violations after
-  pass 0 and was ended in pass 1 by the OOM killer at 26.8 GB beside the
-  top's sign-off, so B0 has no routed database, views or sign-off.
+* The top (run T28) is laid out on the final partition's views, as `make
+  signoff` does, with a grid whose band straps reach the north band's
+  edge rails, north pins clear of those straps, the scan inputs beside
+  u_part0 and the clock-gate clones' test enables repaired. Its detailed
+  route on M2 to M7 left 1 violation after 21 passes (no wire on M8, 0
+  antenna violations); it was filled, streamed with P16's layout and
+  written out as LEF, SPEF and Liberty per corner. Its sign-off gives
+  SIGNOFF FAIL. Against T27 the partition LEF now matches, the band's
+  rails no longer drop (sign-off's VDD drop moves to the middle of
+  u_part3's pin straps, 1.57%; the own IR check passes, 0.61% on the
+  final top), output setup improves from -73.4 to -35.5 ps and slew
+  from 695 to 564 pins. Setup worsens from -95.8 to -225.5 ps at SS
+  (a register-file read path, -35.5 ps at TT too), hold at FF reads
+  -20.4 ps on the channel inputs at 628 endpoints (T27: -25.6 ps at
+  248), the spine balance fails as before (own check, worst -140.2 ps
+  at SS), two clock pins read
+  137.9 ps of slew at TT, and the router left one short on M4 (VSS to a
+  broadcast net in the band), so LVS, clean on T27, fails on it.
+* The A0 hand-off views in `build/views/a0` were made from T27 and have
+  not been made again from T28.
+* Revision B0: the B0 ECO ran again on P16 with a site of padding on
+  each new cell (1,056 cells, none of A0's changed). Run B10, the whole
+  route from the old ECO's guides, stood at 3,246 violations after nine
+  passes and was stopped as not converging. The route now starts with a
+  full global route (run B11: zero overflow after 49 rounds, 844,734 um),
+  saved as its own stage; its detailed route read 35,956 violations after
+  pass 0 (B10: 43,499, P16: 32,749) and had not ended at landing.
+  B0 has no routed database, views or sign-off.
 
 Closed:
 
@@ -70,28 +77,35 @@ Closed:
   levels, and mutants and coverage pass at both levels.
 * At `918c06c`, the lookup latency (10 cycles), the four-state reset
   simulation and the range multicycle check on the mended RTL.
-* At `918c06c`, the build: `make synth`, `place`, `eco`, `views` (GDS, LEF, Liberty per
+* The build: `make synth`, `place`, `eco`, `views` (GDS, LEF, Liberty per
   corner, netlist, SPEF and SDC of both levels and both revisions) and a
   `make signoff` that also builds the B0 ECO and signs off `lkf_part_b0`
   and `lkf_top_b0`. The stages that `make signoff` chains have each run up
-  to the B0 route (P16, T27), the top's on the partition's tree views
-  where `make signoff` takes its final views, and the A0 half of `make
-  views` has run; `make views` for B0, `make eco` and `make signoff` have
-  not run end to end.
+  to B0's detailed route (P16, T28, B11) and the A0 half of `make views`
+  has run (on T27); `make views` for B0, `make eco` and `make signoff`
+  have not run end to end.
 * `signoff/pending` keys each row to the items that its reason names: the
   partition's rows on P15's report (confirmed by P16's whole run, SIGNOFF
-  OPEN), the top's on T27's (confirmed by a run of the changed checks,
-  each PASS or OPEN).
+  OPEN), the top's on T28's.
 
-Open: the partition's misses above; the top's misses above, of which the
-partition LEF, the spine balance and the band's rails call for a new top
-layout (on the final partition's views, with a grid that reaches the
-band's edge rails), and the timing and slew misses for the top's ECO (its
-placement stage estimates -6.8 ps setup after repair; see run T27 for its
-route); B0's route, views and sign-off at both levels; the `tool:` rows
-(equivalence and RTL on the partitions' scan inputs).
+Open: the partition's misses above; the top's misses above, of which
+setup, hold and slew are for the top's ECO (not run on T28) and the short
+for an ECO route; B0's detailed route, views and sign-off at both levels;
+the `tool:` rows (equivalence and RTL on the partitions' scan inputs).
 
 ## Layout of the mended RTL
+
+Run T28 (`runs/t28_top_edge_rails.rst`) laid the top out again on P16's
+final views with the flow of `8717447`: the partitions' grid halo at 1 um,
+so that the band's M5 straps reach its bottom rail; north pins 0.24 um
+clear of the straps, which pdngen otherwise stops one rail short of the
+top; scan_in[0..7] beside u_part0, where all eight chains enter (from the
+east end of the edge, the first floorplan missed setup into u_part0 by
+75.5 ps after the tree); and the slew repair with the scan enable's case
+analysis lifted. After its tree -28.2 ps setup and +10.0 ps hold, after
+its global route (zero overflow, 756,707 um) -104.4 ps setup and -8.1 ps
+hold at FF, and its detailed route ended with 1 violation after 21
+passes (2 h 15 min on seven threads, peak 13.3 GB).
 
 Runs P16 and T27 built both levels again by make from synthesis in an
 empty build folder (`runs/p16_partition_clean_build.rst`,
@@ -189,6 +203,23 @@ after four passes (`signoff/pending`, rows `b0_share_size` and `b0_eco`).
 
 ## Figure sources
 
+Run T28 ran `8717447` in a separate checkout whose build folder held
+copies of P16's final database, GDS and views: `make top-pdn` and `make
+top-global-route` (`THREADS=6 PART_DB=build/lkf_part/final.odb -o
+build/lkf_part/final.odb`), `make top-route` with `TOP_ROUTE_THREADS=7`
+and `-o build/lkf_top/global_route.odb`, then `make top-gds` and `make
+top-views` with `-o` on the partition's files and the top's route and
+final databases; then `signoff run signoff/lkf_top.toml -j 8 --record`
+(with P16's partition sign-off folder) and the own checks one make a
+target (`THREADS=2`, `PART_DB` and `TOP_DB` the final databases), and
+`make check-ir-top CORNER=TT TOP_DB=build/lkf_top/global_route.odb` on
+its global route. Run B10 ran `make part-b0-route THREADS=8 -o
+build/lkf_part_b0/eco_placed.odb -o build/lkf_part/eco.odb` of `fda4c2f`;
+run B11 ran `make part-b0-route THREADS=10 -o build/lkf_part/eco.odb -o
+build/lkf_part/scan_chains.txt -o build/lkf_part_b0/delta.done` of
+`5fc0e3c` (the ECO; its route was stopped in the global route, to make
+that a stage of its own) and again of `cd23d85` with `-o
+build/lkf_part_b0/eco_placed.odb` (the global and detailed route).
 Runs P16 and T27 ran `6b4880b` in an empty build folder: `make
 build/lkf_part/global_route.odb THREADS=8`, `make part-route THREADS=7 -o
 build/lkf_part/global_route.odb`, `make part-gds THREADS=8 -o
@@ -336,7 +367,7 @@ sites, 52.00% of the first frozen RTL's area) and the top 405.432 x
 611.820 um. The layout figures of runs before P15 are of those outlines.
 
 The following table gives each target against what has been measured.
-Rows of runs B8, P15 and T26 are of the mended RTL, the others of the RTL
+Rows of runs B8, P15, P16, T26, T27 and T28 are of the mended RTL, the others of the RTL
 and outlines before it. The SRAM has a typical view only, so every figure that rests on it is an
 estimate and is marked so: the slack of paths into and out of the SRAMs
 at every corner (none of the worst paths quoted below is such a path),
@@ -351,21 +382,21 @@ the SRAMs' power and the IR drop near them.
 | Partition global route and detailed route | no overflow, DRC clean | 0 overflow after 16 rounds, 786,325 um; detailed route 0 violations after 8 passes, 0 antenna violations | P15 |
 | Stall loop reserve for B0 (M5 to the hold) | >= 160 ps | routed, extracted at SS: 367.1 ps at the clock gates of V0 to A6, 433.6 ps at the V0 registers | P10, review row C1 |
 | Core clock, placed setup at SS (top) | 0 at sign-off | WNS +0.5 ps, TNS 0.0 ps | T5 |
-| Top setup after the tree | 0 at sign-off | -17.9 ps, TNS -122.5 ps at SS (placement parasitics, the partition's views after its tree); T16: -21.2 ps | T27, T16 |
-| Top hold after the tree | 0 at sign-off | +10.1 ps after the stage's repair (46 hold buffers); T16: -18.1 ps | T27, T16 |
-| Spine balance (review row R11) | within 30 ps | T27's final top with its sign-off parasitics: FAIL, 1,360 spine registers early by more than 30 ps at SS (worst -133.1 ps, `u_spine6.part_cfg_addr[3]`) and at FF (-86.2 ps); the tree stage's -23.3..+14.7 ps rests on the tree's partition views, 40.4 ps below sign-off's partition mean, and on pins 29 to 49 ps earlier than routed. R2's final top with its sign-off parasitics (`make checks`): FAIL, 1,241 spine registers early by more than 30 ps at SS (worst -126.4 ps, `u_spine3.send_valid`), 537 at FF (-64.4 ps); in the stage -21.1..+4.2 ps (SS), -8.0..+23.0 ps (FF); `make check-clocks LEVEL=top ESTIMATE=1` fails at SS with -185.6..-136.2 ps on T10 (its partition session reads another arrival, see `signoff/pending`) | T27, R2, T13, T10 |
+| Top setup after the tree | 0 at sign-off | -28.2 ps, TNS -378.3 ps at SS (placement parasitics, the final partition's views); T27: -17.9 ps on the tree's views; T16: -21.2 ps | T28, T27, T16 |
+| Top hold after the tree | 0 at sign-off | +10.0 ps after the stage's repair (793 hold buffers); T27: +10.1 ps (46); T16: -18.1 ps | T28, T27, T16 |
+| Spine balance (review row R11) | within 30 ps | T28's final top with its sign-off parasitics: FAIL, 1,360 spine registers early at SS (worst -140.2 ps, `u_spine6.conflict`), 1,119 at FF (-96.6 ps); the tree balanced against pins at 409.6 to 410.0 ps and the view's mean of 339.1 ps, the routed pins come at 440.8 to 453.0 ps and sign-off's partition mean at 369.6 ps. T27's final top with its sign-off parasitics: FAIL, 1,360 spine registers early by more than 30 ps at SS (worst -133.1 ps, `u_spine6.part_cfg_addr[3]`) and at FF (-86.2 ps); the tree stage's -23.3..+14.7 ps rests on the tree's partition views, 40.4 ps below sign-off's partition mean, and on pins 29 to 49 ps earlier than routed. R2's final top with its sign-off parasitics (`make checks`): FAIL, 1,241 spine registers early by more than 30 ps at SS (worst -126.4 ps, `u_spine3.send_valid`), 537 at FF (-64.4 ps); in the stage -21.1..+4.2 ps (SS), -8.0..+23.0 ps (FF); `make check-clocks LEVEL=top ESTIMATE=1` fails at SS with -185.6..-136.2 ps on T10 (its partition session reads another arrival, see `signoff/pending`) | T28, T27, R2, T13, T10 |
 | Top global route | no overflow | 0 overflow at M2 0.40, M3 0.35, M4 0.10, M5 0.20, M6 and M7 0.05 after 100 rounds; setup -265.6 ps at SS after the stage's setup repair (output slice clock-gate enables from `res_tready`) | T16 |
 | Top global route, one-hot broadcast select | no overflow, timing nearly met | M2 to M7: 0 overflow after 72 rounds, but 116 nets detoured 300 to 860 um through the partition-row channels, setup -5,677.9 ps and hold -887.4 ps at SS before repair (T18, T19). M2 to M8: 0 overflow without a rip-up round; after the stage's repair setup -69.5 ps at SS (TNS -1,030.3 ps), hold +11.9 ps SS and -19.0 ps FF on global-route parasitics (T20); from a clean checkout -63.6 ps, +34.3 ps SS, -30.9 ps FF (R1). M4 0.25, M6 0.20 and scan walk by clock gate: 0 overflow without a rip-up round, setup -51.1 ps (TNS -1,566.4 ps), hold +18.8 ps SS and -15.6 ps FF after repair, 377 hold buffers in the stage (T22) | T18, T19, T20, R1, T22 |
-| Top detailed route | 0 violations | M2 to M7 (`make top-route`, 21 passes, 2 h 11 min on eight threads): 16,613, 4,552, 3,908, 600, 184 after passes 0 to 4, 1 after passes 12 to 16, 3 at the end, all spacing to VSS on M2 and M3 in the spine; LVS clean, 0 antenna violations (T27). `make signoff` (20 passes): 13 after pass 19 (end-of-line, spacing and 3 shorts on M2 to M4 in the band's top two microns), 4 h 56 min; the counts of passes 0 to 12 as T22 (R2). Scan walk by clock gate, M4 0.25 and M6 0.20: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709, 616, 431, 209, 139 after passes 0 to 12 (T22); 8,468 in the two-pass database of T22R. M2 to M8: 28,172 and 17,208 after passes 0 and 1, stopped in pass 2; 94% in the north band between x 75 and 250 um (T20, T21). M2 to M7 on the 20 um band: 11,877 after pass 2, 12,271 in the one-pass database that was signed off (T15) | T27, R2, T22, T22R, T20, T21, T15 |
-| Top routing layers | M1 to M7 | T27's full route: no net on M8 (sign-off routing check). R2's full route: 1,583 nets on M8 (sign-off routing check), from the flow of T20 to R2, which gave signal nets M2 to M8; the flow is back on M2 to M7 from `adbfb6c` and CI holds its settings (`make check-top-layers`). On M2 to M7: R2's tree needed 60 rip-up rounds and detours (T25, 853,125 um, setup -3,608.4 ps at SS before repair); with the result pins beside `clk` 3 rounds, 742,448 um, setup -113.7 ps and hold -30.8 ps (FF) after the stage's repair (T25C), -69.0 ps and -6.7 ps with far clock leaves pulled (T25E); detailed route in T27 | T27, R2, T25, T25C, T25E |
-| Static IR drop | 1.5% partition, 1.0% top, 2.5% both, each rail | estimates throughout. T27: sign-off with each partition at 66.72 mW reads VDD 4.90% on the north band's bottom rail (y 592.65 um), which the top's M5 straps do not reach, and VSS 1.04% at the middle of `u_part3`'s pin straps; the own check (`make check-ir`, partitions as sinks along their M6 pin straps) fails with VDD 8.39% on the same rail and VSS 7.16% on the band's top rail (both levels 9.01% and 7.82%). Partition: sign-off passes (P16); own check 0.62% VDD, 0.66% VSS (P15). R2: own check 0.69% VDD, 0.64% VSS at the top, sign-off 2.13% and 2.29% | T27, P16, P15, R2 |
+| Top detailed route | 0 violations | M2 to M7 on the final partition's views (21 passes, 2 h 15 min on seven threads): 18,115, 5,149, 4,449, 529, 232 after passes 0 to 4, 1 at the end (M2 spacing in the merge); sign-off's routing check finds 1 short on M4 (VSS) that the router's count left out, which LVS also finds; 0 antenna violations (T28). M2 to M7 on the tree's views (`make top-route`, 21 passes, 2 h 11 min on eight threads): 16,613, 4,552, 3,908, 600, 184 after passes 0 to 4, 1 after passes 12 to 16, 3 at the end, all spacing to VSS on M2 and M3 in the spine; LVS clean, 0 antenna violations (T27). `make signoff` (20 passes): 13 after pass 19 (end-of-line, spacing and 3 shorts on M2 to M4 in the band's top two microns), 4 h 56 min; the counts of passes 0 to 12 as T22 (R2). Scan walk by clock gate, M4 0.25 and M6 0.20: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709, 616, 431, 209, 139 after passes 0 to 12 (T22); 8,468 in the two-pass database of T22R. M2 to M8: 28,172 and 17,208 after passes 0 and 1, stopped in pass 2; 94% in the north band between x 75 and 250 um (T20, T21). M2 to M7 on the 20 um band: 11,877 after pass 2, 12,271 in the one-pass database that was signed off (T15) | T28, T27, R2, T22, T22R, T20, T21, T15 |
+| Top routing layers | M1 to M7 | T28's and T27's full routes: no net on M8 (sign-off routing check). R2's full route: 1,583 nets on M8 (sign-off routing check), from the flow of T20 to R2, which gave signal nets M2 to M8; the flow is back on M2 to M7 from `adbfb6c` and CI holds its settings (`make check-top-layers`). On M2 to M7: R2's tree needed 60 rip-up rounds and detours (T25, 853,125 um, setup -3,608.4 ps at SS before repair); with the result pins beside `clk` 3 rounds, 742,448 um, setup -113.7 ps and hold -30.8 ps (FF) after the stage's repair (T25C), -69.0 ps and -6.7 ps with far clock leaves pulled (T25E); detailed route in T27 and T28 | T28, T27, R2, T25, T25C, T25E |
+| Static IR drop | 1.5% partition, 1.0% top, 2.5% both, each rail | estimates throughout. T28 (band straps to the band's edge rails): the own check passes, VDD 0.61% and VSS 0.61% at the top (0.63% and 0.61% on its global route); sign-off with each partition at 66.72 mW reads VDD 1.57% and VSS 1.04% at the middle of `u_part3`'s pin straps, where its model draws the partition's whole current. T27: sign-off with each partition at 66.72 mW reads VDD 4.90% on the north band's bottom rail (y 592.65 um), which the top's M5 straps do not reach, and VSS 1.04% at the middle of `u_part3`'s pin straps; the own check (`make check-ir`, partitions as sinks along their M6 pin straps) fails with VDD 8.39% on the same rail and VSS 7.16% on the band's top rail (both levels 9.01% and 7.82%). Partition: sign-off passes (P16); own check 0.62% VDD, 0.66% VSS (P15). R2: own check 0.69% VDD, 0.64% VSS at the top, sign-off 2.13% and 2.29% | T28, T27, P16, P15, R2 |
 | Flat timing (eight partition netlists with the top) | no negative slack | T27 with P16's partition and both sign-off runs' parasitics: FAIL at SS, setup top_internal -95.8 ps (as the views), top_to_partition -136.5 ps flat against -19.1 ps in the views (`scan_in[7]` into `u_part0`), partition_internal -57.1 ps, hold passes; FAIL at FF, hold top_to_partition -26.8 ps flat against -25.7 ps, top_internal -4.6 ps, partition_internal -7.0 ps, setup passes. R2 (full route; the same with the top's own extraction and with sign-off's parasitics) at SS: setup -140.7 ps top internal (the load broadcast's select), -67.0 ps top to partition (views -33.6 ps), -118.2 ps inside the partitions; hold passes (+19.7 ps). At FF hold -28.2 ps top internal, -5.4 ps top to partition (views +3.2 ps), -7.9 ps partition to top (views +3.3 ps), -2.7 ps inside the partitions. T22R (two-pass route, R1's partition after its ECO) at SS: setup -146.8 ps top internal (the register file's read select, as the views), -68.2 ps top to partition (views -34.8 ps, `ch7_tvalid` into `u_part7`'s value_in entry), -118.2 ps inside the partitions; hold +18.1 ps top internal, +37.4 ps top to partition (views +46.8 ps), +44.3 ps partition to top (views +64.4 ps); at FF hold -27.5 ps top internal, -5.9 ps top to partition (views +2.7 ps), -9.7 ps partition to top (views +1.6 ps), -2.7 ps inside the partitions. T21 at SS: setup -142.4 ps top internal (as the views), -54.5 ps top to partition (views -51.6 ps), -152.6 ps inside the partitions (P10 without its ECO); hold -13.9 ps top internal, top to partition +34.3 ps (views +63.4 ps), partition to top +31.7 ps. FF: hold -31.5 ps top internal, -2.8 ps top to partition (views +23.0 ps), -10.2 ps partition to top (views +1.4 ps); setup +69.5 ps. T15 at SS: setup -198.4 ps (top internal), -129.3 ps top to partition; hold -105.6 ps top to partition (views -13.4 ps). FF: hold -66.1 ps top to partition (views -15.2 ps) | T27, R2, T22R, T21, T15 |
 | Lane words per 1,000 cycles, partition bench | >= 1000 | 1000, the lowest of the conflict-free section and sections of one- to four-word segments (60 cycles for 60 words each; 256 for one-word segments before the mend) | B8 |
 | Lane words per 1,000 cycles, partition bench, B0 | >= 1000 | 1000; all 12 runs pass with `+rev=B0` | B8 (`make bench-part-b0`) |
 | Lane words per 1,000 cycles, top bench (lowest channel) | >= 1000 | 1000, with 40 one-word columns on every channel in 40 cycles (166 before the mend); B0 1000, all runs pass with `+rev=B0` | B8 |
 | Lookup latency, input slice to folded text | <= 10 cycles | 10 cycles (no spare cycle); B0 10 cycles (B7) | `make check-latency` on `6132693`, B7 |
 | SLVT share | <= 28% of cells | 0 of 61,466 cells after the partition's tree; 0 of 30,188 after the top's tree; 0% at both levels on R2's final databases (`make checks`) | P10, T6, R2 |
-| Scan shift through every chain | every chain, both levels | mended RTL: partition 8 chains, 9,165 flops (P15's final partition), top 9 chains, 80,264 flops, every bit right, each chain on its own clock (`make check-scan-top` on T27's final top and P16's partition); before the mends: partition routed: 8 chains, 8,224 flops, every bit right, each chain on its own clock (`make check-scan LEVEL=part` on P10's and on P13's `final.odb`); top routed: 9 chains, 72,715 flops, every bit right, each chain on its own clock (`make check-scan-top` on T15's one-pass route and P10's partition); with the chains walked one clock gate at a time: 9 chains, 72,736 flops, every bit right (`make check-scan-top` on T22R's two-pass route and R1's partition, and again on R2's full route) | T27, P15, P10, P13, T15, T22R, R2 |
+| Scan shift through every chain | every chain, both levels | mended RTL: partition 8 chains, 9,165 flops (P15's final partition), top 9 chains, 80,264 flops, every bit right, each chain on its own clock (`make check-scan-top` on T28's and on T27's final tops and P16's partition); before the mends: partition routed: 8 chains, 8,224 flops, every bit right, each chain on its own clock (`make check-scan LEVEL=part` on P10's and on P13's `final.odb`); top routed: 9 chains, 72,715 flops, every bit right, each chain on its own clock (`make check-scan-top` on T15's one-pass route and P10's partition); with the chains walked one clock gate at a time: 9 chains, 72,736 flops, every bit right (`make check-scan-top` on T22R's two-pass route and R1's partition, and again on R2's full route) | T28, T27, P15, P10, P13, T15, T22R, R2 |
 | No unknown control output after reset (Icarus) | none | none at either level | `make check-fourstate` on `e724e1c` |
 | Partition outline | 1.3:1 at 52% | 187.758 x 143.640 um die (26,970 um2), core 185.598 x 141.480 um, 51.99%, 1.312:1 | P15 |
 | Top outline | two columns of four, channels <= 12 um | 413.532 x 620.730 um die (256,692 um2), 4 um channels, 30.114 um north band | T26 |
@@ -374,7 +405,7 @@ the SRAMs' power and the IR drop near them.
 | Mutants and coverage (partition) | mutants 85%, control 70%, coverage 90% | 30 of 30, 20 of 20; coverage 100% of lines and branches | B8 |
 | Mutants and coverage (top) | mutants 85%, control 70%, coverage 90% | 27 of 30, 20 of 20, the three survivors of B2, which are not observable at a specified port; 100% of lines, 99.58% of branches | B8 |
 | Partition sign-off (`signoff run signoff/lkf_part.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run P16 (P15 built again by make in an empty folder): SIGNOFF OPEN, 24 checks pass, every miss on its row, figures as P15's. Run P15 (mended RTL): SIGNOFF FAIL, 23 checks pass (LVS, equivalence, rtl, gate-level simulation, IR drop, power, mutants and coverage among them); failed on two stale pending rows (routing, clocks) and the record, since mended; open: slack (setup -57.1 ps at SS, hold -7.0 ps at FF), electrical (1 slew pin at SS), DRC (M2.S.6 14, M3.S.6 55), and in the failed checks port skew (100.5 ps at SS) and corner spacing (M2 66, M3 172, M4 1). Run R2 (`make signoff`, beside the top's route): SIGNOFF OPEN, item for item as R1. Run R1, from a clean checkout by make: SIGNOFF OPEN with P14's figures (24 checks pass; open: routing, DRC, slack, clocks, electrical). Run P14, after the ECO: SIGNOFF FAIL only on the LVS pending row, which no longer matches a miss and is now removed (so OPEN); 22 checks pass, LVS among them; open with rows in `signoff/pending`: slack (setup -118.2 ps, hold -2.7 ps at FF), clocks (port skew 73.4 ps at SS, clock slew 63.6 ps at TT), electrical (86 slew pins at SS), DRC (M2.S.6 93, M3.S.6 251), routing rules (corner spacing). Run P13: SIGNOFF OPEN, 22 checks pass, LVS 1 short. Run P10, SIGNOFF FAIL on the database without the ECO: 25 checks pass (DRC, LVS, equivalence, gatesim, IR, power, crossings, routing, bench, coverage, mutants among them); slack fails in setup/func/SS (-152.6 ps, 266 endpoints), electrical in slew (103 pins at SS), clocks in port skew (73.1 ps at SS against 46.9) and clock slew at TT (85.4 ps against 60); hold passes (+2.5 ps). Figures in `runs/signoff.csv`. | P16, P15, R2, R1, P14, P13, P10 |
-| Top sign-off (`signoff run signoff/lkf_top.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run T27 on the route on M2 to M7 (3 router violations), run to its end beside P16's partition sign-off: SIGNOFF FAIL, 18 checks pass (lock, size, design, structure, crossings, placement, coverage, bench, gatesim, grid, parasitics, corners, power, mutants, constrained, exceptions, sdc, goals), LVS and port skew among the checks that fail only on stale pending rows. Misses: setup -95.8 ps at SS (262 endpoints), output setup -73.4 ps, hold -25.6 ps at FF (248) and -12.3 ps at TT (9) at the channel inputs, slew (695 pins at SS), the partition LEF (10 differences: laid out on the tree's views), the router's M3 spacing marker, DRC M2.S.6 75 and M3.S.6 202 inside the partitions, IR (VDD 4.90%, VSS 1.04%), equivalence and rtl (`tool:` rows), levels (read before the partition's run had ended; OPEN when run again). The pending rows have since been keyed to these misses. Run R2 on the full route (13 router violations, 1,583 nets on M8), run to its end: SIGNOFF FAIL, 19 checks pass (lock, size, structure, design, crossings, bench, placement, coverage, gatesim, grid, parasitics, corners, macros, power, mutants, exceptions, constrained, sdc, goals). Fail: IR drop (2.13% VDD, 2.29% VSS against 1.0%, estimates, a `tool:` row), DRC (M2.S.6 293 and M3.S.6 805 inside the partitions, M4.S.1 2 at the router's violation, M8.S.4/S.5 551 in the north band), clocks (port skew 50.1 ps at TT, 54.1 ps at FF, 16 and 24 of 521 port registers), record (no top row in `runs/signoff.csv` then; written since). Open with rows: slack (setup -140.7 ps at SS, 327 endpoints; output setup -59.5 ps; hold -28.2 ps at FF, 82 endpoints), electrical (758 slew pins at SS), LVS (the router's 3 shorts), routing (the router's violations and the M8 nets), equivalence and rtl (`tool:` rows), levels (the partition's OPEN). Run T21 on the two-pass route on M2 to M8 (17,208 router violations left): `signoff run -j 10` had not ended when the session landed (routing and DRC still running), so it gave no verdict. Of its finished checks, 19 pass (lock, size, structure, design, crossings, placement, bench, coverage, gatesim, parasitics, grid, corners, macros, power, mutants, constrained, exceptions, sdc, IR drop); slack is open (setup -142.4 ps at SS, 328 endpoints, the register file's read select; output setup -23.8 ps; hold -13.9 ps SS, -31.5 ps FF, 16 endpoints), clocks open (clock slew 182.9 ps at TT, 17 pins), LVS open (528 shorts from the route's violations), equivalence and rtl open on their `tool:` rows, and electrical fails (data slew, 728 pins at SS) because a pending row for port buffers no longer matched a miss; that row is removed. Run T15 on the one-pass route: SIGNOFF FAIL, 18 checks pass (IR drop, power, grid, gatesim, bench, mutants and coverage among them). Fail: slack (setup -198.4 ps at SS, 950 endpoints; output setup -84.1 ps; hold -15.8 ps at TT), electrical (963 slew pins at SS, 770 ports without a buffer), LVS (452 shorts), routing rules (34 of 38), clock slew (82.7 ps at TT, 1 pin); DRC had not finished when the figures were taken; equivalence and rtl fail on the 56 partition scan inputs that the top's stitch relinks, which `[[inserted]]` cannot name (a `tool:` row); crossings failed for want of entries, which now stand in the toml and pass | T27, R2, T21, T15 |
+| Top sign-off (`signoff run signoff/lkf_top.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run T28 on the route on M2 to M7 laid out on the final partition's views (1 router violation): SIGNOFF FAIL, 17 checks pass. Misses: setup -225.5 ps at SS (248 endpoints) and -35.5 ps at TT, output setup -35.5 ps, hold -20.4 ps at FF (628) and -8.1 ps at TT (37) at the channel inputs, data slew (564 pins at SS), clock slew (137.9 ps at TT, 2 pins), the router's short on M4 (routing, LVS, DRC M4.AUX.3), DRC M2.S.6 75 and M3.S.6 201 (one in the band), IR (VDD 1.57%, VSS 1.04% in sign-off's model), equivalence and rtl (`tool:` rows), levels (the partition's OPEN); macros and the routing row failed only on stale pending rows, since removed. Run T27 on the route on M2 to M7 (3 router violations), run to its end beside P16's partition sign-off: SIGNOFF FAIL, 18 checks pass (lock, size, design, structure, crossings, placement, coverage, bench, gatesim, grid, parasitics, corners, power, mutants, constrained, exceptions, sdc, goals), LVS and port skew among the checks that fail only on stale pending rows. Misses: setup -95.8 ps at SS (262 endpoints), output setup -73.4 ps, hold -25.6 ps at FF (248) and -12.3 ps at TT (9) at the channel inputs, slew (695 pins at SS), the partition LEF (10 differences: laid out on the tree's views), the router's M3 spacing marker, DRC M2.S.6 75 and M3.S.6 202 inside the partitions, IR (VDD 4.90%, VSS 1.04%), equivalence and rtl (`tool:` rows), levels (read before the partition's run had ended; OPEN when run again). The pending rows have since been keyed to these misses. Run R2 on the full route (13 router violations, 1,583 nets on M8), run to its end: SIGNOFF FAIL, 19 checks pass (lock, size, structure, design, crossings, bench, placement, coverage, gatesim, grid, parasitics, corners, macros, power, mutants, exceptions, constrained, sdc, goals). Fail: IR drop (2.13% VDD, 2.29% VSS against 1.0%, estimates, a `tool:` row), DRC (M2.S.6 293 and M3.S.6 805 inside the partitions, M4.S.1 2 at the router's violation, M8.S.4/S.5 551 in the north band), clocks (port skew 50.1 ps at TT, 54.1 ps at FF, 16 and 24 of 521 port registers), record (no top row in `runs/signoff.csv` then; written since). Open with rows: slack (setup -140.7 ps at SS, 327 endpoints; output setup -59.5 ps; hold -28.2 ps at FF, 82 endpoints), electrical (758 slew pins at SS), LVS (the router's 3 shorts), routing (the router's violations and the M8 nets), equivalence and rtl (`tool:` rows), levels (the partition's OPEN). Run T21 on the two-pass route on M2 to M8 (17,208 router violations left): `signoff run -j 10` had not ended when the session landed (routing and DRC still running), so it gave no verdict. Of its finished checks, 19 pass (lock, size, structure, design, crossings, placement, bench, coverage, gatesim, parasitics, grid, corners, macros, power, mutants, constrained, exceptions, sdc, IR drop); slack is open (setup -142.4 ps at SS, 328 endpoints, the register file's read select; output setup -23.8 ps; hold -13.9 ps SS, -31.5 ps FF, 16 endpoints), clocks open (clock slew 182.9 ps at TT, 17 pins), LVS open (528 shorts from the route's violations), equivalence and rtl open on their `tool:` rows, and electrical fails (data slew, 728 pins at SS) because a pending row for port buffers no longer matched a miss; that row is removed. Run T15 on the one-pass route: SIGNOFF FAIL, 18 checks pass (IR drop, power, grid, gatesim, bench, mutants and coverage among them). Fail: slack (setup -198.4 ps at SS, 950 endpoints; output setup -84.1 ps; hold -15.8 ps at TT), electrical (963 slew pins at SS, 770 ports without a buffer), LVS (452 shorts), routing rules (34 of 38), clock slew (82.7 ps at TT, 1 pin); DRC had not finished when the figures were taken; equivalence and rtl fail on the 56 partition scan inputs that the top's stitch relinks, which `[[inserted]]` cannot name (a `tool:` row); crossings failed for want of entries, which now stand in the toml and pass | T28, T27, R2, T21, T15 |
 
 ## END_SLOTS
 
@@ -507,18 +538,17 @@ Open items stand in `signoff/pending`, each with its figure. The main
 ones are the partition's sign-off misses (P16, as P15: setup -57.1 ps at
 SS, hold -7.0 ps at FF, one slew pin, port-register skew, DRC corner
 spacing and the router's corner spacing between ECO-routed and held
-nets); the top's misses of T27 (setup, output setup, hold at FF and TT,
-slew, the router's three spacing violations, the partition LEF, the VDD
-drop on the north band's rails, which the own IR check also finds on
-VSS, and the spine balance, early by up to 133.1 ps at SS); the top's ECO,
-whose placement stage ran on T27 and whose route was stopped in its third
-scratch session (66 violations after the second); the
-top's equivalence on the partitions' scan inputs (`tool:` rows with the
-scan shift standing in); the
-cell counts against the plan; and revision B0, whose ECO is placed on
-P16 and proved equal to the B0 RTL (run P15's ECO), but has never been
-routed (`b0_eco`). The own checks of `make signoff` run on revision A0
-only. The locked cell counts (56,000 and 32,000) are twice the
+nets); the top's misses of T28 (setup at SS and TT, output setup, hold at
+FF and TT, data slew, clock slew at two pins at TT, the router's short on
+M4 and the LVS short that it makes, the drop at the middle of u_part3's
+pin straps in sign-off's model, and the DRC rules inside the
+partitions); the top's ECO, which has not run on T28 (on T27 its route
+was stopped in its third scratch session); the top's equivalence on the
+partitions' scan inputs (`tool:` rows with the scan shift standing in);
+the cell counts against the plan; and revision B0, whose ECO is placed on
+P16 with padded cells and globally routed (B11) but has no detailed route
+(`b0_eco`). The own checks of `make signoff` run on revision A0 only.
+The locked cell counts (56,000 and 32,000) are twice the
 specification's plan, which `signoff/pending` notes. The documents are
 in `doc/`: the design specification, the interface specification, the
 integration notes and the design review table.
