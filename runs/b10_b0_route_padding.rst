@@ -79,5 +79,7 @@ took 16 rounds to 786,325 um, at 58.2%, 57.1%, 41.6%, 30.3% and 27.4%.
 The stage wrote ``build/lkf_part_b0/eco_global_route.odb``. The detailed
 route from it read 35,956 violations after pass 0 (38 min on ten
 threads beside the top's sign-off, peak 23.7 GB), against B10's 43,499
-and P16's 32,749; it had not ended at landing, and a session's end stops
-it, so the next run starts again from the global route's database.
+and P16's 32,749. The kernel's OOM killer ended it at 24.0 GB in pass 1,
+at 20%, while the top's flat timing check and a sign-off run of the top
+(run T28) ran beside it. The next run starts from the global route's
+database, with the machine nearly to itself.

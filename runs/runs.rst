@@ -689,10 +689,10 @@ and fix for the runs that decided something.
        then a full global route with the A0 stage's settings, then the
        detailed route, on ten threads
      - ECO (1,056 cells, none of A0's changed) and global route; detailed
-       route not ended at landing
+       route ended by the OOM killer in pass 1 (24.0 GB)
      - not timed
      - not timed
      - not timed
      - 0 after 49 rounds, 844,734 um (P16: 16 rounds, 786,325 um)
-     - 35,956 after pass 0 (B10: 43,499; P16: 32,749); not ended
+     - 35,956 after pass 0 (B10: 43,499; P16: 32,749)
      - 1,056 cells added

@@ -182,7 +182,18 @@ check-clocks-top SS          FAIL, 1,360 spine registers early, worst
                              u_spine6.conflict -140.2 ps (T27: -133.1)
 check-clocks-top FF          FAIL, 1,119 registers, worst -96.6 ps
                              (T27: -86.2)
+check-flat-timing SS         FAIL, setup top_internal -225.5 ps (as
+                             the views), top_to_partition -87.2 ps
+                             flat against +50.0 ps in the views,
+                             partition_internal -57.1 ps; hold passes
+check-flat-timing FF         FAIL, hold top_to_partition -19.5 ps
+                             (views -20.5 ps), top_internal -7.7 ps,
+                             partition_internal -7.0 ps; setup passes
 ============================ ========================================
+
+The flat setup miss into the partitions at SS runs from
+``u_spine3.send_data[20]`` to ``u_part4/u_suffix.open_match[8]/SI``, a
+scan input in func mode, which the views time at +50.0 ps.
 
 The spine balance fails as on T27. The tree stage balanced the spine
 against the partitions' clock pins at 409.6 to 410.0 ps and the view's
@@ -191,3 +202,14 @@ mean register arrival of 339.1 ps. After the route the pins come at
 369.6 ps, so the port registers sit 60 to 75 ps later than the tree's
 target. Building on the final views did not remove the gap, which lies
 between the tree's estimates and the routed, extracted clock.
+
+7 Pending rows
+==============
+
+The top's rows in ``signoff/pending`` are keyed to T28's report. A run
+of the changed checks with the new rows (``signoff run
+signoff/lkf_top.toml --only
+macros,routing,lvs,slack,clocks,electrical,equiv,rtl,ir -j 6 --out
+build/signoff/lkf_top_confirm``, 35 min) gave macros PASS and every
+other one OPEN. DRC was not run again (93 min with the rest); its new row
+for M4.AUX.3 is unconfirmed.

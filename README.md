@@ -65,7 +65,9 @@ from runs B10 and B11 of `fda4c2f` and `cd23d85`.
   passes and was stopped as not converging. The route now starts with a
   full global route (run B11: zero overflow after 49 rounds, 844,734 um),
   saved as its own stage; its detailed route read 35,956 violations after
-  pass 0 (B10: 43,499, P16: 32,749) and had not ended at landing.
+  pass 0 (B10: 43,499, P16: 32,749), and the OOM killer ended it in
+  pass 1 at 24.0 GB, beside the top's flat timing check and a sign-off
+  run. The next run starts from the saved global route.
   B0 has no routed database, views or sign-off.
 
 Closed:
@@ -86,7 +88,9 @@ Closed:
   have not run end to end.
 * `signoff/pending` keys each row to the items that its reason names: the
   partition's rows on P15's report (confirmed by P16's whole run, SIGNOFF
-  OPEN), the top's on T28's.
+  OPEN), the top's on T28's (a run of the changed checks with the new
+  rows gave macros PASS and the rest OPEN; DRC was not run again, so its
+  new M4.AUX.3 row is unconfirmed).
 
 Open: the partition's misses above; the top's misses above, of which
 setup, hold and slew are for the top's ECO (not run on T28) and the short
@@ -390,7 +394,7 @@ the SRAMs' power and the IR drop near them.
 | Top detailed route | 0 violations | M2 to M7 on the final partition's views (21 passes, 2 h 15 min on seven threads): 18,115, 5,149, 4,449, 529, 232 after passes 0 to 4, 1 at the end (M2 spacing in the merge); sign-off's routing check finds 1 short on M4 (VSS) that the router's count left out, which LVS also finds; 0 antenna violations (T28). M2 to M7 on the tree's views (`make top-route`, 21 passes, 2 h 11 min on eight threads): 16,613, 4,552, 3,908, 600, 184 after passes 0 to 4, 1 after passes 12 to 16, 3 at the end, all spacing to VSS on M2 and M3 in the spine; LVS clean, 0 antenna violations (T27). `make signoff` (20 passes): 13 after pass 19 (end-of-line, spacing and 3 shorts on M2 to M4 in the band's top two microns), 4 h 56 min; the counts of passes 0 to 12 as T22 (R2). Scan walk by clock gate, M4 0.25 and M6 0.20: 20,428, 8,468, 7,984, 2,781, 1,606, 1,219, 952, 793, 709, 616, 431, 209, 139 after passes 0 to 12 (T22); 8,468 in the two-pass database of T22R. M2 to M8: 28,172 and 17,208 after passes 0 and 1, stopped in pass 2; 94% in the north band between x 75 and 250 um (T20, T21). M2 to M7 on the 20 um band: 11,877 after pass 2, 12,271 in the one-pass database that was signed off (T15) | T28, T27, R2, T22, T22R, T20, T21, T15 |
 | Top routing layers | M1 to M7 | T28's and T27's full routes: no net on M8 (sign-off routing check). R2's full route: 1,583 nets on M8 (sign-off routing check), from the flow of T20 to R2, which gave signal nets M2 to M8; the flow is back on M2 to M7 from `adbfb6c` and CI holds its settings (`make check-top-layers`). On M2 to M7: R2's tree needed 60 rip-up rounds and detours (T25, 853,125 um, setup -3,608.4 ps at SS before repair); with the result pins beside `clk` 3 rounds, 742,448 um, setup -113.7 ps and hold -30.8 ps (FF) after the stage's repair (T25C), -69.0 ps and -6.7 ps with far clock leaves pulled (T25E); detailed route in T27 and T28 | T28, T27, R2, T25, T25C, T25E |
 | Static IR drop | 1.5% partition, 1.0% top, 2.5% both, each rail | estimates throughout. T28 (band straps to the band's edge rails): the own check passes, VDD 0.61% and VSS 0.61% at the top (0.63% and 0.61% on its global route); sign-off with each partition at 66.72 mW reads VDD 1.57% and VSS 1.04% at the middle of `u_part3`'s pin straps, where its model draws the partition's whole current. T27: sign-off with each partition at 66.72 mW reads VDD 4.90% on the north band's bottom rail (y 592.65 um), which the top's M5 straps do not reach, and VSS 1.04% at the middle of `u_part3`'s pin straps; the own check (`make check-ir`, partitions as sinks along their M6 pin straps) fails with VDD 8.39% on the same rail and VSS 7.16% on the band's top rail (both levels 9.01% and 7.82%). Partition: sign-off passes (P16); own check 0.62% VDD, 0.66% VSS (P15). R2: own check 0.69% VDD, 0.64% VSS at the top, sign-off 2.13% and 2.29% | T28, T27, P16, P15, R2 |
-| Flat timing (eight partition netlists with the top) | no negative slack | T27 with P16's partition and both sign-off runs' parasitics: FAIL at SS, setup top_internal -95.8 ps (as the views), top_to_partition -136.5 ps flat against -19.1 ps in the views (`scan_in[7]` into `u_part0`), partition_internal -57.1 ps, hold passes; FAIL at FF, hold top_to_partition -26.8 ps flat against -25.7 ps, top_internal -4.6 ps, partition_internal -7.0 ps, setup passes. R2 (full route; the same with the top's own extraction and with sign-off's parasitics) at SS: setup -140.7 ps top internal (the load broadcast's select), -67.0 ps top to partition (views -33.6 ps), -118.2 ps inside the partitions; hold passes (+19.7 ps). At FF hold -28.2 ps top internal, -5.4 ps top to partition (views +3.2 ps), -7.9 ps partition to top (views +3.3 ps), -2.7 ps inside the partitions. T22R (two-pass route, R1's partition after its ECO) at SS: setup -146.8 ps top internal (the register file's read select, as the views), -68.2 ps top to partition (views -34.8 ps, `ch7_tvalid` into `u_part7`'s value_in entry), -118.2 ps inside the partitions; hold +18.1 ps top internal, +37.4 ps top to partition (views +46.8 ps), +44.3 ps partition to top (views +64.4 ps); at FF hold -27.5 ps top internal, -5.9 ps top to partition (views +2.7 ps), -9.7 ps partition to top (views +1.6 ps), -2.7 ps inside the partitions. T21 at SS: setup -142.4 ps top internal (as the views), -54.5 ps top to partition (views -51.6 ps), -152.6 ps inside the partitions (P10 without its ECO); hold -13.9 ps top internal, top to partition +34.3 ps (views +63.4 ps), partition to top +31.7 ps. FF: hold -31.5 ps top internal, -2.8 ps top to partition (views +23.0 ps), -10.2 ps partition to top (views +1.4 ps); setup +69.5 ps. T15 at SS: setup -198.4 ps (top internal), -129.3 ps top to partition; hold -105.6 ps top to partition (views -13.4 ps). FF: hold -66.1 ps top to partition (views -15.2 ps) | T27, R2, T22R, T21, T15 |
+| Flat timing (eight partition netlists with the top) | no negative slack | T28 with P16's partition and both sign-off runs' parasitics: FAIL at SS, setup top_internal -225.5 ps (as the views), top_to_partition -87.2 ps flat against +50.0 ps in the views (`u_spine3.send_data[20]` into `u_part4`'s suffix scan input), partition_internal -57.1 ps, hold passes; FAIL at FF, hold top_to_partition -19.5 ps flat against -20.5 ps, top_internal -7.7 ps, partition_internal -7.0 ps, setup passes. T27 with P16's partition and both sign-off runs' parasitics: FAIL at SS, setup top_internal -95.8 ps (as the views), top_to_partition -136.5 ps flat against -19.1 ps in the views (`scan_in[7]` into `u_part0`), partition_internal -57.1 ps, hold passes; FAIL at FF, hold top_to_partition -26.8 ps flat against -25.7 ps, top_internal -4.6 ps, partition_internal -7.0 ps, setup passes. R2 (full route; the same with the top's own extraction and with sign-off's parasitics) at SS: setup -140.7 ps top internal (the load broadcast's select), -67.0 ps top to partition (views -33.6 ps), -118.2 ps inside the partitions; hold passes (+19.7 ps). At FF hold -28.2 ps top internal, -5.4 ps top to partition (views +3.2 ps), -7.9 ps partition to top (views +3.3 ps), -2.7 ps inside the partitions. T22R (two-pass route, R1's partition after its ECO) at SS: setup -146.8 ps top internal (the register file's read select, as the views), -68.2 ps top to partition (views -34.8 ps, `ch7_tvalid` into `u_part7`'s value_in entry), -118.2 ps inside the partitions; hold +18.1 ps top internal, +37.4 ps top to partition (views +46.8 ps), +44.3 ps partition to top (views +64.4 ps); at FF hold -27.5 ps top internal, -5.9 ps top to partition (views +2.7 ps), -9.7 ps partition to top (views +1.6 ps), -2.7 ps inside the partitions. T21 at SS: setup -142.4 ps top internal (as the views), -54.5 ps top to partition (views -51.6 ps), -152.6 ps inside the partitions (P10 without its ECO); hold -13.9 ps top internal, top to partition +34.3 ps (views +63.4 ps), partition to top +31.7 ps. FF: hold -31.5 ps top internal, -2.8 ps top to partition (views +23.0 ps), -10.2 ps partition to top (views +1.4 ps); setup +69.5 ps. T15 at SS: setup -198.4 ps (top internal), -129.3 ps top to partition; hold -105.6 ps top to partition (views -13.4 ps). FF: hold -66.1 ps top to partition (views -15.2 ps) | T28, T27, R2, T22R, T21, T15 |
 | Lane words per 1,000 cycles, partition bench | >= 1000 | 1000, the lowest of the conflict-free section and sections of one- to four-word segments (60 cycles for 60 words each; 256 for one-word segments before the mend) | B8 |
 | Lane words per 1,000 cycles, partition bench, B0 | >= 1000 | 1000; all 12 runs pass with `+rev=B0` | B8 (`make bench-part-b0`) |
 | Lane words per 1,000 cycles, top bench (lowest channel) | >= 1000 | 1000, with 40 one-word columns on every channel in 40 cycles (166 before the mend); B0 1000, all runs pass with `+rev=B0` | B8 |
@@ -547,7 +551,7 @@ was stopped in its third scratch session); the top's equivalence on the
 partitions' scan inputs (`tool:` rows with the scan shift standing in);
 the cell counts against the plan; and revision B0, whose ECO is placed on
 P16 with padded cells and globally routed (B11) but has no detailed route
-(`b0_eco`). The own checks of `make signoff` run on revision A0 only.
+(`b0_eco`); the detailed route needs the machine nearly to itself (24 GB). The own checks of `make signoff` run on revision A0 only.
 The locked cell counts (56,000 and 32,000) are twice the
 specification's plan, which `signoff/pending` notes. The documents are
 in `doc/`: the design specification, the interface specification, the
