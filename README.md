@@ -271,7 +271,7 @@ TOP_ROUTE_THREADS=4 PART_DB=build/lkf_part/cts.odb -o
 build/lkf_top/global_route.odb` of `fbd6d8f`. Revision B0's ECO on P15
 ran as `make part-b0-synth THREADS=8` and `make -o build/lkf_part/eco.odb
 part-b0-eco THREADS=8` of `c2c76a3`. Run B8's bench figures come from `signoff run --only
-lock,design,bench` (with mutants and coverage) of the helper branches
+lock,design,bench` (with mutants and coverage) of the branches
 merged at `d3c6399` and `6109b83`, and on `918c06c` by `make ci`. R2's top sign-off verdict comes from `signoff run
 signoff/lkf_top.toml -j 10` on R2's final database, its own checks from
 `make checks THREADS=8 TOP_ROUTE_THREADS=11` of `1022feb` and `make
