@@ -50,7 +50,7 @@ padding failures (``check_placement``, DPL-0011).
 3 Changes
 =========
 
-``5fc0e3c`` gives every new cell of the B0 ECO one site of padding on
+``6b26e3b`` gives every new cell of the B0 ECO one site of padding on
 either side (``dpl::set_padding_inst``) and leaves A0's cells locked and
 unpadded. The B0 route stage (``flow/part/b0_route.tcl``) now takes every
 signal and clock wire off, runs ``pin_access`` and a full global route
@@ -60,7 +60,7 @@ the detailed route as before.
 4 Run B11
 =========
 
-Run B11 ran the ECO and the route of ``5fc0e3c`` on P16's ECO database
+Run B11 ran the ECO and the route of ``6b26e3b`` on P16's ECO database
 (``make part-b0-route THREADS=10 -o build/lkf_part/eco.odb -o
 build/lkf_part/scan_chains.txt -o build/lkf_part_b0/delta.done``). The
 ECO (1,338 s) added 1,056 cells and moved, resized or removed none of

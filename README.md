@@ -221,7 +221,7 @@ its global route. Run B10 ran `make part-b0-route THREADS=8 -o
 build/lkf_part_b0/eco_placed.odb -o build/lkf_part/eco.odb` of `fda4c2f`;
 run B11 ran `make part-b0-route THREADS=10 -o build/lkf_part/eco.odb -o
 build/lkf_part/scan_chains.txt -o build/lkf_part_b0/delta.done` of
-`5fc0e3c` (the ECO; its route was stopped in the global route, to make
+`6b26e3b` (the ECO; its route was stopped in the global route, to make
 that a stage of its own) and again of `cd23d85` with `-o
 build/lkf_part_b0/eco_placed.odb` (the global and detailed route).
 Runs P16 and T27 ran `6b4880b` in an empty build folder: `make
