@@ -381,16 +381,16 @@ Unused bits read as 0. A length above 16 is stored as 16 and reads back as
 16. RC counters are read only, saturate at 0xFFFFFFFF, and are cleared by any
 write. STATUS has these bits:
 
-===== ================== ===================================================================
+===== ================== =======================================================================
 Bit   Name               Meaning
-===== ================== ===================================================================
-0     PAUSED             CONTROL.PAUSE is 1 and all partitions are held at the barrier
+===== ================== =======================================================================
+0     PAUSED             CONTROL.PAUSE is 1 and all partitions are held and idle at the barrier
 1     CONFIGURED         a COMMIT has completed since the core reset
 2     TABLE_DROPPED      a table write came while not paused and was dropped (W1C), cleared by
                          ``rst_n``
 3     CORE_RESET         an access was cut by a core reset and not performed (W1C), kept
                          through ``rst_n``, cleared by ``reg_rst_n``
-===== ================== ===================================================================
+===== ================== =======================================================================
 
 Write 1 to clear bits 2 and 3. The other bits ignore writes.
 
@@ -406,7 +406,8 @@ the release. So every column runs with one complete configuration in all
 partitions.
 
 Writing CONTROL.PAUSE to 1 runs the same barrier and holds the partitions
-there. ``reg_ack`` returns once all are held. Writing it to 0 releases them,
+there. ``reg_ack`` returns once all are held and idle (section 3.3), so it can
+wait for ``res_tready``. Writing it to 0 releases them,
 and ``reg_ack`` returns after the release. While paused, a COMMIT broadcasts
 the shadow registers and returns ``reg_ack`` with the partitions still held.
 Only clearing PAUSE releases them. This lets tables and ranges change together:
