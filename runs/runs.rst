@@ -696,3 +696,13 @@ and fix for the runs that decided something.
      - 0 after 49 rounds, 844,734 um (P16: 16 rounds, 786,325 um)
      - 35,956 after pass 0 (B10: 43,499; P16: 32,749)
      - 1,056 cells added
+   * - T28E (top)
+     - T28's sign-off inputs; ``[[inserted]]`` holds the partitions' scan
+       inputs at 0
+     - ``signoff run --only equiv,rtl,gatesim,mutants,crossings``: all pass
+     - as T28
+     - as T28
+     - as T28
+     - as T28
+     - as T28
+     - as T28

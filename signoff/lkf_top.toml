@@ -65,10 +65,10 @@ gds  = "build/lkf_part/final.gds"
 lib  = { slow = "build/lkf_part/views/lkf_part_SS.lib", typical = "build/lkf_part/views/lkf_part_TT.lib", fast = "build/lkf_part/views/lkf_part_FF.lib" }
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after placement"
+reason = "scan flops are swapped in after the floorplan and chained after placement, and the partitions' scan inputs are linked to the top's chains then; with scan_en at 0 a partition ignores its scan inputs"
 
 # ============================================================================
 # Clock-domain crossings

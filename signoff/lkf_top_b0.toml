@@ -68,10 +68,10 @@ lib    = { slow = "build/lkf_part_b0/views/lkf_part_SS.lib", typical = "build/lk
 report = "build/signoff/lkf_part_b0/report.json"
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after placement"
+reason = "scan flops are swapped in after the floorplan and chained after placement, and the partitions' scan inputs are linked to the top's chains then; with scan_en at 0 a partition ignores its scan inputs"
 
 # ============================================================================
 # Clock-domain crossings
