@@ -696,6 +696,38 @@ and fix for the runs that decided something.
      - 0 after 49 rounds, 844,734 um (P16: 16 rounds, 786,325 um)
      - 35,956 after pass 0 (B10: 43,499; P16: 32,749)
      - 1,056 cells added
+   * - B12 (B0 route)
+     - flow of ``cd23d85``: the detailed route from B11's global route, on
+       ten threads
+     - detailed route, final stage, GDS and views; sign-off as B12R
+     - -573.9 SS, -290.5 FF (final stage)
+     - -37,168 (final stage)
+     - -73.1 SS, -89.8 FF (final stage)
+     - 0 after 49 rounds, 844,734 um (B11)
+     - 35,956, 9,426, 8,307, 407, 27, 4, 4 and 0 after passes 0 to 7;
+       686,515 um, 956,623 vias
+     - 1,056 cells added
+   * - B12R (B0 sign-off)
+     - B12's routed database with the 96 bracketed share cells' names
+       escaped; final stage, GDS and views again
+     - ``signoff run signoff/lkf_part_b0.toml`` (SIGNOFF FAIL, 26 pass;
+       OPEN on the new rows)
+     - -590.7 SS (382 endpoints), -427.4 TT, -300.2 FF
+     - -39,650 SS
+     - -89.8 FF (126 endpoints)
+     - as B12
+     - routing and DRC pass
+     - 9,724.1 (sign-off figure)
+   * - B13 (B0 route)
+     - ``flow/part/b0_route.tcl`` of ``fda4c2f`` (route from the ECO's
+       incremental guides) on B11's padded ECO, eight threads
+     - stopped in pass 2
+     - not timed
+     - not timed
+     - not timed
+     - the ECO's incremental guides
+     - 43,369 and 14,909 after passes 0 and 1 (B10: 43,499, 15,424)
+     - 1,056 cells added
    * - T28E (top)
      - T28's sign-off inputs; ``[[inserted]]`` holds the partitions' scan
        inputs at 0

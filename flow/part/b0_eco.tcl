@@ -118,7 +118,10 @@ proc insert_module {module prefix} {
     if {$master eq "NULL"} {
       error "no master $master_name"
     }
-    set inst [odb::dbInst_create $block $master "${prefix}[string trim $name _\\ ]"]
+    # The database keeps a flat name's brackets escaped, as read_verilog
+    # leaves A0's. Unescaped, the SPEF that OpenRCX writes names cells
+    # that OpenSTA cannot find when it reads the file back (STA-1650).
+    set inst [odb::dbInst_create $block $master "${prefix}[escaped [string trim $name _\\ ]]"]
     lappend new_insts $inst
     foreach {pin net_name} $pins {
       set key "$module $net_name"
@@ -129,7 +132,7 @@ proc insert_module {module prefix} {
         continue
       } else {
         if {![dict exists $local_nets $net_name]} {
-          dict set local_nets $net_name [odb::dbNet_create $block "${prefix}net[string trim $net_name _\\ ]"]
+          dict set local_nets $net_name [odb::dbNet_create $block "${prefix}net[escaped [string trim $net_name _\\ ]]"]
         }
         set net [dict get $local_nets $net_name]
       }

@@ -31,7 +31,8 @@ Nothing is signed off. The partition's figures come from run P16 of
 `6b4880b` (both levels of the mended RTL `e724e1c` built again by make
 from synthesis in an empty build folder), the top's from run T28 of
 `8717447`, laid out again from synthesis on P16's final views, and B0's
-from runs B10 and B11 of `fda4c2f` and `cd23d85`.
+from run B12 of `cd23d85` (the route of B11's global route) and its
+sign-off B12R with the configuration of `9f502e4`.
 
 * The partition (run P16) repeats run P15 figure for figure, from
   synthesis (57,033 cells) through the detailed route (0 violations after
@@ -65,16 +66,21 @@ from runs B10 and B11 of `fda4c2f` and `cd23d85`.
   inputs, `runs/t28e_scan_input_equiv.rst`, with gate-level simulation,
   mutants and crossings run again and passing), so their two `tool:`
   rows are removed.
-* Revision B0: the B0 ECO ran again on P16 with a site of padding on
-  each new cell (1,056 cells, none of A0's changed). Run B10, the whole
-  route from the old ECO's guides, stood at 3,246 violations after nine
-  passes and was stopped as not converging. The route now starts with a
-  full global route (run B11: zero overflow after 49 rounds, 844,734 um),
-  saved as its own stage; its detailed route read 35,956 violations after
-  pass 0 (B10: 43,499, P16: 32,749), and the OOM killer ended it in
-  pass 1 at 24.0 GB, beside the top's flat timing check and a sign-off
-  run. The next run starts from the saved global route.
-  B0 has no routed database, views or sign-off.
+* Revision B0 (run B12, `runs/b12_b0_routed_signoff.rst`) is routed:
+  the ECO's 1,056 cells on P16 (none of A0's changed), a full global
+  route (B11, zero overflow after 49 rounds) and a detailed route to 0
+  violations after eight passes (1 h 48 min on ten threads, 686,515 um),
+  then the final stage, GDS, views and the hand-off views in
+  `build/views/b0`. Its sign-off (B12R, on B12's database with the new
+  cells' names escaped, which the ECO now does itself) gives SIGNOFF
+  OPEN on the new `lkf_part_b0` rows: 26 checks pass (frozen, equiv, rtl,
+  LVS, routing, DRC, IR, power, gatesim and mutants among them), while
+  setup misses by -590.7 ps at SS (382 endpoints), hold by -89.8 ps at
+  FF, 526 pins break the slew limit, port skew is 108.4 ps and 12 clock
+  pins read 298.6 ps of slew at TT. These come from the global route:
+  detoured nets (the worst has 16.2 kOhm against P16's 2.2 kOhm) and a
+  clock tree routed as signals, since the stage ran without the clocks
+  defined. The stage now reads the constraints.
 
 Closed:
 
@@ -100,7 +106,8 @@ Closed:
 
 Open: the partition's misses above; the top's misses above, of which
 setup, hold and slew are for the top's ECO (not run on T28) and the short
-for an ECO route; B0's detailed route, views and sign-off at both levels.
+for an ECO route; B0's timing, slew and clock misses, which need B0 routed
+again from a global route with fewer detours; B0's top sign-off.
 
 ## Layout of the mended RTL
 
@@ -552,9 +559,10 @@ FF and TT, data slew, clock slew at two pins at TT, the router's short on
 M4 and the LVS short that it makes, the drop at the middle of u_part3's
 pin straps in sign-off's model, and the DRC rules inside the
 partitions); the top's ECO, which has not run on T28 (on T27 its route
-was stopped in its third scratch session); the cell counts against the plan; and revision B0, whose ECO is placed on
-P16 with padded cells and globally routed (B11) but has no detailed route
-(`b0_eco`); the detailed route needs the machine nearly to itself (24 GB). The own checks of `make signoff` run on revision A0 only.
+was stopped in its third scratch session); the cell counts against the plan; and revision B0, routed whole (B12) with
+the ECO's padded cells, which misses timing, slew and clock skew on wires
+that its global route detoured (`b0_eco` and the `lkf_part_b0` rows). The
+own checks of `make signoff` run on revision A0 only.
 The locked cell counts (56,000 and 32,000) are twice the
 specification's plan, which `signoff/pending` notes. The documents are
 in `doc/`: the design specification, the interface specification, the
