@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. b12_b0_routed_signoff.rst -- B0 routed whole and signed off, B12 and B13
+.. b12_b0_routed_signoff.rst -- B0 routed whole and signed off, B12 to B14, T28B
 .. ----------------------------------------------------------------------------
 
 =====================================================================
-Revision B0 Routed Whole and Signed Off, Runs B12 and B13
+Revision B0 Routed Whole and Signed Off, Runs B12 to B14 and T28B
 =====================================================================
 
 1 Run B12
@@ -100,9 +100,7 @@ And it ran without the clocks defined: the router reported "Found 0
 clock nets" (P16: 1,684), so the tree's nets were routed as signals on
 any layer, with no priority, which the clock slew, port skew and the
 hold misses at ``u_config.g_range[7]`` (98 ps on its last leaf wire at
-FF) show. ``flow/part/b0_global_route.tcl`` now reads the constraints
-before the route, and reports setup and hold on the global route's
-parasitics.
+FF) show.
 
 5 Run B13
 =========
@@ -115,7 +113,47 @@ it read 43,369 and 14,909 violations, against B10's 43,499 and 15,424, so
 the padding alone changes little on those guides. It was stopped in pass
 2, to free the memory for the sign-off of B0's top.
 
-6 Not run
+6 Run B14
+=========
+
+Run B14 ran the ECO with escaped names and a global route that read the
+constraints first (``make part-b0-global-route THREADS=10 -o
+build/lkf_part/eco.odb -o build/lkf_part/scan_chains.txt -o
+build/lkf_part_b0/delta.done`` with that change to
+``flow/part/b0_global_route.tcl``). The ECO gave B11's counts (1,056
+cells added, none of A0's changed, 1,380 nets). The router found 1,684
+clock nets, as P16's did, and routed them first on M4 to M6, but the
+signals then did not fit: after 78 rounds it stopped with 25 overflows
+(M3 3, M4 9, M5 11, M6 2) and 853,547 um (GRT-0116), so B14 has no
+database. A second try with the capacities of M2 to M6 raised by a tenth
+(adjustments 0.3, 0.25 and 0.15, a scratch copy of the stage) was still
+short of zero overflow after 68 rounds, when the router took the
+non-default rule off a clock net and began its rounds again; it had not
+ended when this record was written. The committed stage is therefore
+B11's, which reaches zero overflow but routes the tree as signals.
+
+7 Top of revision B0, T28B
+==========================
+
+``signoff run signoff/lkf_top_b0.toml -j 4 --record`` ran on T28's top
+layout with B12R's partition merged in (``make top-b0-gds top-b0-views``)
+and the partitions' scan inputs held as in run T28E. Its misses are T28's
+own (output setup, slew, clock slew at two pins, the M4 short in routing
+and LVS, IR in sign-off's model) and those that B12R's views bring in:
+
+.. code-block:: text
+
+   FAIL  slack    setup/func/SS: -0.39113 ns, u_spine0.part_cfg_data[16]/QN to u_part0/cfg_data[16]; 264 of 16260
+                  hold/func/FF: -0.074449 ns, u_spine4.part_cfg_data[52]/QN to u_part4/cfg_data[52]; 365 of 16205
+   FAIL  macros   lef/lkf_part: 12 differences from the LEF that the layout was made with
+
+B12R's LEF differs from A0's in its obstructions alone: they start at y
+0.091 um rather than 0.133 um, and cover SLVTN and SLVTP as well, since
+the ECO's sizing of the share module chose 326 SLVT cells. The top's
+figures equal T28's where the partition does not enter (equiv, rtl,
+gatesim and mutants pass).
+
+8 Not run
 =========
 
 The own checks of ``make signoff`` (scan shift, flat timing, clock

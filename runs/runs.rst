@@ -728,6 +728,27 @@ and fix for the runs that decided something.
      - the ECO's incremental guides
      - 43,369 and 14,909 after passes 0 and 1 (B10: 43,499, 15,424)
      - 1,056 cells added
+   * - B14 (B0 route)
+     - ECO with escaped names; global route with the clocks defined, so
+       that the tree is routed first on M4 to M6
+     - ECO (1,056 cells); global route stopped with 25 overflows
+       (GRT-0116)
+     - not timed
+     - not timed
+     - not timed
+     - 25 after 78 rounds, 853,547 um
+     - not run
+     - 1,056 cells added
+   * - T28B (B0 top)
+     - T28's top with B12R's partition layout and views
+     - ``make top-b0-gds top-b0-views``, ``signoff run
+       signoff/lkf_top_b0.toml``
+     - -391.1 SS (264 endpoints), -177.9 TT, -30.1 FF
+     - -14,570 SS
+     - -74.4 FF (365 endpoints), -50.9 TT
+     - as T28
+     - as T28; DRC not ended when the figures were taken
+     - top cells as T28
    * - T28E (top)
      - T28's sign-off inputs; ``[[inserted]]`` holds the partitions' scan
        inputs at 0

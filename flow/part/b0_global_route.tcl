@@ -4,15 +4,7 @@
 
 source flow/common/openroad.tcl
 load_checkpoint eco_placed SS
-
-# With the clocks defined, the router finds the tree's nets and routes them
-# first on M4 to M6, as in the A0 stage. Without them it finds no clock net
-# and routes the tree as signals, on any layer.
-set ::clock_tree_built 1
-read_flow_constraints
-read_sdc constraints/lkf_part_func_config.sdc
 set_wire_parasitics
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
@@ -66,11 +58,5 @@ foreach net [$block getNets] {
     error "net [$net getName] has no guides to route"
   }
 }
-
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
 
 write_db $build_dir/eco_global_route.odb

@@ -31,8 +31,8 @@ Nothing is signed off. The partition's figures come from run P16 of
 `6b4880b` (both levels of the mended RTL `e724e1c` built again by make
 from synthesis in an empty build folder), the top's from run T28 of
 `8717447`, laid out again from synthesis on P16's final views, and B0's
-from run B12 of `cd23d85` (the route of B11's global route) and its
-sign-off B12R with the configuration of `9f502e4`.
+from run B12 of `cd23d85` (the route of B11's global route) and the
+sign-off runs B12R and T28B with the configuration of `9f502e4`.
 
 * The partition (run P16) repeats run P15 figure for figure, from
   synthesis (57,033 cells) through the detailed route (0 violations after
@@ -72,15 +72,24 @@ sign-off B12R with the configuration of `9f502e4`.
   violations after eight passes (1 h 48 min on ten threads, 686,515 um),
   then the final stage, GDS, views and the hand-off views in
   `build/views/b0`. Its sign-off (B12R, on B12's database with the new
-  cells' names escaped, which the ECO now does itself) gives SIGNOFF
-  OPEN on the new `lkf_part_b0` rows: 26 checks pass (frozen, equiv, rtl,
-  LVS, routing, DRC, IR, power, gatesim and mutants among them), while
+  cells' names escaped, which the ECO now does itself) gave SIGNOFF FAIL
+  with 26 checks passing (frozen, equiv, rtl, LVS, routing, DRC, IR,
+  power, gatesim and mutants among them); with the new `lkf_part_b0`
+  rows, a run of the three failing checks gives OPEN. Its
   setup misses by -590.7 ps at SS (382 endpoints), hold by -89.8 ps at
   FF, 526 pins break the slew limit, port skew is 108.4 ps and 12 clock
   pins read 298.6 ps of slew at TT. These come from the global route:
   detoured nets (the worst has 16.2 kOhm against P16's 2.2 kOhm) and a
   clock tree routed as signals, since the stage ran without the clocks
-  defined. The stage now reads the constraints.
+  defined. With the clocks defined (run B14), the same global route
+  stopped with 25 overflows after 78 rounds, so the stage is unchanged.
+* B0's top (run T28B: T28's top with B12R's partition merged in, and
+  B0's top views) was signed off with `lkf_top_b0`. Its misses are T28's
+  own and those that B12R's views bring: setup -391.1 ps at SS into
+  u_part0/cfg_data[16] and hold -74.4 ps at FF into u_part4/cfg_data[52],
+  and B12R's LEF, whose obstructions differ from A0's (12 differences,
+  pins and outline unchanged). Its DRC had not ended when these figures
+  were taken (290 of 530 windows).
 
 Closed:
 
@@ -94,10 +103,10 @@ Closed:
 * The build: `make synth`, `place`, `eco`, `views` (GDS, LEF, Liberty per
   corner, netlist, SPEF and SDC of both levels and both revisions) and a
   `make signoff` that also builds the B0 ECO and signs off `lkf_part_b0`
-  and `lkf_top_b0`. The stages that `make signoff` chains have each run up
-  to B0's detailed route (P16, T28, B11) and the A0 half of `make views`
-  has run (on T28); `make views` for B0, `make eco` and `make signoff`
-  have not run end to end.
+  and `lkf_top_b0`. Each stage that `make signoff` chains has run, one
+  make a stage (P16, T28, B11, B12, B12R, T28B), and both halves of
+  `make views` have copied their views (A0 from T28, B0 from B12R);
+  `make eco` and `make signoff` have not run end to end.
 * `signoff/pending` keys each row to the items that its reason names: the
   partition's rows on P15's report (confirmed by P16's whole run, SIGNOFF
   OPEN), the top's on T28's (a run of the changed checks with the new
@@ -107,7 +116,9 @@ Closed:
 Open: the partition's misses above; the top's misses above, of which
 setup, hold and slew are for the top's ECO (not run on T28) and the short
 for an ECO route; B0's timing, slew and clock misses, which need B0 routed
-again from a global route with fewer detours; B0's top sign-off.
+again from a global route with fewer detours (B14, with the clocks
+defined, overflowed); B0's top (T28B), whose sign-off misses are T28's and
+those that B12R's views bring.
 
 ## Layout of the mended RTL
 
@@ -229,7 +240,21 @@ final databases; then `signoff run signoff/lkf_top.toml -j 8 --record`
 (with P16's partition sign-off folder) and the own checks one make a
 target (`THREADS=2`, `PART_DB` and `TOP_DB` the final databases), and
 `make check-ir-top CORNER=TT TOP_DB=build/lkf_top/global_route.odb` on
-its global route. Run B10 ran `make part-b0-route THREADS=8 -o
+its global route. Run B12 ran `make part-b0-route THREADS=10 -o build/lkf_part/eco.odb -o
+build/lkf_part/scan_chains.txt -o build/lkf_part_b0/delta.done -o
+build/lkf_part_b0/eco_placed.odb -o build/lkf_part_b0/eco_global_route.odb`
+of `cd23d85`, then `make part-b0-final part-b0-views THREADS=10` with `-o`
+on A0's files; B12R renamed the 96 share cells of its `eco.odb` in a
+scratch session, ran the same two targets again and `signoff run
+signoff/lkf_part_b0.toml -j 4 --record` of `9f502e4`, then `--only
+slack,clocks,electrical` with the new rows. The B0 hand-off views are
+`make handoff-views` copies with `-o` on every source. Run T28E ran
+`signoff run signoff/lkf_top.toml --only equiv,rtl,gatesim,mutants,crossings`
+of `9f502e4` on T28's inputs. Run T28B ran `make top-b0-gds top-b0-views
+THREADS=8 PART_DB=build/lkf_part/final.odb` with `-o` on both partitions'
+final files and views and on T28's final database, DEF, LEF and SPEF,
+then `signoff run signoff/lkf_top_b0.toml -j 4 --record` of `9f502e4`
+after B12R's first partition run. Run B10 ran `make part-b0-route THREADS=8 -o
 build/lkf_part_b0/eco_placed.odb -o build/lkf_part/eco.odb` of `fda4c2f`;
 run B11 ran `make part-b0-route THREADS=10 -o build/lkf_part/eco.odb -o
 build/lkf_part/scan_chains.txt -o build/lkf_part_b0/delta.done` of
@@ -422,6 +447,8 @@ the SRAMs' power and the IR drop near them.
 | Mutants and coverage (top) | mutants 85%, control 70%, coverage 90% | 27 of 30, 20 of 20, the three survivors of B2, which are not observable at a specified port; 100% of lines, 99.58% of branches | B8 |
 | Partition sign-off (`signoff run signoff/lkf_part.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run P16 (P15 built again by make in an empty folder): SIGNOFF OPEN, 24 checks pass, every miss on its row, figures as P15's. Run P15 (mended RTL): SIGNOFF FAIL, 23 checks pass (LVS, equivalence, rtl, gate-level simulation, IR drop, power, mutants and coverage among them); failed on two stale pending rows (routing, clocks) and the record, since mended; open: slack (setup -57.1 ps at SS, hold -7.0 ps at FF), electrical (1 slew pin at SS), DRC (M2.S.6 14, M3.S.6 55), and in the failed checks port skew (100.5 ps at SS) and corner spacing (M2 66, M3 172, M4 1). Run R2 (`make signoff`, beside the top's route): SIGNOFF OPEN, item for item as R1. Run R1, from a clean checkout by make: SIGNOFF OPEN with P14's figures (24 checks pass; open: routing, DRC, slack, clocks, electrical). Run P14, after the ECO: SIGNOFF FAIL only on the LVS pending row, which no longer matches a miss and is now removed (so OPEN); 22 checks pass, LVS among them; open with rows in `signoff/pending`: slack (setup -118.2 ps, hold -2.7 ps at FF), clocks (port skew 73.4 ps at SS, clock slew 63.6 ps at TT), electrical (86 slew pins at SS), DRC (M2.S.6 93, M3.S.6 251), routing rules (corner spacing). Run P13: SIGNOFF OPEN, 22 checks pass, LVS 1 short. Run P10, SIGNOFF FAIL on the database without the ECO: 25 checks pass (DRC, LVS, equivalence, gatesim, IR, power, crossings, routing, bench, coverage, mutants among them); slack fails in setup/func/SS (-152.6 ps, 266 endpoints), electrical in slew (103 pins at SS), clocks in port skew (73.1 ps at SS against 46.9) and clock slew at TT (85.4 ps against 60); hold passes (+2.5 ps). Figures in `runs/signoff.csv`. | P16, P15, R2, R1, P14, P13, P10 |
 | Top sign-off (`signoff run signoff/lkf_top.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run T28E (equiv, rtl, gatesim, mutants and crossings on T28's inputs with the partitions' scan inputs held at 0): all five pass. Run T28 on the route on M2 to M7 laid out on the final partition's views (1 router violation): SIGNOFF FAIL, 17 checks pass. Misses: setup -225.5 ps at SS (248 endpoints) and -35.5 ps at TT, output setup -35.5 ps, hold -20.4 ps at FF (628) and -8.1 ps at TT (37) at the channel inputs, data slew (564 pins at SS), clock slew (137.9 ps at TT, 2 pins), the router's short on M4 (routing, LVS, DRC M4.AUX.3), DRC M2.S.6 75 and M3.S.6 201 (one in the band), IR (VDD 1.57%, VSS 1.04% in sign-off's model), equivalence and rtl (`tool:` rows), levels (the partition's OPEN); macros and the routing row failed only on stale pending rows, since removed. Run T27 on the route on M2 to M7 (3 router violations), run to its end beside P16's partition sign-off: SIGNOFF FAIL, 18 checks pass (lock, size, design, structure, crossings, placement, coverage, bench, gatesim, grid, parasitics, corners, power, mutants, constrained, exceptions, sdc, goals), LVS and port skew among the checks that fail only on stale pending rows. Misses: setup -95.8 ps at SS (262 endpoints), output setup -73.4 ps, hold -25.6 ps at FF (248) and -12.3 ps at TT (9) at the channel inputs, slew (695 pins at SS), the partition LEF (10 differences: laid out on the tree's views), the router's M3 spacing marker, DRC M2.S.6 75 and M3.S.6 202 inside the partitions, IR (VDD 4.90%, VSS 1.04%), equivalence and rtl (`tool:` rows), levels (read before the partition's run had ended; OPEN when run again). The pending rows have since been keyed to these misses. Run R2 on the full route (13 router violations, 1,583 nets on M8), run to its end: SIGNOFF FAIL, 19 checks pass (lock, size, structure, design, crossings, bench, placement, coverage, gatesim, grid, parasitics, corners, macros, power, mutants, exceptions, constrained, sdc, goals). Fail: IR drop (2.13% VDD, 2.29% VSS against 1.0%, estimates, a `tool:` row), DRC (M2.S.6 293 and M3.S.6 805 inside the partitions, M4.S.1 2 at the router's violation, M8.S.4/S.5 551 in the north band), clocks (port skew 50.1 ps at TT, 54.1 ps at FF, 16 and 24 of 521 port registers), record (no top row in `runs/signoff.csv` then; written since). Open with rows: slack (setup -140.7 ps at SS, 327 endpoints; output setup -59.5 ps; hold -28.2 ps at FF, 82 endpoints), electrical (758 slew pins at SS), LVS (the router's 3 shorts), routing (the router's violations and the M8 nets), equivalence and rtl (`tool:` rows), levels (the partition's OPEN). Run T21 on the two-pass route on M2 to M8 (17,208 router violations left): `signoff run -j 10` had not ended when the session landed (routing and DRC still running), so it gave no verdict. Of its finished checks, 19 pass (lock, size, structure, design, crossings, placement, bench, coverage, gatesim, parasitics, grid, corners, macros, power, mutants, constrained, exceptions, sdc, IR drop); slack is open (setup -142.4 ps at SS, 328 endpoints, the register file's read select; output setup -23.8 ps; hold -13.9 ps SS, -31.5 ps FF, 16 endpoints), clocks open (clock slew 182.9 ps at TT, 17 pins), LVS open (528 shorts from the route's violations), equivalence and rtl open on their `tool:` rows, and electrical fails (data slew, 728 pins at SS) because a pending row for port buffers no longer matched a miss; that row is removed. Run T15 on the one-pass route: SIGNOFF FAIL, 18 checks pass (IR drop, power, grid, gatesim, bench, mutants and coverage among them). Fail: slack (setup -198.4 ps at SS, 950 endpoints; output setup -84.1 ps; hold -15.8 ps at TT), electrical (963 slew pins at SS, 770 ports without a buffer), LVS (452 shorts), routing rules (34 of 38), clock slew (82.7 ps at TT, 1 pin); DRC had not finished when the figures were taken; equivalence and rtl fail on the 56 partition scan inputs that the top's stitch relinks, which `[[inserted]]` cannot name (a `tool:` row); crossings failed for want of entries, which now stand in the toml and pass | T28E, T28, T27, R2, T21, T15 |
+| B0 partition sign-off (`signoff run signoff/lkf_part_b0.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run B12R (B0 routed whole, B12): SIGNOFF OPEN, 26 checks pass (frozen, equiv, rtl, LVS, routing, DRC, IR, power 67.248 mW, gatesim, mutants among them). Misses, on `lkf_part_b0` rows: setup -590.7 ps at SS (382 endpoints), -427.4 ps at TT, -300.2 ps at FF; hold -89.8 ps at FF (126), -84.6 ps at TT, -73.1 ps at SS; data slew at 526 pins (SS); one pin over its capacitance limit; port skew 108.4 ps; clock slew 298.6 ps at TT (12 pins). Before the names of the new cells were escaped the same run also failed power, IR and parasitics. | B12R |
+| B0 top sign-off (`signoff run signoff/lkf_top_b0.toml`, func and shift, SS/TT/FF) | SIGNOFF PASS | Run T28B (T28's top, B12R's partition): 19 checks pass before DRC, among them equiv, rtl, gatesim, mutants, bench and coverage; misses: setup -391.1 ps at SS (264 endpoints) and hold -74.4 ps at FF (365) at the partitions' configuration inputs from B12R's views, T28's output setup, slew, clock slew, M4 short (routing, LVS) and IR, and the partition LEF (12 obstruction differences from A0's); DRC had not ended when the figures were taken. | T28B |
 
 ## END_SLOTS
 
