@@ -74,8 +74,8 @@ sign-off runs B12R and T28B with the configuration of `9f502e4`.
   `build/views/b0`. Its sign-off (B12R, on B12's database with the new
   cells' names escaped, which the ECO now does itself) gave SIGNOFF FAIL
   with 26 checks passing (frozen, equiv, rtl, LVS, routing, DRC, IR,
-  power, gatesim and mutants among them); with the new `lkf_part_b0`
-  rows, a run of the three failing checks gives OPEN. Its
+  power, gatesim and mutants among them); run again with the new
+  `lkf_part_b0` rows, it gives SIGNOFF OPEN. Its
   setup misses by -590.7 ps at SS (382 endpoints), hold by -89.8 ps at
   FF, 526 pins break the slew limit, port skew is 108.4 ps and 12 clock
   pins read 298.6 ps of slew at TT. These come from the global route:
