@@ -191,10 +191,10 @@ B0_PART_DIR := build/lkf_part_b0
 B0_RTL       = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/lkf_part_b0.json"))["files"]))')
 B0_DELTA    := lkf_b0_share_compare
 B0_ENV       = A0_BUILD_DIR=$(PART_DIR) BUILD_DIR=$(B0_PART_DIR) THREADS=$(THREADS) SDC_FILE=$(PART_SDC) \
-               RTL_FILES="$(B0_RTL)" FINAL_FROM=eco
+               RTL_FILES="$(B0_RTL)" FINAL_FROM=eco_vt
 B0_RUN       = $(B0_ENV) timeout $(STAGE_LIMIT) nice
 
-.PHONY: part-b0-synth part-b0-eco part-b0-global-route part-b0-route part-b0-final
+.PHONY: part-b0-synth part-b0-eco part-b0-global-route part-b0-route part-b0-vt part-b0-final
 
 define b0_stamp
 	@mkdir -p $(B0_PART_DIR)/logs
@@ -232,7 +232,11 @@ $(B0_PART_DIR)/eco_global_route.stamp: $(B0_PART_DIR)/eco_placed.odb flow/part/b
 $(B0_PART_DIR)/eco_route.stamp: $(B0_PART_DIR)/eco_global_route.odb flow/part/b0_route.tcl $(FLOW_COMMON) FORCE
 	$(b0_stamp)
 
-$(B0_PART_DIR)/final.stamp: $(B0_PART_DIR)/eco.odb flow/part/final.tcl $(PART_SDC) constraints/lkf_part_func_config.sdc \
+$(B0_PART_DIR)/eco_vt.stamp: $(B0_PART_DIR)/eco.odb $(PART_DIR)/eco.odb flow/part/b0_swap_vt.tcl $(PART_SDC) \
+                             constraints/lkf_part_func_config.sdc $(FLOW_COMMON) FORCE
+	$(b0_stamp)
+
+$(B0_PART_DIR)/final.stamp: $(B0_PART_DIR)/eco_vt.odb flow/part/final.tcl $(PART_SDC) constraints/lkf_part_func_config.sdc \
                             $(FLOW_COMMON) FORCE
 	$(b0_stamp)
 
@@ -260,6 +264,10 @@ $(B0_PART_DIR)/eco.odb: STAGE_LIMIT = 21600
 $(B0_PART_DIR)/eco.odb: $(B0_PART_DIR)/eco_route.stamp
 	$(call b0_stage,eco_route,$(OPENROAD) flow/part/b0_route.tcl)
 
+# Threshold-voltage swaps keep every wire, so they follow the route.
+$(B0_PART_DIR)/eco_vt.odb: $(B0_PART_DIR)/eco_vt.stamp
+	$(call b0_stage,eco_vt,$(OPENROAD) flow/part/b0_swap_vt.tcl)
+
 $(B0_PART_DIR)/final.odb $(B0_PART_DIR)/final.def &: $(B0_PART_DIR)/final.stamp
 	$(call b0_stage,final,$(OPENROAD) flow/part/final.tcl)
 
@@ -274,5 +282,7 @@ part-b0-eco: $(B0_PART_DIR)/eco_placed.odb
 part-b0-global-route: $(B0_PART_DIR)/eco_global_route.odb
 
 part-b0-route: $(B0_PART_DIR)/eco.odb
+
+part-b0-vt: $(B0_PART_DIR)/eco_vt.odb
 
 part-b0-final: $(B0_PART_DIR)/final.gds $(B0_PART_DIR)/synth.v
