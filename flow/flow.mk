@@ -266,7 +266,8 @@ $(B0_PART_DIR)/eco.odb: $(B0_PART_DIR)/eco_route.stamp
 
 # Threshold-voltage swaps keep every wire, so they follow the route.
 $(B0_PART_DIR)/eco_vt.odb: $(B0_PART_DIR)/eco_vt.stamp
-	$(call b0_stage,eco_vt,$(OPENROAD) flow/part/b0_swap_vt.tcl)
+	$(call b0_stage,eco_vt_setup,env SWAP_PHASE=setup $(OPENROAD) flow/part/b0_swap_vt.tcl)
+	$(call b0_stage,eco_vt_hold,env SWAP_PHASE=hold $(OPENROAD) flow/part/b0_swap_vt.tcl)
 
 $(B0_PART_DIR)/final.odb $(B0_PART_DIR)/final.def &: $(B0_PART_DIR)/final.stamp
 	$(call b0_stage,final,$(OPENROAD) flow/part/final.tcl)
