@@ -580,7 +580,11 @@ a scripted stage on the routed A0 partition database, under these rules:
 
 B0's cells are placed in free rows between the M4 registers and M5, and the
 stall loop keeps A0's reserve (section 9.4). Data-path hold repair is allowed while the clock
-tree is frozen. B0 must meet every A0 target in all eight placements. It is
+tree is frozen. After the route, cells on paths short of setup and the
+drivers of nets over the slew limit may take their SLVT twins, which keep
+footprint, pins and wires, and a hold buffer may become a delay cell of its
+size or one site smaller where its pins stay reached. A0's own swaps are
+taken over first, and any other change of an A0 cell counts as resized. B0 must meet every A0 target in all eight placements. It is
 proved equivalent to the B0 RTL, signed off with its own configuration
 holding the same limits and a ``[frozen]`` table, and signed off again with
 the top.

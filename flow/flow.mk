@@ -11,13 +11,13 @@ PART_DIR    := build/lkf_part
 PART_SDC    := constraints/lkf_part_func.sdc
 PART_RTL    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/lkf_part.json"))["files"]))')
 FLOW_COMMON := flow/common/platform.tcl flow/common/openroad.tcl
-FINAL_FROM  ?= eco
+FINAL_FROM  ?= eco_vt
 FLOW_ENV     = BUILD_DIR=$(PART_DIR) THREADS=$(THREADS) SDC_FILE=$(PART_SDC) RTL_FILES="$(PART_RTL)" \
                FINAL_FROM=$(FINAL_FROM)
 RUN          = $(FLOW_ENV) timeout $(STAGE_LIMIT) nice
 OPENROAD     = openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-eco part-gds part-final part-views
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-eco part-vt part-gds part-final part-views
 .PHONY: check-floorplan check-floorplan-bad FORCE
 
 # ============================================================================
@@ -83,6 +83,10 @@ $(PART_DIR)/eco.stamp: $(PART_DIR)/detail_route.odb flow/part/eco.tcl flow/part/
 $(PART_DIR)/eco_route.stamp: $(PART_DIR)/eco_placed.odb flow/part/eco_route.tcl flow/part/eco_route_scratch.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
+$(PART_DIR)/eco_vt.stamp: $(PART_DIR)/eco.odb flow/part/swap_vt.tcl flow/common/swap.tcl $(PART_SDC) \
+                          constraints/lkf_part_func_config.sdc $(FLOW_COMMON) FORCE
+	$(content_stamp)
+
 $(PART_DIR)/final.stamp: $(PART_DIR)/$(FINAL_FROM).odb flow/part/final.tcl $(PART_SDC) constraints/lkf_part_func_config.sdc $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
@@ -137,6 +141,12 @@ $(PART_DIR)/eco.odb: STAGE_LIMIT = 10800
 $(PART_DIR)/eco.odb: $(PART_DIR)/eco_route.stamp
 	$(call run_stage,eco_route,$(OPENROAD) flow/part/eco_route.tcl)
 
+# Swaps to SLVT twins and delay cells keep every wire, so they follow the
+# route, one corner a session.
+$(PART_DIR)/eco_vt.odb: $(PART_DIR)/eco_vt.stamp
+	$(call run_stage,eco_vt_setup,env SWAP_PHASE=setup SWAP_START=eco $(OPENROAD) flow/part/swap_vt.tcl)
+	$(call run_stage,eco_vt_hold,env SWAP_PHASE=hold SWAP_START=eco $(OPENROAD) flow/part/swap_vt.tcl)
+
 $(PART_DIR)/final.odb $(PART_DIR)/final.def &: $(PART_DIR)/final.stamp
 	$(call run_stage,final,$(OPENROAD) flow/part/final.tcl)
 
@@ -157,6 +167,8 @@ part-cts: $(PART_DIR)/cts.odb
 part-route: $(PART_DIR)/detail_route.odb
 
 part-eco: $(PART_DIR)/eco.odb
+
+part-vt: $(PART_DIR)/eco_vt.odb
 
 part-gds: $(PART_DIR)/final.gds
 
@@ -232,7 +244,7 @@ $(B0_PART_DIR)/eco_global_route.stamp: $(B0_PART_DIR)/eco_placed.odb flow/part/b
 $(B0_PART_DIR)/eco_route.stamp: $(B0_PART_DIR)/eco_global_route.odb flow/part/b0_route.tcl $(FLOW_COMMON) FORCE
 	$(b0_stamp)
 
-$(B0_PART_DIR)/eco_vt.stamp: $(B0_PART_DIR)/eco.odb $(PART_DIR)/eco.odb flow/part/b0_swap_vt.tcl $(PART_SDC) \
+$(B0_PART_DIR)/eco_vt.stamp: $(B0_PART_DIR)/eco.odb $(PART_DIR)/eco_vt.odb flow/part/swap_vt.tcl flow/common/swap.tcl $(PART_SDC) \
                              constraints/lkf_part_func_config.sdc $(FLOW_COMMON) FORCE
 	$(b0_stamp)
 
@@ -264,10 +276,12 @@ $(B0_PART_DIR)/eco.odb: STAGE_LIMIT = 21600
 $(B0_PART_DIR)/eco.odb: $(B0_PART_DIR)/eco_route.stamp
 	$(call b0_stage,eco_route,$(OPENROAD) flow/part/b0_route.tcl)
 
-# Threshold-voltage swaps keep every wire, so they follow the route.
+# The swaps follow the route and take over A0's own swaps first, so that B0
+# is A0's final partition with the ECO.
+B0_SWAP_ENV = SWAP_START=eco SWAP_BASE_DB=$(PART_DIR)/eco_vt.odb
 $(B0_PART_DIR)/eco_vt.odb: $(B0_PART_DIR)/eco_vt.stamp
-	$(call b0_stage,eco_vt_setup,env SWAP_PHASE=setup $(OPENROAD) flow/part/b0_swap_vt.tcl)
-	$(call b0_stage,eco_vt_hold,env SWAP_PHASE=hold $(OPENROAD) flow/part/b0_swap_vt.tcl)
+	$(call b0_stage,eco_vt_setup,env SWAP_PHASE=setup $(B0_SWAP_ENV) $(OPENROAD) flow/part/swap_vt.tcl)
+	$(call b0_stage,eco_vt_hold,env SWAP_PHASE=hold $(B0_SWAP_ENV) $(OPENROAD) flow/part/swap_vt.tcl)
 
 $(B0_PART_DIR)/final.odb $(B0_PART_DIR)/final.def &: $(B0_PART_DIR)/final.stamp
 	$(call b0_stage,final,$(OPENROAD) flow/part/final.tcl)

@@ -36,7 +36,8 @@ TOP_ROUTE_THREADS ?= $(THREADS)
 # top yet (run T24 left 1,298 violations in the north band), so the final
 # stage reads the detailed route's database unless it is asked for.
 TOP_ECO        ?= 0
-TOP_FINAL_FROM := $(if $(filter 1,$(TOP_ECO)),eco_route,route)
+TOP_SWAP_FROM  := $(if $(filter 1,$(TOP_ECO)),eco_route,route)
+TOP_FINAL_FROM := $(TOP_SWAP_FROM)_vt
 
 TOP_ENV  = ROUTE_END_ITER=$(TOP_ROUTE_ITERS) BUILD_DIR=$(TOP_DIR) VIEW_DIR=$(VIEW_DIR) THREADS=$(THREADS) SDC_FILE=$(TOP_SDC) \
            PART_DB=$(PART_DB) PART_SDC=$(PART_VIEW_SDC) RTL_FILES="$(TOP_RTL)" FINAL_FROM=$(TOP_FINAL_FROM)
@@ -112,6 +113,10 @@ $(TOP_DIR)/route.stamp: $(TOP_DIR)/global_route.odb flow/top/route.tcl $(TOP_COM
 	  $(if $(filter-out 20,$(TOP_ROUTE_ITERS)),echo "ROUTE_END_ITER=$(TOP_ROUTE_ITERS)";) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(TOP_DIR)/$(TOP_FINAL_FROM).stamp: $(TOP_DIR)/$(TOP_SWAP_FROM).odb $(TOP_SDC) $(VIEW_LIBS) flow/top/swap_vt.tcl \
+                                     flow/common/swap.tcl $(TOP_COMMON) FORCE
+	$(top_stamp)
+
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/$(TOP_FINAL_FROM).odb flow/top/final.tcl $(TOP_COMMON) FORCE
 	$(top_stamp)
 
@@ -168,6 +173,12 @@ $(TOP_DIR)/global_route.odb: $(TOP_DIR)/global_route.stamp
 $(TOP_DIR)/route.odb: TOP_LIMIT = 21600
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	$(call top_stage,route,env THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/top/route.tcl)
+
+# Swaps to SLVT twins and delay cells keep every wire, so they follow the
+# route, one corner a session, on the partition's final views.
+$(TOP_DIR)/$(TOP_FINAL_FROM).odb: $(TOP_DIR)/$(TOP_FINAL_FROM).stamp
+	$(call top_stage,swap_setup,env SWAP_PHASE=setup SWAP_START=$(TOP_SWAP_FROM) $(TOP_OPENROAD) flow/top/swap_vt.tcl)
+	$(call top_stage,swap_hold,env SWAP_PHASE=hold SWAP_START=$(TOP_SWAP_FROM) $(TOP_OPENROAD) flow/top/swap_vt.tcl)
 
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def &: $(TOP_DIR)/final.stamp
 	$(call top_stage,final,$(TOP_OPENROAD) flow/top/final.tcl)

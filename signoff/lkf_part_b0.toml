@@ -15,9 +15,10 @@ gds   = "build/lkf_part_b0/final.gds"
 # ECO on the routed A0 partition
 # ============================================================================
 
-# The ECO adds cells only, and no flop, so the clock tree is A0's.
+# The ECO adds cells and no flop, so the clock tree is A0's. Its start is
+# A0's final routed partition before fill.
 [frozen]
-start  = "build/lkf_part/eco.odb"
+start  = "build/lkf_part/eco_vt.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # ============================================================================
