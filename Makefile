@@ -10,7 +10,8 @@ THREADS ?= 4
 export TMPDIR := /tmp
 
 .PHONY: all ci model-test vectors check-vectors bench bench-part bench-top early signoff clean check-latency \
-        check-fourstate check-fourstate-bad check-mcp check-mcp-part check-mcp-top check-mcp-bad
+        check-fourstate check-fourstate-bad check-mcp check-mcp-part check-mcp-top check-mcp-bad \
+        check-end-slots check-end-slots-bad
 
 all: part-place
 
@@ -178,6 +179,51 @@ check-mcp-bad: $(FOURSTATE_RAM)
 	  $(MULTICYCLE)/bad/run.log
 
 # ============================================================================
+# End slots: the partition at each END_SLOTS value
+# ============================================================================
+
+# The design specification (section 3) lets END_SLOTS be set from 1 to 4, and
+# the partition is built with 1. The partition bench is built once for each
+# value and runs the vector file written for it, part_endsN.hex, whose words
+# hold 1 to 16 string ends under five patterns. A run passes when the bench
+# reports the value it was built with and BENCH PASS. With END_SLOTS at 1, a
+# word beat and an extra beat both move the end list by one slot, so which of
+# the two list shifts follows a word beat shows only at 2 to 4.
+END_SLOTS_DIR    = build/checks/end_slots
+END_SLOTS_VALUES = 1 2 3 4
+END_SLOTS_BENCH  = $(foreach value,$(END_SLOTS_VALUES),$(END_SLOTS_DIR)/$(value)/Vlkf_part_tb)
+
+$(END_SLOTS_DIR)/%/Vlkf_part_tb: $(PART_FILES) tb/lkf_part_tb.sv $(FOURSTATE_RAM)
+	mkdir -p $(END_SLOTS_DIR)
+	$(MULTICYCLE_SIM) --top-module lkf_part_tb -GEND_SLOTS=$* tb/models/ICGx1_ASAP7_75t_R.v $(FOURSTATE_RAM) \
+	  $(PART_FILES) tb/lkf_part_tb.sv --Mdir $(END_SLOTS_DIR)/$* > $(END_SLOTS_DIR)/$*.build.log 2>&1
+
+check-end-slots: $(END_SLOTS_BENCH)
+	@status=0; for value in $(END_SLOTS_VALUES); do \
+	  log=$(END_SLOTS_DIR)/ends$$value.log; \
+	  $(END_SLOTS_DIR)/$$value/Vlkf_part_tb +test=ends$$value +period_ns=0.9375 > $$log 2>&1; run=$$?; \
+	  if [ $$run -eq 0 ] && grep -q "END_SLOTS $$value\$$" $$log && grep -q '^BENCH PASS' $$log; then \
+	    echo "PASS end slots $$value: $$(grep -E '^lkf_part_tb: [0-9]+ cycles' $$log)"; \
+	  else \
+	    echo "FAIL end slots $$value: exit $$run, $$(grep -E '^BENCH|END_SLOTS' $$log | tr '\n' ' '), see $$log"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# A copy whose end list moves one slot after a word beat and END_SLOTS slots
+# after an extra beat must fail the run at END_SLOTS 4 on a bitmap beat
+check-end-slots-bad: $(FOURSTATE_RAM)
+	rm -rf $(END_SLOTS_DIR)/bad
+	mkdir -p $(END_SLOTS_DIR)/bad
+	cp -r rtl $(END_SLOTS_DIR)/bad/
+	patch -d $(END_SLOTS_DIR)/bad -p1 --fuzz=0 --batch < tests/cases/end_resolve_slot_shift.patch
+	$(MULTICYCLE_SIM) --top-module lkf_part_tb -GEND_SLOTS=4 tb/models/ICGx1_ASAP7_75t_R.v $(FOURSTATE_RAM) \
+	  $(addprefix $(END_SLOTS_DIR)/bad/,$(PART_FILES)) tb/lkf_part_tb.sv \
+	  --Mdir $(END_SLOTS_DIR)/bad/obj > $(END_SLOTS_DIR)/bad/build.log 2>&1
+	! $(END_SLOTS_DIR)/bad/obj/Vlkf_part_tb +test=ends4 +period_ns=0.9375 > $(END_SLOTS_DIR)/bad/run.log 2>&1
+	grep -q 'END_SLOTS 4$$' $(END_SLOTS_DIR)/bad/run.log
+	grep 'BENCH FAIL test=ends4 .*bitmap beat [0-9]*: got data' $(END_SLOTS_DIR)/bad/run.log
+
+# ============================================================================
 # Flow
 # ============================================================================
 
@@ -209,7 +255,7 @@ early: part-place top-synth
 # Continuous integration
 # ============================================================================
 
-ci: model-test check-vectors check-latency check-mcp-part bench-part bench-top part-place check-floorplan check-floorplan-bad \
+ci: model-test check-vectors check-latency check-mcp-part check-end-slots check-end-slots-bad bench-part bench-top part-place check-floorplan check-floorplan-bad \
     check-top-layers check-top-layers-bad early
 
 # ============================================================================

@@ -627,4 +627,6 @@ skew and insertion delay   spine registers against each partition's insertion de
 lookup latency             10 cycles from the input slice to the F9 register (section 2)
 range multicycle path      no range-map stage loads a valid word in the cycle in which a range
                            register changes or the next, in every bench run of both levels
+end slots                  the partition testbench with ``END_SLOTS`` set to each value from 1
+                           to 4 (section 3), on words of 1 to 16 string ends
 ========================== ==================================================================

@@ -204,11 +204,11 @@ def valid_tail(cps):
 # ----------------------------------------------------------------------------
 
 class Vectors:
-    def __init__(self, name, note, seed=1):
+    def __init__(self, name, note, seed=1, end_slots=END_SLOTS):
         self.name = name
         self.note = note
         self.lines = []
-        self.model = Partition()
+        self.model = Partition(end_slots)
         self.random = random.Random(seed)
         self.entries = table_entries()
         self.segment_starts = []
@@ -1252,6 +1252,54 @@ def build_workload(directory):
 
 
 # ----------------------------------------------------------------------------
+# ends1 to ends4: many string ends per word, for a partition built with that
+# END_SLOTS (section 3 of the design specification allows 1 to 4)
+# ----------------------------------------------------------------------------
+
+# Short rows whose results differ from end to end of a word. "e" with its
+# acute accent takes a table lookup, so folding stays in the path.
+SHORT_LETTERS = [b"a", b"A", b"b", b"B", b"c", "\u00e9".encode(), "\u00c9".encode()]
+SHORT_PATTERNS = [([0x61], ()), ((), [0x62]), ([0x61], [0x62]), ([0xE9], ()), ((), [0x61, 0x62])]
+
+
+def short_row(rnd, longest):
+    return b"".join(rnd.choice(SHORT_LETTERS) for _ in range(rnd.randrange(0, longest + 1)))
+
+
+def exact_ends_word(rnd, count):
+    """Sixteen one-byte ASCII letters with string ends on count lanes, the
+    last lane among them, so that the word holds count whole rows."""
+    lanes = sorted(rnd.sample(range(LANES - 1), count - 1)) + [LANES - 1]
+    data = bytes(rnd.choice(b"aAbBc") for _ in range(LANES))
+    tuser = sum(1 << lane for lane in lanes)
+    return int.from_bytes(data, "little"), tuser
+
+
+def build_end_slots(directory, end_slots):
+    vectors = Vectors(f"ends{end_slots}",
+                      f"1 to 16 string ends per word, for END_SLOTS {end_slots}",
+                      seed=70 + end_slots, end_slots=end_slots)
+    vectors.settings(gap=10, stall=20)
+    rnd = vectors.random
+    vectors.barrier(config=standard_config(), image=True)
+    for prefix, suffix in SHORT_PATTERNS:
+        vectors.barrier(config=standard_config(prefix, suffix))
+
+        # every count of ends in a word, each in words of its own and in the
+        # segment's last word
+        for count in range(1, LANES + 1):
+            words = [exact_ends_word(rnd, count) for _ in range(4)]
+            vectors.words([(tdata, tuser, number == len(words) - 1)
+                           for number, (tdata, tuser) in enumerate(words)])
+
+        # random short rows, so that most words hold more ends than slots
+        for _ in range(6):
+            vectors.segment([short_row(rnd, rnd.choice([1, 2, 3, 5]))
+                             for _ in range(rnd.randrange(1, 120))])
+    vectors.write(directory)
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -1278,6 +1326,8 @@ def main():
                 dict(gap=25, stall=25, long_stop=40, interval=300), 8)
     build_reset(directory)
     build_workload(directory)
+    for end_slots in range(1, 5):
+        build_end_slots(directory, end_slots)
 
 
 if __name__ == "__main__":

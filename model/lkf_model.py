@@ -279,13 +279,13 @@ def conflict_cycles(lookups, revision):
     return max(counted.count(bank) for bank in set(counted)) - 1
 
 
-def word_cost(tuser, lookups):
+def word_cost(tuser, lookups, end_slots=END_SLOTS):
     if len(lookups) > BANKS:
         raise AssertionError(f"{len(lookups)} lookups in one word")
     ends = bin(tuser & 0xFFFF).count("1")
     return WordCost(ends      = ends,
                     lookups   = list(lookups),
-                    extra_end = max(0, ends - END_SLOTS),
+                    extra_end = max(0, ends - end_slots),
                     conflict  = {revision: conflict_cycles(lookups, revision) for revision in REVISIONS})
 
 
@@ -301,9 +301,14 @@ class Beat:
 
 
 class Partition:
-    """One lkf_part: configuration, table, value stream in, bitmap beats out."""
+    """One lkf_part: configuration, table, value stream in, bitmap beats out.
 
-    def __init__(self):
+    end_slots is the partition's END_SLOTS, which sets only the cycle cost."""
+
+    def __init__(self, end_slots=END_SLOTS):
+        if not 1 <= end_slots <= 4:
+            raise ValueError(f"END_SLOTS {end_slots} is outside 1 to 4")
+        self.end_slots = end_slots
         self.table = Table()
         self.reset()
 
@@ -357,7 +362,7 @@ class Partition:
         else:
             self.in_column = True
 
-        cost = word_cost(tuser, lookups)
+        cost = word_cost(tuser, lookups, self.end_slots)
         self.costs.append(cost)
         return cost
 

@@ -385,6 +385,21 @@ def test_extra_ends():
     assert word_cost(0xFFFF, [0, 8, 16]).cost("A0") == 1 + 16 - END_SLOTS + 2
 
 
+def test_extra_ends_at_each_end_slots_value():
+    for end_slots in range(1, 5):
+        assert word_cost((1 << end_slots) - 1, [], end_slots).cost("A0") == 1
+        assert word_cost(0xFFFF, [], end_slots).extra_end == 16 - end_slots
+        partition = Partition(end_slots)
+        segment(partition, [b"x"] * 16)
+        assert partition.totals()["extra_end"] == 16 - end_slots
+    for end_slots in (0, 5):
+        try:
+            Partition(end_slots)
+        except ValueError:
+            continue
+        raise AssertionError(f"END_SLOTS {end_slots} accepted")
+
+
 def test_b0_shares_equal_adjacent_addresses():
     same = index_of(3, 7, 0)
     other_entry = index_of(3, 7, 2)

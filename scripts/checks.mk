@@ -47,6 +47,7 @@ CHECK_RUNS := check-scan-part:SS check-scan-top:SS check-cells-part:SS check-cel
               check-utilization-part:SS check-utilization-top:SS check-ir-part:TT check-ir-top:TT \
               check-clocks-top:SS check-clocks-top:FF check-flat-timing:SS check-flat-timing:FF
 BAD_RUNS   := check-scan-bad check-scan-top-bad check-cells-bad check-clocks-bad check-flat-timing-bad check-mcp-bad \
+              check-end-slots-bad \
               check-utilization-bad check-ir-bad
 
 checks:
