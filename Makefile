@@ -183,44 +183,57 @@ check-mcp-bad: $(FOURSTATE_RAM)
 # ============================================================================
 
 # The design specification (section 3) lets END_SLOTS be set from 1 to 4, and
-# the partition is built with 1. The partition bench is built once for each
-# value and runs the vector file written for it, part_endsN.hex, whose words
-# hold 1 to 16 string ends under five patterns. A run passes when the bench
-# reports the value it was built with and BENCH PASS. With END_SLOTS at 1, a
-# word beat and an extra beat both move the end list by one slot, so which of
-# the two list shifts follows a word beat shows only at 2 to 4.
+# the partition is built with 1. For each value the check takes a run-time
+# copy of rtl/ whose lkf_part declares that value, builds the partition bench
+# on it and runs the vector file written for the value, part_endsN.hex, whose
+# words hold 1 to 16 string ends under five patterns. The bench counts
+# sts_extra_end against the file, so a copy that did not take the value fails.
+# The bench itself sets no parameter, as sign-off's design check requires.
+# With END_SLOTS at 1, a word beat and an extra beat both move the end list by
+# one slot, so which of the two list shifts follows a word beat shows only at
+# 2 to 4.
 END_SLOTS_DIR    = build/checks/end_slots
 END_SLOTS_VALUES = 1 2 3 4
-END_SLOTS_BENCH  = $(foreach value,$(END_SLOTS_VALUES),$(END_SLOTS_DIR)/$(value)/Vlkf_part_tb)
+END_SLOTS_BENCH  = $(foreach value,$(END_SLOTS_VALUES),$(END_SLOTS_DIR)/$(value)/obj/Vlkf_part_tb)
 
-$(END_SLOTS_DIR)/%/Vlkf_part_tb: $(PART_FILES) tb/lkf_part_tb.sv $(FOURSTATE_RAM)
-	mkdir -p $(END_SLOTS_DIR)
-	$(MULTICYCLE_SIM) --top-module lkf_part_tb -GEND_SLOTS=$* tb/models/ICGx1_ASAP7_75t_R.v $(FOURSTATE_RAM) \
-	  $(PART_FILES) tb/lkf_part_tb.sv --Mdir $(END_SLOTS_DIR)/$* > $(END_SLOTS_DIR)/$*.build.log 2>&1
+# $(call end_slots_copy,DIR,VALUE): rtl/ into DIR/rtl, lkf_part at VALUE
+define end_slots_copy
+	rm -rf $(1)/rtl
+	mkdir -p $(1)
+	cp -r rtl $(1)/rtl
+	sed -i 's/^  parameter int END_SLOTS = 1$$/  parameter int END_SLOTS = $(2)/' $(1)/rtl/lkf_part.sv
+	test "$$(grep -c '^  parameter int END_SLOTS = $(2)$$' $(1)/rtl/lkf_part.sv)" = 1
+endef
+
+# $(call end_slots_build,DIR): the partition bench on DIR/rtl into DIR/obj
+define end_slots_build
+	$(MULTICYCLE_SIM) --top-module lkf_part_tb tb/models/ICGx1_ASAP7_75t_R.v $(FOURSTATE_RAM) \
+	  $(addprefix $(1)/,$(PART_FILES)) tb/lkf_part_tb.sv --Mdir $(1)/obj > $(1)/build.log 2>&1
+endef
+
+$(END_SLOTS_DIR)/%/obj/Vlkf_part_tb: $(PART_FILES) tb/lkf_part_tb.sv $(FOURSTATE_RAM)
+	$(call end_slots_copy,$(END_SLOTS_DIR)/$*,$*)
+	$(call end_slots_build,$(END_SLOTS_DIR)/$*)
 
 check-end-slots: $(END_SLOTS_BENCH)
 	@status=0; for value in $(END_SLOTS_VALUES); do \
 	  log=$(END_SLOTS_DIR)/ends$$value.log; \
-	  $(END_SLOTS_DIR)/$$value/Vlkf_part_tb +test=ends$$value +period_ns=0.9375 > $$log 2>&1; run=$$?; \
-	  if [ $$run -eq 0 ] && grep -q "END_SLOTS $$value\$$" $$log && grep -q '^BENCH PASS' $$log; then \
+	  $(END_SLOTS_DIR)/$$value/obj/Vlkf_part_tb +test=ends$$value +period_ns=0.9375 > $$log 2>&1; run=$$?; \
+	  if [ $$run -eq 0 ] && grep -q "part_ends$$value.hex" $$log && grep -q '^BENCH PASS' $$log; then \
 	    echo "PASS end slots $$value: $$(grep -E '^lkf_part_tb: [0-9]+ cycles' $$log)"; \
 	  else \
-	    echo "FAIL end slots $$value: exit $$run, $$(grep -E '^BENCH|END_SLOTS' $$log | tr '\n' ' '), see $$log"; status=1; \
+	    echo "FAIL end slots $$value: exit $$run, $$(grep -E '^BENCH' $$log | tr '\n' ' '), see $$log"; status=1; \
 	  fi; \
 	done; exit $$status
 
 # A copy whose end list moves one slot after a word beat and END_SLOTS slots
 # after an extra beat must fail the run at END_SLOTS 4 on a bitmap beat
 check-end-slots-bad: $(FOURSTATE_RAM)
-	rm -rf $(END_SLOTS_DIR)/bad
-	mkdir -p $(END_SLOTS_DIR)/bad
-	cp -r rtl $(END_SLOTS_DIR)/bad/
+	$(call end_slots_copy,$(END_SLOTS_DIR)/bad,4)
 	patch -d $(END_SLOTS_DIR)/bad -p1 --fuzz=0 --batch < tests/cases/end_resolve_slot_shift.patch
-	$(MULTICYCLE_SIM) --top-module lkf_part_tb -GEND_SLOTS=4 tb/models/ICGx1_ASAP7_75t_R.v $(FOURSTATE_RAM) \
-	  $(addprefix $(END_SLOTS_DIR)/bad/,$(PART_FILES)) tb/lkf_part_tb.sv \
-	  --Mdir $(END_SLOTS_DIR)/bad/obj > $(END_SLOTS_DIR)/bad/build.log 2>&1
+	rm -rf $(END_SLOTS_DIR)/bad/obj
+	$(call end_slots_build,$(END_SLOTS_DIR)/bad)
 	! $(END_SLOTS_DIR)/bad/obj/Vlkf_part_tb +test=ends4 +period_ns=0.9375 > $(END_SLOTS_DIR)/bad/run.log 2>&1
-	grep -q 'END_SLOTS 4$$' $(END_SLOTS_DIR)/bad/run.log
 	grep 'BENCH FAIL test=ends4 .*bitmap beat [0-9]*: got data' $(END_SLOTS_DIR)/bad/run.log
 
 # ============================================================================

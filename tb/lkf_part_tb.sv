@@ -4,12 +4,7 @@
 
 `timescale 1ns/1ps
 
-// END_SLOTS is the partition's parameter. The bench runs of the design file
-// take the default; the end-slot check sets it and runs the vector file
-// written for that value.
-module lkf_part_tb #(
-  parameter int END_SLOTS = 1
-);
+module lkf_part_tb;
 
   // ==========================================================================
   // Record format, as model/gen_part_vectors.py writes it
@@ -75,9 +70,7 @@ module lkf_part_tb #(
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
-  lkf_part #(
-    .END_SLOTS (END_SLOTS)
-  ) dut (
+  lkf_part dut (
     .clk              (clk),
     .rst_n            (rst_n),
     .value_tdata      (value_tdata),
@@ -344,8 +337,8 @@ module lkf_part_tb #(
       else
         next_block[i] = next_block[i + 1];
     end
-    $display("lkf_part_tb: %s, %0d words, %0d control items, %0d beats, %0d phases, revision %s, seed %0d, END_SLOTS %0d",
-             path, word_count, item_count, beat_count, phase_total, revision, seed, END_SLOTS);
+    $display("lkf_part_tb: %s, %0d words, %0d control items, %0d beats, %0d phases, revision %s, seed %0d",
+             path, word_count, item_count, beat_count, phase_total, revision, seed);
   endtask
 
   // ==========================================================================

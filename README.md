@@ -537,7 +537,7 @@ the floorplan and scan check (and its failing case), the top's routing-layer set
 | `make check-fourstate-bad` | the same partition check failing on a copy whose `bitmap_valid` has no reset |
 | `make check-mcp` | every bench run of both levels with the range multicycle check bound into each partition (`check-mcp-part` alone in CI) |
 | `make check-mcp-bad` | the same check stopping a partition run on a copy that applies range writes while words are in flight |
-| `make check-end-slots` | the partition bench built with `END_SLOTS` at 1, 2, 3 and 4, each running the vector file written for that value (`part_endsN.hex`: 1 to 16 string ends per word under five patterns) |
+| `make check-end-slots` | the partition bench on run-time copies of `rtl/` whose `lkf_part` declares `END_SLOTS` 1, 2, 3 and 4, each running the vector file written for that value (`part_endsN.hex`: 1 to 16 string ends per word under five patterns) |
 | `make check-end-slots-bad` | the same run at `END_SLOTS` 4 failing on a bitmap beat on a copy whose end list moves one slot after a word beat and four after an extra beat |
 | `make part-synth`, `part-floorplan`, `part-place` | partition flow stages, checkpoints in `build/lkf_part/` |
 | `make part-cts`, `part-route`, `part-eco`, `part-gds`, `part-views` | partition clock tree, global and detailed route, ECO on the routed database, final database and GDS, hand-off views (LEF, Liberty per corner) |
@@ -579,7 +579,7 @@ refuse.
 | Lookup latency | `check-latency` | 10 cycles from the input slice to the folded text | a limit of 9 |
 | IR-drop split | `check-ir LEVEL=part` or `top` | 1.5% in the partition, 1.0% in the top, 2.5% for both, on VDD and VSS; at the top each partition's power on sinks every 5.4 um along its M6 pin straps, which must carry all eight partitions' power | `ir_part_over.rpt`: 1.9% on VDD; `ir_top_sinks_short.rpt`: sinks one partition short |
 | Utilization | `check-utilization` | starting utilization 52 +/- 0.5% and a 1.3:1 core; the database's utilization reported | `utilization_start_low.rpt`: 49.2% starting utilization |
-| End slots | `check-end-slots` | `BENCH PASS` from the partition bench built with `END_SLOTS` at each value from 1 to 4 (Design Specification, section 3) on the vector file written for that value, and the value printed by the run | `end_resolve_slot_shift.patch`: the end list's two shifts swapped, refused at `END_SLOTS` 4 (the shipping value, 1, moves the list by one slot in both, so no output of it can differ) |
+| End slots | `check-end-slots` | `BENCH PASS` from the partition bench with `END_SLOTS` at each value from 1 to 4 (Design Specification, section 3) on the vector file written for that value, whose count of extra-end cycles fails a partition built with another value | `end_resolve_slot_shift.patch`: the end list's two shifts swapped, refused at `END_SLOTS` 4 (the shipping value, 1, moves the list by one slot in both, so no output of it can differ) |
 | Range multicycle path | `check-mcp` | no M4 or M5 load of a valid word in the cycle in which a range register changes or the next, in every bench run of both levels | `mcp_range_write_busy.patch`: range writes without the idle qualifier |
 
 The clock and flat timing checks take the netlist and
