@@ -84,8 +84,8 @@ checks).
   -5.6 ps at FF (3 endpoints), data slew at 105 pins at SS, one pin
   over its capacitance limit at TT and FF, and port skew 89.4 ps at SS
   (P16: 100.5 ps); B12R read -590.7 ps, -89.8 ps, 526 pins and 108.4
-  ps. No ECO on B21's routed database has run: a scratch VT swap of the
-  new cells (B22) stopped with a crash in repair_timing. A second full run with B21's rows (B12R's clock-slew row
+  ps. A scratch VT swap of the new cells on B21's routed database (B22)
+  stopped with a crash in repair_timing. A second full run with B21's rows (B12R's clock-slew row
   removed) gives SIGNOFF OPEN with 26 checks passing, and the levels
   check of B0's top reads it OPEN. The layout picture is
   `runs/lkf_part_b0_route.png`.
@@ -132,13 +132,25 @@ Closed:
   OPEN), the top's on T28's (a run of the changed checks with the new
   rows gave macros PASS and the rest OPEN; DRC was not run again, so its
   new M4.AUX.3 row is unconfirmed).
+* At `2732e4a`, the end-slot check: `make check-end-slots` passes at
+  `END_SLOTS` 1, 2, 3 and 4 (7,411, 6,678, 6,392 and 5,717 cycles), and
+  `make check-end-slots-bad` fails at `END_SLOTS` 4 on bitmap beat 4, as
+  it must (figures from `make ci` on a clean checkout of that commit).
 
 Open: the partition's misses above; the top's misses above, of which
 setup, hold and slew are for the top's ECO (not run on T28) and the short
 for an ECO route; B0's setup at SS in the share module, hold at FF, slew
-and capacitance (B21), for which no ECO on the routed database has run;
+and capacitance (B21), for which no ECO run on the routed database is
+recorded here;
 B0's top, whose full sign-off ran on B12R's partition (T28B) and whose
 timing on B21's (T28C) carries T28's own misses.
+
+The swap stages of `635a614` are in the flow: `make part-vt` and
+`part-b0-vt` (threshold-voltage swaps and hold delay cells on the routed
+partition of each revision, `eco_vt.odb`) and the top's swap stage on its
+routed database (`route_vt.odb`); the final stages of both levels now read
+their outputs. Every figure above comes from a run made before them, and
+no run of these stages is recorded in this repository.
 
 ## Layout of the mended RTL
 
